@@ -1,0 +1,20 @@
+# longridge-dptx build
+
+BUILD    ?= build
+PACE_DEPTH ?= 8
+THREADS  ?= 4
+
+.PHONY: all ci signoff model
+all: place
+
+# tool names and the synthesis recipe
+include tools/tools.mk
+
+# testbench runs
+include tb/bench.mk
+
+# protocol models (outside CI)
+include models/model.mk
+
+# floorplan, placement, clock tree, routing, views
+include flow/flow.mk

@@ -1,0 +1,1 @@
+# physical flow targets (owned by the flow work)

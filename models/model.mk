@@ -1,0 +1,1 @@
+# protocol model targets (owned by the model work)

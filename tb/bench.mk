@@ -1,0 +1,1 @@
+# testbench targets (owned by the testbench work)

@@ -1,0 +1,1 @@
+# tool names (owned by the synthesis and constraints work)
