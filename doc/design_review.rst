@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding
+below has a failing case, and the specification carries its fix. Rows 1 to 11
+come from the review of the plan, and rows 12 to 15 from a second review of
+the specification. The bench runs are named as in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A changed segment whose CRC-16 matches the old one is skipped, and the
+       store keeps the new CRC, so the strip stays wrong for good. At
+       2560x1600 a full-screen change of 8,000 segments has an 11.5% chance
+       of one.
+     - serious
+     - Rotating refresh: segment s is sent in frame f when s mod N = f mod N
+       (``REFRESH``, 64 after reset), so a stale segment lasts at most N
+       frames.
+     - Bench run ``collision``: a changed segment with an equal CRC reaches
+       the line within N frames.
+   * - 2
+     - The store powers up random and has no valid bits, so the first frame
+       has an 11.5% chance of a false match. A segment whose CRC was written
+       and whose rows were then lost to ``lrst_n`` or a PLL loss is skipped for
+       good.
+     - serious
+     - Send-all, armed by reset release, PLL or lane loss, ``CTRL.SENDALL``
+       and an oversize frame, sends one whole frame while writing the
+       signatures.
+     - Bench runs ``sendall`` (random store at start), ``reset_lrst`` and
+       ``linkloss`` (reset and PLL loss in mid-frame), each checked for a
+       complete next frame.
+   * - 3
+     - The slot handshake spans two resets. ``pxrst_n`` alone clears the
+       toggles while lclk still reads slot 0, so ingest overwrites it and the
+       next handover is missed. ``lrst_n`` alone forgets both slots and
+       ``px_ready`` stays low.
+     - serious
+     - Each reset is synchronized into the other domain and resets both
+       halves. The tracker drops slots until a frame start and arms
+       send-all. The handshake is model-checked before its RTL.
+     - The slot handshake model (specification, Protocol models). Bench runs
+       ``reset_pxrst``,
+       ``reset_lrst`` and ``reset_min`` (each reset in every cycle of a
+       handover, and both together).
+   * - 4
+     - Ready and valid outputs keep their values through a synchronous
+       reset while hclk is stopped, so the master completes a write at the
+       first edge after release that the slave drops, and waits for BVALID
+       forever. The pixel port takes a beat at the edge where ingest resets.
+     - serious
+     - Every ready and valid output and ``irq`` is forced low by its domain's
+       synchronized reset from assertion until release.
+     - Bench runs ``reset_lrst``, ``reset_pxrst`` and ``reset_frst``, each
+       with the reset in mid-transfer and an access in the first cycle after
+       release.
+   * - 5
+     - The AXI port is timed on hclk, which reached no north pin, and hclk's
+       phase against lclk is set at each reset. A master that divides lclk
+       itself is in the wrong phase after about half of all resets and misses
+       by about 600 ps.
+     - serious
+     - hclk is forwarded north as ``s_axi_hclk`` and the AXI budgets count
+       against it. lclk logic takes the phase from the divider's output. The
+       register port works only while lclk runs.
+     - Sign-off ``slack`` and ``sdc`` on the AXI ports in ``func``. Bench run
+       ``reset_lrst`` with a release at each lclk phase.
+   * - 6
+     - The 84-um store in a 146-um die covers the fabric band, and over it only
+       M6 runs west to east. 545 wires need 34.9 um of M6 at every track,
+       more than a 30-um band, and stage C had no rows at the east pins.
+     - serious
+     - Over the store the bus uses M6 alone, spread over about 50 um. Stage C
+       stands at the store's west face and drives the east pins, which use M6
+       over about 70 um.
+     - CI flow through global placement with no overflow over the store.
+       Sign-off ``routing`` and ``slack`` on ``fab_out_*``. Bench run
+       ``fabric``.
+   * - 7
+     - With fclk's mux at the lclk entry in the south, fclk makes a 336-um
+       detour, which costs 60 to 115 ps of insertion at SS and spreads the
+       port registers.
+     - moderate
+     - The pxclk and fclk muxes stand at their own clock pins, and the fclk
+       tree balances stages A and C within 30 ps of its mean.
+     - Sign-off ``clocks`` at every corner. The project's skew and insertion
+       report by domain.
+   * - 8
+     - At two tracks a pin, a 30-um band holds 546 pin slots on M4 and M6
+       for 545 west fabric pins, one spare. M4 alone holds 312.
+     - minor
+     - The west fabric pins use M4 and M6 over at least 36 um (656 slots).
+     - The project's floorplan check of pin sides and layers.
+   * - 9
+     - At ``PACE_DEPTH`` 4 a header needs four blocks resident and an entry
+       freed only after its eighth word, so a one-cycle framer bubble
+       underflowed the line.
+     - moderate
+     - The serializer holds the block it sends in its own register, which
+       frees the entry at the first word. An underflow sends an idle group
+       and sets a sticky error.
+     - Bench run ``bubbles``: framer bubbles at the group header at the
+       chosen depth.
+   * - 10
+     - The plan allowed a few percent of pixel back-pressure on a full update
+       at 600 MHz, where depth 8 and the fill rule leave at least four free
+       rows, so there should be none.
+     - minor
+     - Fill rows only when a header would lack blocks. A sustained full
+       update at 600 MHz runs without ``px_ready`` falling.
+     - Bench run ``workload`` counts ``px_ready`` low cycles in the steady
+       state.
+   * - 11
+     - A frame of more than 8,192 segments (a lost frame start) wraps the
+       index, so segment 8,192 is compared with segment 0's signature and
+       can be skipped.
+     - minor
+     - Segments past 8,191 are sent without signatures, set ``ERR`` bit 2 and
+       arm send-all.
+     - Bench run ``oversize``.
+   * - 12
+     - Send-all is spent on a frame sent while the PLL or a lane is down, so
+       the sink misses it and stale segments stay.
+     - serious
+     - Send-all stays armed while the PLL or any lane is down, and clears only
+       after a complete send-all frame with the link up throughout.
+     - Bench run ``linkloss``.
+   * - 13
+     - Asserting ``lrst_n`` cuts an hclk pulse short, and stops the clock that
+       the hclk reset needs.
+     - serious
+     - The divider is held through a ``dptx_sync2``, so it stops only at an
+       lclk edge and pulses keep their width. The hclk logic is reset after
+       the divider restarts and before the lclk logic is released.
+     - Bench run ``reset_lrst``.
+   * - 14
+     - A frame start that lands in the middle of a slot never realigns, and a
+       frame that isn't a multiple of 128 beats shifts every later frame.
+     - serious
+     - ``px_sof`` starts a slot at row 0 and ``px_eof`` closes one. The beat
+       count goes with the slot, the line pads with zeros, and the CRC covers
+       the real beats.
+     - Bench run ``reset_pxrst``, and a short frame in ``workload`` or
+       ``bubbles``.
+   * - 15
+     - A reset assertion enters running domains unsynchronized and can catch
+       their flops in mid-cycle.
+     - serious
+     - Cross-domain resets pass a ``dptx_sync2`` on both edges, and
+       ``px_ready`` falls first.
+     - Bench runs ``reset_pxrst`` and ``reset_lrst``. Sign-off
+       ``crossings``.
+
+The review also found sound: the macro area (7,210 um2), the cell table, the
+north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261
+against 267 a segment), the signature addressing and forwarding, SRAM timing
+with the 10% derate, the RS and CRC loops at SS, the lclk and hclk edge
+pairing, scan shift at 100 MHz and the hold buffer estimate.
+
+The bench run ``regs`` covers register access and the requests that meet on
+one register, which no finding names.

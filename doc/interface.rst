@@ -1,0 +1,559 @@
+longridge-dptx interface
+========================
+
+longridge-dptx has six interfaces: the pixel stream from the display engine,
+the AXI4-Lite register port, the PHY data and status ports, the link clock and
+reset, the fabric pass-through and the test port. Every port is a scalar or a
+packed vector, active high unless its name ends in ``_n``. This document
+gives what is seen at the ports and registers. The line format on
+``phy_tx_data``, the reset minimum lengths and the timing budgets are in
+*longridge-dptx specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 12 8 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - south
+     - link clock, 1.25 GHz, from the PHY PLL
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - south
+     - link reset, lclk and hclk domains
+   * - ``pxclk``
+     - in
+     - 1
+     -
+     - north
+     - pixel clock, at most 600 MHz
+   * - ``pxrst_n``
+     - in
+     - 1
+     - async
+     - north
+     - pixel reset
+   * - ``px_valid``
+     - in
+     - 1
+     - pxclk
+     - north
+     - beat valid
+   * - ``px_ready``
+     - out
+     - 1
+     - pxclk
+     - north
+     - beat accepted when valid and ready
+   * - ``px_data``
+     - in
+     - 120
+     - pxclk
+     - north
+     - four pixels, pixel k in bits 30k+29:30k
+   * - ``px_sof``
+     - in
+     - 1
+     - pxclk
+     - north
+     - beat is the first of a frame
+   * - ``px_eof``
+     - in
+     - 1
+     - pxclk
+     - north
+     - beat is the last of a frame
+   * - ``s_axi_hclk``
+     - out
+     - 1
+     -
+     - north
+     - hclk forwarded to the AXI4-Lite master, 625 MHz
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - s_axi_hclk
+     - north
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - write address ready
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - s_axi_hclk
+     - north
+     - write byte address
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - s_axi_hclk
+     - north
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - write data ready
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - s_axi_hclk
+     - north
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - s_axi_hclk
+     - north
+     - byte strobes, bit k for bits 8k+7:8k
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - s_axi_hclk
+     - north
+     - write response ready
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - s_axi_hclk
+     - north
+     - write response
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - s_axi_hclk
+     - north
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - read address ready
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - s_axi_hclk
+     - north
+     - read byte address
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - s_axi_hclk
+     - north
+     - read data ready
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - s_axi_hclk
+     - north
+     - read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - s_axi_hclk
+     - north
+     - read response
+   * - ``irq``
+     - out
+     - 1
+     - s_axi_hclk
+     - north
+     - level interrupt
+   * - ``phy_hclk``
+     - out
+     - 1
+     -
+     - south
+     - hclk forwarded to the PHY with the data, 625 MHz
+   * - ``phy_tx_data``
+     - out
+     - 128
+     - phy_hclk
+     - south
+     - lane n in bits 32n+31:32n
+   * - ``phy_lane_ready``
+     - in
+     - 4
+     - hclk
+     - south
+     - PHY lane n ready in bit n
+   * - ``phy_pll_locked``
+     - in
+     - 1
+     - hclk
+     - south
+     - PHY PLL locked
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 1 GHz
+   * - ``frst_n``
+     - in
+     - 1
+     - async
+     - west
+     - fabric reset
+   * - ``fab_in_valid``
+     - in
+     - 1
+     - fclk
+     - west
+     - fabric beat valid
+   * - ``fab_in_data``
+     - in
+     - 544
+     - fclk
+     - west
+     - 512 data and 32 ECC bits
+   * - ``fab_out_valid``
+     - out
+     - 1
+     - fclk
+     - east
+     - ``fab_in_valid`` three cycles later
+   * - ``fab_out_data``
+     - out
+     - 544
+     - fclk
+     - east
+     - ``fab_in_data`` three cycles later
+   * - ``sclk``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - selects ``sclk`` at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - sclk
+     - west
+     - chain n in bit n
+   * - ``scan_out``
+     - out
+     - 16
+     - sclk
+     - west
+     - chain n in bit n, tied low in the RTL until the chains are stitched
+
+Pixel stream
+------------
+
+A beat is transferred at a rising ``pxclk`` edge where ``px_valid`` and
+``px_ready`` are both high. ``px_sof`` and ``px_eof`` count only on a
+transferred beat. ``px_ready`` is registered and doesn't depend on
+``px_valid``, so the source may raise ``px_valid`` and hold the beat until it
+is taken.
+
+Each 128 beats make a segment. A beat with ``px_sof`` always starts a new
+segment, and a beat with ``px_eof`` ends one, so a frame whose length is not a
+multiple of 128 beats ends on a short segment and the next frame starts
+cleanly. A 2560x1600 frame is 1,024,000 beats, exactly 8,000 segments.
+
+``px_ready`` is low while both segment slots are with the link side, and for
+one cycle after a ``px_sof`` beat that closes a partly filled slot. A
+sustained full update at 600 MHz runs with ``px_ready`` high apart from that
+one cycle. ``px_ready`` is also low while the pixel logic or its half of the
+slot handshake is in reset.
+
+Register port
+-------------
+
+The port is AXI4-Lite with 12-bit byte addresses and 32-bit data, timed
+against ``s_axi_hclk``, which the master must use as its interface clock. The
+registers are 32-bit words, and address bits 1:0 are ignored. There are no
+protection or cache signals.
+
+Writes
+   AW and W are accepted on their own handshakes, in either order or in the
+   same cycle. The block holds whichever comes first until the other arrives.
+   The write then takes effect at the edge where ``s_axi_bvalid`` rises, at
+   least one cycle after the later of the two handshakes, and
+   ``s_axi_bvalid`` stays high until ``s_axi_bready``. ``s_axi_awready`` and
+   ``s_axi_wready`` stay low from their own handshake until the B handshake,
+   so one write is open at a time.
+
+Reads
+   ``s_axi_arready`` is high while no read response is waiting. The block
+   samples the register at the AR handshake edge, and ``s_axi_rvalid`` is high
+   from the next cycle until ``s_axi_rready``, so one read is open at a time.
+   Reads and writes are independent, and a read can be accepted in any cycle
+   of a write.
+
+Responses
+   OKAY (0b00) for every address from 0x000 to 0x028, including writes to
+   read-only registers, which are ignored. SLVERR (0b10) for addresses 0x02C
+   to 0xFFF, where reads return 0 and writes are ignored. EXOKAY and DECERR
+   are never given.
+
+Strobes
+   A byte whose ``s_axi_wstrb`` bit is 0 is left unchanged. The fields of
+   ``CTRL``, ``ERR`` and ``IRQ_EN`` lie in byte 0, so only strobe bit 0 counts
+   there. A write with no strobe bit set changes nothing and gets OKAY.
+
+The register port works only while ``lclk`` runs, because ``s_axi_hclk`` is
+``lclk`` divided by two.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 9 17 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44505458
+     - ASCII "DPTX"
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000000
+     - bit 0 ``LINK_EN``, bit 1 ``SENDALL`` (write 1 requests a send-all
+       frame, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000020 with bits 4:0 from the PHY
+     - bit 0 ``phy_pll_locked``, bits 4:1 ``phy_lane_ready[3:0]``, bit 5
+       send-all armed, bit 6 send-all frame running, bit 7 line running
+   * - 0x00C
+     - ``ERR``
+     - W1C
+     - 0x00000000
+     - sticky errors: bit 0 FIFO underflow (an idle group was sent), bit 1
+       staging overrun or underrun, bit 2 oversize frame, bit 3 slot dropped
+       outside a frame
+   * - 0x010
+     - ``IRQ_EN``
+     - RW
+     - 0x00000000
+     - bits 3:0 enable the ``ERR`` bit of the same number
+   * - 0x014
+     - ``REFRESH``
+     - RW
+     - 0x00000040
+     - bits 13:0 refresh period N in frames (0 turns refresh off)
+   * - 0x018
+     - ``FRAMES``
+     - RW
+     - 0x00000000
+     - frame start rows sent
+   * - 0x01C
+     - ``SEG_SENT``
+     - RW
+     - 0x00000000
+     - segments sent (SU header rows)
+   * - 0x020
+     - ``SEG_SKIP``
+     - RW
+     - 0x00000000
+     - segments of a frame that were skipped
+   * - 0x024
+     - ``FRAME_NUM``
+     - RO
+     - 0x00000000
+     - bits 15:0 number of the last frame start row
+   * - 0x028
+     - ``SCRATCH``
+     - RW
+     - 0x00000000
+     - 32 bits for software
+
+Bits not listed read 0 and ignore writes. The reset values hold after
+``lrst_n``, and no other reset touches the registers.
+
+``STATUS`` bits 0 to 4 show the PHY inputs registered on hclk. Send-all is
+armed after reset and while the line is held, so bit 5 reads 1 until the first
+complete send-all frame. Bit 7 is set while the line runs after ``LINK_EN``.
+
+``ERR`` bits are set by their events and cleared by writing 1. ``irq`` is the
+OR of ``ERR & IRQ_EN``, registered on hclk, so it follows a change of either
+one cycle later. It stays high until software clears the ``ERR`` bit or its
+enable.
+
+The counters add one per event and wrap from 0xFFFFFFFF to 0. A dropped slot
+counts neither as sent nor as skipped. Every event reaches its counter, its
+``ERR`` bit or ``FRAME_NUM`` within eight hclk cycles of the lclk cycle in
+which it happens. An event happens before its rows reach ``phy_tx_data``, so a
+testbench compares the counters once the rows are out and eight more cycles
+have passed.
+
+PHY ports
+---------
+
+``phy_tx_data`` is launched on hclk and forwarded with ``phy_hclk``, and the
+PHY captures it at the rising edge of ``phy_hclk``. Lane n carries two lane
+words per cycle, the earlier in bits 32n+15:32n. While the line is held,
+``phy_tx_data`` is zero, and once ``LINK_EN`` is set the first word that isn't
+zero is words 0 and 1 of the first FEC frame. Clearing ``LINK_EN`` cuts the
+current FEC frame short, and ``phy_tx_data`` is zero again once the staging
+ring has drained.
+
+``phy_pll_locked`` and ``phy_lane_ready`` are levels sampled on hclk. They go
+to ``STATUS``, and while any of them is low send-all stays armed. They don't
+stop the line.
+
+Fabric pass-through
+-------------------
+
+The value on ``fab_in_valid`` and ``fab_in_data`` in one fclk cycle is on
+``fab_out_valid`` and ``fab_out_data`` exactly three cycles later, unchanged. The ECC bits are not checked. Each stage
+loads its data only with a valid beat, so ``fab_out_data`` holds its last
+value while ``fab_out_valid`` is low. The pass-through shares nothing with the
+rest of the block.
+
+Test port
+---------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are held low. In ``shift``
+mode both are high, ``sclk`` clocks every scan flop and the 16 chains shift
+from ``scan_in[n]`` to ``scan_out[n]``, one bit per ``sclk`` cycle. The chain
+lengths come from the stitched netlist, and each chain holds the flops of one
+clock domain. The reset synchronizers and the divider are not on the chains.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``lrst_n``
+     - Within three lclk cycles the AXI ready and valid outputs and ``irq``
+       fall, and then ``s_axi_hclk`` and ``phy_hclk`` stop low with
+       ``phy_tx_data`` held. ``px_ready`` falls within three pxclk cycles. A
+       register access in flight is lost, and the master must abandon it
+     - ``s_axi_hclk`` restarts within four lclk cycles. Its first two rising
+       edges are reset edges, and a request held from the restart on is
+       accepted at the third at the earliest and then handled normally.
+       ``phy_tx_data`` is zero from the third rising edge of ``phy_hclk``.
+       Registers hold their reset values
+   * - ``pxrst_n``
+     - ``px_ready`` falls at once. The line runs on
+     - ``px_ready`` rises no earlier than the third pxclk edge after the rise.
+       A beat held from the release on is taken once ``px_ready`` rises. The
+       first frame must begin with ``px_sof``
+   * - ``frst_n``
+     - ``fab_out_valid`` falls at once, and beats in the pipeline or offered
+       at the input are lost
+     - A beat offered in the cycle that ends with the third rising ``fclk``
+       edge after the rise, or later, passes normally
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - An AXI read and a write of one register in the same cycle (the AR
+       handshake at the edge where the write takes effect)
+     - The read returns the value from before the write. A read accepted at
+       any later edge returns the written value
+   * - A write to a counter in the cycle it counts
+     - The written value is stored and that event is lost. Because the edge
+       of an event isn't visible at the ports, for each event within eight
+       hclk cycles of the write the counter may end with or without it
+   * - A clear of an ``ERR`` bit in the cycle it sets
+     - The bit stays set
+   * - A read of ``ERR`` in the cycle a bit sets
+     - The read returns the old value, and the next read shows the bit
+   * - ``CTRL.SENDALL`` during a frame
+     - Send-all starts at the next frame start. During a send-all frame the
+       request keeps send-all armed at its end, so the next frame is a
+       send-all frame too. Further requests while armed change nothing
+   * - ``REFRESH`` written while traffic runs
+     - N is latched at each frame start, so the new value applies from the
+       next frame. For a write within eight hclk cycles of a frame start the
+       frame it first applies to is free
+   * - ``LINK_EN`` cleared while traffic runs
+     - The line stops within a few cycles and the FEC frame in flight is cut
+       short. Slots are given back without their rows reaching the line,
+       send-all is armed, and ``STATUS`` bit 7 clears
+   * - ``LINK_EN`` set while the line is held
+     - The line starts at FEC frame 0 with fill, and segments are sent from
+       the next ``px_sof`` on. Writing 1 while the line runs changes nothing
+   * - ``LINK_EN`` and ``SENDALL`` in one write
+     - Both take effect
+   * - Two segments that share a signature row (successive s with equal
+       ``s[12:3]``)
+     - Each is compared with its own signature from the last frame, and both
+       new signatures are kept
+   * - ``px_sof`` in the middle of a slot
+     - The partly filled slot is closed as a short segment of the old frame,
+       and the ``px_sof`` beat starts row 0 of the next slot. The old frame gets
+       no frame end row and counts as incomplete for send-all
+   * - Beats after ``px_eof`` and before the next ``px_sof``
+     - They are accepted, and their slots are dropped. ``ERR`` bit 3 is set
+       while the line runs
+   * - ``px_sof`` and ``px_eof`` on one beat
+     - A frame of one segment of one beat: frame start, SU header and 30 rows
+       (if sent) and frame end
+   * - A fall of ``phy_pll_locked`` or of a ``phy_lane_ready`` during a
+       send-all frame
+     - The frame is sent whole, send-all stays armed, and the next frame is
+       a send-all frame
+   * - An oversize frame during a send-all frame
+     - Segments past 8,191 are sent without signatures, and the next frame
+       is a send-all frame
+   * - ``lrst_n`` and ``pxrst_n`` together
+     - As ``lrst_n`` alone, whatever the order of release

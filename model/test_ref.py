@@ -1,0 +1,226 @@
+"""Self-test of the reference model against known values."""
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dptx_ref as ref
+import gen_vectors
+
+
+def slow_gf_mul(a, b):
+    product = 0
+    for i in range(8):
+        if (b >> i) & 1:
+            product ^= a << i
+    for bit in range(15, 7, -1):
+        if (product >> bit) & 1:
+            product ^= ref.FIELD_POLY << (bit - 8)
+    return product
+
+
+def slow_gf_pow(power):
+    value = 1
+    for _ in range(power % 255):
+        value = slow_gf_mul(value, 2)
+    return value
+
+
+def poly_eval(poly, x):
+    total = 0
+    for coefficient in poly:
+        total = slow_gf_mul(total, x) ^ coefficient
+    return total
+
+
+class CrcTest(unittest.TestCase):
+    def test_check_value(self):
+        self.assertEqual(ref.crc16_bytes(b"123456789"), 0x29B1)
+
+    def test_empty(self):
+        self.assertEqual(ref.crc16_beats([]), 0xFFFF)
+
+    def test_beat_is_fifteen_bytes_msb_first(self):
+        rng = random.Random(7)
+        beats = [rng.getrandbits(120) for _ in range(5)]
+        data = b"".join(beat.to_bytes(15, "big") for beat in beats)
+        self.assertEqual(ref.crc16_beats(beats), ref.crc16_bytes(data))
+
+
+class FieldTest(unittest.TestCase):
+    def test_tables_match_slow_multiply(self):
+        rng = random.Random(3)
+        for _ in range(2000):
+            a = rng.randrange(256)
+            b = rng.randrange(256)
+            self.assertEqual(ref.gf_mul(a, b), slow_gf_mul(a, b))
+
+    def test_alpha(self):
+        self.assertEqual(ref.gf_pow(8), 0x1D)
+        self.assertEqual(ref.gf_pow(255), 1)
+        self.assertEqual(len({ref.gf_pow(power) for power in range(255)}), 255)
+
+    def test_generator(self):
+        self.assertEqual(ref.RS_GENERATOR, [0x01, 0x0F, 0x36, 0x78, 0x40])
+        for root in range(4):
+            self.assertEqual(poly_eval(ref.RS_GENERATOR, slow_gf_pow(root)), 0)
+
+
+class RsTest(unittest.TestCase):
+    def codeword(self, data):
+        return data + ref.rs_parity(data)
+
+    def test_zero_syndromes(self):
+        rng = random.Random(11)
+        for _ in range(8):
+            data = [rng.randrange(256) for _ in range(194)]
+            self.assertEqual(ref.rs_syndromes(self.codeword(data)), [0, 0, 0, 0])
+
+    def test_syndromes_by_horner(self):
+        rng = random.Random(12)
+        data = [rng.randrange(256) for _ in range(194)]
+        codeword = self.codeword(data)
+        for root in range(4):
+            self.assertEqual(poly_eval(codeword, slow_gf_pow(root)), 0)
+
+    def test_error_is_seen(self):
+        rng = random.Random(13)
+        data = [rng.randrange(256) for _ in range(194)]
+        codeword = self.codeword(data)
+        for position in (0, 97, 193, 194, 197):
+            bad = list(codeword)
+            bad[position] ^= 0x40
+            self.assertNotEqual(ref.rs_syndromes(bad), [0, 0, 0, 0])
+
+    def test_zero_data(self):
+        self.assertEqual(ref.rs_parity([0] * 194), [0, 0, 0, 0])
+
+    def test_last_symbol_gives_generator(self):
+        # m(x) = 1 makes the remainder of x^4 mod g(x), the generator's lower terms
+        data = [0] * 193 + [1]
+        self.assertEqual(ref.rs_parity(data), ref.RS_GENERATOR[1:])
+
+
+class ScramblerTest(unittest.TestCase):
+    def test_seeds(self):
+        self.assertEqual(ref.SCRAMBLER_SEEDS, (0x1DBFBC, 0x0607BB, 0x1EC760, 0x18C0DB))
+
+    def test_first_bits_are_the_seed(self):
+        for seed in ref.SCRAMBLER_SEEDS:
+            mask = ref.Scrambler(seed).keystream(23)
+            expected = 0
+            for i in range(23):
+                expected |= ((seed >> (22 - i)) & 1) << i
+            self.assertEqual(mask, expected)
+
+    def test_polynomial(self):
+        # x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1 as a recurrence on the output bits
+        mask = ref.Scrambler(ref.SCRAMBLER_SEEDS[0]).keystream(2000)
+        bits = [(mask >> i) & 1 for i in range(2000)]
+        for n in range(2000 - 23):
+            expected = bits[n] ^ bits[n + 2] ^ bits[n + 5] ^ bits[n + 8] ^ bits[n + 16] ^ bits[n + 21]
+            self.assertEqual(bits[n + 23], expected)
+
+    def test_lanes_differ(self):
+        masks = {ref.Scrambler(seed).keystream() for seed in ref.SCRAMBLER_SEEDS}
+        self.assertEqual(len(masks), 4)
+
+    def test_state_runs_on(self):
+        one = ref.Scrambler(ref.SCRAMBLER_SEEDS[2])
+        two = ref.Scrambler(ref.SCRAMBLER_SEEDS[2])
+        joined = one.keystream(128) | one.keystream(128) << 128
+        self.assertEqual(two.keystream(256), joined)
+
+
+class PackerTest(unittest.TestCase):
+    def test_full_segment(self):
+        rng = random.Random(21)
+        beats = [rng.getrandbits(120) for _ in range(128)]
+        rows = ref.pack_segment(beats)
+        self.assertEqual(len(rows), 30)
+        self.assertTrue(all(row.header == ref.HEADER_DATA for row in rows))
+        self.assertEqual(ref.unpack_segment(rows), beats)
+        lane0 = rows[0].lanes[0]
+        self.assertEqual(lane0 & ref.BEAT_MASK, beats[0])
+        self.assertEqual(lane0 >> 120, beats[1] & 0xFF)
+        self.assertEqual(rows[29].lanes[3] >> 8, beats[127])
+
+    def test_short_segment_is_padded(self):
+        beats = [ref.BEAT_MASK] * 5
+        rows = ref.pack_segment(beats)
+        self.assertEqual(len(rows), 30)
+        self.assertEqual(ref.unpack_segment(rows), beats + [0] * 123)
+
+    def test_control_rows(self):
+        row = ref.su_header_row(0x1234, 0x0567, 0xBEEF, 128, ref.FLAG_REFRESH)
+        self.assertEqual(row.header, ref.HEADER_CONTROL)
+        self.assertEqual(len(set(row.lanes)), 1)
+        self.assertEqual(row.lanes[0], 0x80_BEEF_0567_1234_02_02)
+        self.assertEqual(ref.frame_end_row(7, 8000).lanes[0], 0x1F40_0007_0003)
+        self.assertEqual(ref.fill_row().lanes[0], 0)
+
+
+class LineTest(unittest.TestCase):
+    def rows(self):
+        rng = random.Random(31)
+        beats = [rng.getrandbits(120) for _ in range(128)]
+        rows = [ref.frame_start_row(3)] + ref.segment_rows(3, 0, beats)
+        rows += [ref.frame_end_row(3, 1)] + [ref.fill_row()] * 15
+        return rows
+
+    def test_round_trip(self):
+        rows = self.rows()
+        stream = ref.phy_words(rows)
+        self.assertEqual(ref.decode_line(ref.split_phy_words(stream)), rows)
+
+    def test_frame_and_group_positions(self):
+        rows = self.rows()
+        lanes = ref.line_words(rows)
+        words = lanes[1]
+        self.assertEqual(len(words), 2 * 198 + 8)
+        self.assertEqual(words[0], 0x33CC)
+        # group 5 starts at data word 165 and runs on past the parity of frame 0
+        self.assertEqual(words[165] & 0xF, ref.HEADER_DATA)
+        data = ref.data_words(rows)[1]
+        self.assertEqual(words[194:198], ref.add_parity(data[:194])[194:198])
+        self.assertEqual(words[198:202], data[194:198])
+        self.assertEqual(words[198 + 194 + 4:], data[388:])
+
+    def test_idle_group_keeps_the_scrambler(self):
+        with_idle = [ref.fill_row()] * 4 + [ref.idle_row()] * 4 + [ref.fill_row()] * 4
+        without = [ref.fill_row()] * 8
+        idle_words = ref.data_words(with_idle)[0]
+        plain_words = ref.data_words(without)[0]
+        self.assertEqual(idle_words[33], 0xFFFF)
+        self.assertEqual(idle_words[34:66], [0] * 32)
+        self.assertEqual(idle_words[66:], plain_words[33:])
+
+    def test_idle_must_fill_a_group(self):
+        with self.assertRaises(ValueError):
+            ref.line_words([ref.fill_row()] * 3 + [ref.idle_row()])
+
+    def test_phy_word_order(self):
+        rows = self.rows()
+        lanes = ref.line_words(rows)
+        stream = ref.phy_words(rows)
+        for lane in range(4):
+            word = (stream[0] >> (32 * lane)) & 0xFFFFFFFF
+            self.assertEqual(word, lanes[lane][1] << 16 | lanes[lane][0])
+
+    def test_parity_error_is_seen(self):
+        stream = ref.phy_words(self.rows())
+        stream[10] ^= 1 << 40
+        with self.assertRaises(ValueError):
+            ref.decode_line(ref.split_phy_words(stream))
+
+
+class VectorTest(unittest.TestCase):
+    def test_vectors_are_current(self):
+        self.assertEqual(gen_vectors.stale_files(), [])
+
+
+if __name__ == "__main__":
+    unittest.main()
