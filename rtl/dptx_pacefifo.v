@@ -1,0 +1,71 @@
+// Pacing FIFO of one lane: PACE_DEPTH blocks of {header, payload} in flops and the
+// serializer that sends them as 16-bit lane words. The serializer copies a block at
+// its first payload word, which frees the entry, and sends the other seven words
+// from its own register. Pointers and slot decisions come from the line control.
+module dptx_pacefifo #(
+  parameter PACE_DEPTH = 8
+) (
+  input  wire                  lclk,
+
+  input  wire [PACE_DEPTH-1:0] write_sel,
+  input  wire [131:0]          write_block,
+
+  input  wire [PACE_DEPTH-1:0] head_sel,
+  input  wire                  lane_hdr,
+  input  wire                  lane_load,
+  input  wire                  lane_shift,
+  input  wire                  lane_idle_hdr,
+  output reg  [15:0]           word
+);
+
+  reg [131:0] entry [0:PACE_DEPTH-1];
+  reg [111:0] serial;
+
+  reg [127:0] head_payload;
+  reg [15:0]  header_word;
+
+  integer i;
+  integer k;
+
+  // entry writes
+  always @(posedge lclk) begin
+    for (i = 0; i < PACE_DEPTH; i = i + 1) begin
+      if (write_sel[i]) begin
+        entry[i] <= write_block;
+      end
+    end
+  end
+
+  // head block and the headers of the next four
+  always @(*) begin
+    head_payload = 128'd0;
+    header_word  = 16'd0;
+    for (i = 0; i < PACE_DEPTH; i = i + 1) begin
+      head_payload = head_payload | (entry[i][127:0] & {128{head_sel[i]}});
+      for (k = 0; k < 4; k = k + 1) begin
+        header_word[4*k +: 4] = header_word[4*k +: 4] |
+                                (entry[(i + k) % PACE_DEPTH][131:128] & {4{head_sel[i]}});
+      end
+    end
+  end
+
+  // lane word and serializer
+  always @(posedge lclk) begin
+    if (lane_hdr) begin
+      word <= header_word;
+    end else if (lane_load) begin
+      word <= head_payload[15:0];
+    end else if (lane_shift) begin
+      word <= serial[15:0];
+    end else begin
+      word <= {16{lane_idle_hdr}};
+    end
+
+    if (lane_load) begin
+      serial <= head_payload[127:16];
+    end else if (lane_shift) begin
+      serial <= {16'd0, serial[111:16]};
+    end
+  end
+
+endmodule
