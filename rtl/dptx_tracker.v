@@ -1,0 +1,460 @@
+// Replay tracker: decides for each full slot whether its segment is sent, and
+// keeps the signature store. A slot takes its segment index, frame number and
+// refresh phase in the index stage, then reads, compares and writes back its
+// store row in four stages, with the write stage forwarded to the two younger
+// ones. Decided slots become framer jobs, or are released here when they get none.
+module dptx_tracker (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         pxrst_n,
+
+  // full slots from the segment buffer
+  input  wire         full_valid,
+  input  wire         full_slot,
+  input  wire [7:0]   full_beats,
+  input  wire         full_sof,
+  input  wire         full_eof,
+  input  wire [15:0]  full_crc,
+  output wire [1:0]   release_mask,
+
+  // framer jobs
+  output wire         job_valid,
+  input  wire         job_ready,
+  output wire         job_slot,
+  output wire         job_send,
+  output wire [15:0]  job_seg,
+  output wire [7:0]   job_beats,
+  output wire [15:0]  job_crc,
+  output wire         job_sof,
+  output wire         job_eof,
+  output wire [15:0]  job_frame,
+  output wire         job_refresh,
+  output wire         job_sendall,
+  input  wire [1:0]   slot_release,
+
+  // registers
+  input  wire         cfg_link_en,
+  input  wire [13:0]  cfg_refresh,
+  input  wire         sendall_toggle,
+  input  wire         link_up,
+  output wire         ev_seg_sent,
+  output wire         ev_seg_skip,
+  output wire         ev_oversize,
+  output wire         ev_slot_drop,
+  output wire         st_sendall_armed,
+  output wire         st_sendall_run,
+  output wire [15:0]  frame_num
+);
+
+  localparam [1:0] KIND_DROP = 2'd0;
+  localparam [1:0] KIND_HOLD = 2'd1;
+  localparam [1:0] KIND_OVER = 2'd2;
+  localparam [1:0] KIND_RMW  = 2'd3;
+
+  // slot queue
+  reg        q_slot  [0:1];
+  reg [7:0]  q_beats [0:1];
+  reg        q_sof   [0:1];
+  reg        q_eof   [0:1];
+  reg [15:0] q_crc   [0:1];
+  reg [1:0]  q_count;
+  reg        q_wr;
+  reg        q_rd;
+
+  wire        head_valid = (q_count != 2'd0);
+  wire        head_slot  = q_slot[q_rd];
+  wire [7:0]  head_beats = q_beats[q_rd];
+  wire        head_sof   = q_sof[q_rd];
+  wire        head_eof   = q_eof[q_rd];
+  wire [15:0] head_crc   = q_crc[q_rd];
+
+  wire s0_take;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      q_count <= 2'd0;
+      q_wr    <= 1'b0;
+      q_rd    <= 1'b0;
+    end else begin
+      q_count <= q_count + {1'b0, full_valid} - {1'b0, s0_take};
+      q_wr    <= q_wr ^ full_valid;
+      q_rd    <= q_rd ^ s0_take;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (full_valid) begin
+      q_slot[q_wr]  <= full_slot;
+      q_beats[q_wr] <= full_beats;
+      q_sof[q_wr]   <= full_sof;
+      q_eof[q_wr]   <= full_eof;
+      q_crc[q_wr]   <= full_crc;
+    end
+  end
+
+  // frame state
+  reg        in_frame;
+  reg        over_frame;
+  reg [15:0] seg_count;
+  reg [15:0] frame;
+  reg [13:0] refresh_n;
+  reg [13:0] seg_phase;
+  reg [13:0] frame_phase;
+  reg        armed;
+  reg        running;
+  reg        dirty;
+  reg        toggle_seen;
+
+  // frame phase: (frame + 1) mod N, one quotient bit a cycle
+  reg        div_busy;
+  reg        div_done;
+  reg [3:0]  div_step;
+  reg [15:0] div_dividend;
+  reg [13:0] div_rem;
+  reg [13:0] div_n;
+
+  wire        head_hold  = ~cfg_link_en;
+  wire        head_drop  = ~head_hold & ~in_frame & ~head_sof;
+  wire        head_frame = ~head_hold & ~head_drop;
+  wire        div_start  = head_valid & head_frame & head_sof & ~div_busy & ~div_done;
+  wire [14:0] div_shift  = {div_rem, div_dividend[15]};
+  wire        div_fits   = (div_shift >= {1'b0, div_n});
+  wire [13:0] div_diff   = div_shift[13:0] - div_n;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      div_busy <= 1'b0;
+      div_done <= 1'b0;
+    end else if (div_start) begin
+      div_busy <= 1'b1;
+    end else if (div_busy) begin
+      if (div_step == 4'd15) begin
+        div_busy <= 1'b0;
+        div_done <= 1'b1;
+      end
+    end else if (s0_take & head_sof) begin
+      div_done <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (div_start) begin
+      div_step     <= 4'd0;
+      div_dividend <= frame + 16'd1;
+      div_rem      <= 14'd0;
+      div_n        <= cfg_refresh;
+    end else if (div_busy) begin
+      div_step     <= div_step + 4'd1;
+      div_dividend <= {div_dividend[14:0], 1'b0};
+      div_rem      <= div_fits ? div_diff : div_shift[13:0];
+    end
+  end
+
+  // index stage
+  wire s1_free;
+
+  assign s0_take = head_valid & s1_free & (~head_frame | ~head_sof | div_done);
+
+  wire        take_frame = s0_take & head_frame;
+  wire [15:0] cur_seg    = head_sof ? 16'd0 : seg_count;
+  wire        cur_over   = ~head_sof & (over_frame | (seg_count[15:13] != 3'd0));
+  wire [13:0] cur_n      = head_sof ? div_n : refresh_n;
+  wire [13:0] cur_phase  = head_sof ? 14'd0 : seg_phase;
+  wire [13:0] cur_fphase = head_sof ? div_rem : frame_phase;
+  wire [15:0] cur_frame  = head_sof ? frame + 16'd1 : frame;
+  wire        cur_hit    = (cur_n != 14'd0) & (cur_phase == cur_fphase);
+  wire [13:0] next_phase = (cur_phase + 14'd1 == cur_n) ? 14'd0 : cur_phase + 14'd1;
+
+  wire toggle_change = (sendall_toggle != toggle_seen);
+  wire cause         = ~pxrst_n | toggle_change | ~link_up | ~cfg_link_en | (take_frame & cur_over);
+  wire cur_run       = head_sof ? armed : running;
+  wire cur_dirty     = (head_sof ? 1'b0 : dirty) | cause;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame    <= 1'b0;
+      over_frame  <= 1'b0;
+      seg_count   <= 16'd0;
+      frame       <= 16'd0;
+      refresh_n   <= 14'd0;
+      seg_phase   <= 14'd0;
+      frame_phase <= 14'd0;
+      armed       <= 1'b1;
+      running     <= 1'b0;
+      dirty       <= 1'b0;
+      toggle_seen <= sendall_toggle;
+    end else begin
+      toggle_seen <= sendall_toggle;
+
+      if (take_frame) begin
+        in_frame    <= ~head_eof;
+        over_frame  <= cur_over;
+        seg_count   <= cur_seg + 16'd1;
+        frame       <= cur_frame;
+        refresh_n   <= cur_n;
+        seg_phase   <= next_phase;
+        frame_phase <= cur_fphase;
+      end else if (s0_take & head_hold) begin
+        in_frame    <= 1'b0;
+      end
+
+      // send-all clears only after a clean frame
+      if (take_frame & head_eof) begin
+        armed   <= ~(cur_run & ~cur_dirty) & (armed | cause);
+        running <= 1'b0;
+        dirty   <= 1'b0;
+      end else if (take_frame) begin
+        armed   <= armed | cause;
+        running <= cur_run;
+        dirty   <= cur_dirty;
+      end else begin
+        armed   <= armed | cause;
+        dirty   <= dirty | cause;
+      end
+
+      // a pixel-side reset waits for the next frame start
+      if (!pxrst_n)
+        in_frame <= 1'b0;
+    end
+  end
+
+  // pipeline stages: 1 read, 2 SRAM output, 3 compare, 4 write
+  reg        s1_valid;
+  reg        s2_valid;
+  reg        s3_valid;
+  reg        s4_valid;
+  reg [1:0]  s1_kind;
+  reg [1:0]  s2_kind;
+  reg [1:0]  s3_kind;
+  reg [1:0]  s4_kind;
+  reg        s1_slot,    s2_slot,    s3_slot,    s4_slot;
+  reg [7:0]  s1_beats,   s2_beats,   s3_beats,   s4_beats;
+  reg        s1_sof,     s2_sof,     s3_sof,     s4_sof;
+  reg        s1_eof,     s2_eof,     s3_eof,     s4_eof;
+  reg [15:0] s1_crc,     s2_crc,     s3_crc,     s4_crc;
+  reg [15:0] s1_seg,     s2_seg,     s3_seg,     s4_seg;
+  reg [15:0] s1_frame,   s2_frame,   s3_frame,   s4_frame;
+  reg        s1_hit,     s2_hit,     s3_hit,     s4_hit;
+  reg        s1_run,     s2_run,     s3_run,     s4_run;
+  reg        s4_send;
+  reg [127:0] s3_row;
+  reg [127:0] s4_row;
+
+  // signature store: SRAM s[12:11], row s[10:3], lane s[2:0]
+  wire [1:0] s1_sram = s1_seg[12:11];
+  wire [7:0] s1_addr = s1_seg[10:3];
+  wire [1:0] s2_sram = s2_seg[12:11];
+  wire [7:0] s2_addr = s2_seg[10:3];
+  wire [1:0] s3_sram = s3_seg[12:11];
+  wire [7:0] s3_addr = s3_seg[10:3];
+  wire [2:0] s3_lane = s3_seg[2:0];
+  wire [1:0] s4_sram = s4_seg[12:11];
+  wire [7:0] s4_addr = s4_seg[10:3];
+
+  wire s4_write   = s4_valid & (s4_kind == KIND_RMW);
+  wire s1_read    = s1_valid & (s1_kind == KIND_RMW);
+  wire s1_blocked = s1_read & s4_write & (s4_sram == s1_sram);
+  wire s1_move    = s1_valid & ~s1_blocked;
+  wire s2_rmw     = s2_valid & (s2_kind == KIND_RMW);
+  wire s3_rmw     = s3_valid & (s3_kind == KIND_RMW);
+
+  assign s1_free = ~s1_valid | s1_move;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      if (s1_free)
+        s1_valid <= s0_take;
+      s2_valid <= s1_move;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s0_take & s1_free) begin
+      s1_kind  <= head_hold ? KIND_HOLD : (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
+      s1_slot  <= head_slot;
+      s1_beats <= head_beats;
+      s1_sof   <= head_sof;
+      s1_eof   <= head_eof;
+      s1_crc   <= head_crc;
+      s1_seg   <= cur_seg;
+      s1_frame <= cur_frame;
+      s1_hit   <= cur_hit;
+      s1_run   <= cur_run;
+    end
+
+    s2_kind  <= s1_kind;
+    s2_slot  <= s1_slot;
+    s2_beats <= s1_beats;
+    s2_sof   <= s1_sof;
+    s2_eof   <= s1_eof;
+    s2_crc   <= s1_crc;
+    s2_seg   <= s1_seg;
+    s2_frame <= s1_frame;
+    s2_hit   <= s1_hit;
+    s2_run   <= s1_run;
+
+    s3_kind  <= s2_kind;
+    s3_slot  <= s2_slot;
+    s3_beats <= s2_beats;
+    s3_sof   <= s2_sof;
+    s3_eof   <= s2_eof;
+    s3_crc   <= s2_crc;
+    s3_seg   <= s2_seg;
+    s3_frame <= s2_frame;
+    s3_hit   <= s2_hit;
+    s3_run   <= s2_run;
+
+    s4_kind  <= s3_kind;
+    s4_slot  <= s3_slot;
+    s4_beats <= s3_beats;
+    s4_sof   <= s3_sof;
+    s4_eof   <= s3_eof;
+    s4_crc   <= s3_crc;
+    s4_seg   <= s3_seg;
+    s4_frame <= s3_frame;
+    s4_hit   <= s3_hit;
+    s4_run   <= s3_run;
+  end
+
+  // signature SRAMs
+  wire [127:0] sig_rdata [0:3];
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_sig
+      wire sel_write = s4_write & (s4_sram == k);
+      wire sel_read  = s1_read & ~s1_blocked & (s1_sram == k);
+
+      dptx_sram_sig u_sig (
+        .clk   (clk),
+        .ce    (sel_write | sel_read),
+        .we    (sel_write),
+        .addr  (sel_write ? s4_addr : s1_addr),
+        .wdata (s4_row),
+        .rdata (sig_rdata[k])
+      );
+    end
+  endgenerate
+
+  // SRAM output register, forwarded from two stages ahead
+  wire fwd_into_s3 = s2_rmw & s4_write & (s4_sram == s2_sram) & (s4_addr == s2_addr);
+
+  always @(posedge clk) begin
+    if (s2_rmw)
+      s3_row <= fwd_into_s3 ? s4_row : sig_rdata[s2_sram];
+  end
+
+  // compare, forwarded from one stage ahead
+  wire         fwd_at_s3  = s3_rmw & s4_write & (s4_sram == s3_sram) & (s4_addr == s3_addr);
+  wire [127:0] row_now    = fwd_at_s3 ? s4_row : s3_row;
+  wire [15:0]  stored_crc = row_now[16*s3_lane +: 16];
+  wire         changed    = (stored_crc != s3_crc);
+  wire         s3_send    = (s3_kind == KIND_OVER) | (s3_run | s3_hit | changed);
+
+  reg [127:0] row_merged;
+  integer lane;
+
+  always @(*) begin
+    row_merged = row_now;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      if (s3_lane == lane[2:0])
+        row_merged[16*lane +: 16] = s3_crc;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s3_rmw)
+      s4_row <= row_merged;
+    if (s3_valid)
+      s4_send <= s3_send;
+  end
+
+  // release of slots that never reach the framer
+  reg [1:0] own_release;
+
+  wire s4_release = s4_valid & ((s4_kind == KIND_DROP) | (s4_kind == KIND_HOLD));
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      own_release <= 2'b00;
+    else
+      own_release <= s4_release ? (s4_slot ? 2'b10 : 2'b01) : 2'b00;
+  end
+
+  assign release_mask = own_release | slot_release;
+
+  // job queue
+  reg        j_slot    [0:1];
+  reg        j_send    [0:1];
+  reg [15:0] j_seg     [0:1];
+  reg [7:0]  j_beats   [0:1];
+  reg [15:0] j_crc     [0:1];
+  reg        j_sof     [0:1];
+  reg        j_eof     [0:1];
+  reg [15:0] j_frame   [0:1];
+  reg        j_refresh [0:1];
+  reg        j_sendall [0:1];
+  reg [1:0]  j_count;
+  reg        j_wr;
+  reg        j_rd;
+
+  wire j_push = s4_valid & ((s4_kind == KIND_OVER) | (s4_kind == KIND_RMW));
+  wire j_pop  = job_valid & job_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      j_count <= 2'd0;
+      j_wr    <= 1'b0;
+      j_rd    <= 1'b0;
+    end else begin
+      j_count <= j_count + {1'b0, j_push} - {1'b0, j_pop};
+      j_wr    <= j_wr ^ j_push;
+      j_rd    <= j_rd ^ j_pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (j_push) begin
+      j_slot[j_wr]    <= s4_slot;
+      j_send[j_wr]    <= s4_send;
+      j_seg[j_wr]     <= s4_seg;
+      j_beats[j_wr]   <= s4_beats;
+      j_crc[j_wr]     <= s4_crc;
+      j_sof[j_wr]     <= s4_sof;
+      j_eof[j_wr]     <= s4_eof;
+      j_frame[j_wr]   <= s4_frame;
+      j_refresh[j_wr] <= s4_hit;
+      j_sendall[j_wr] <= s4_run;
+    end
+  end
+
+  assign job_valid   = (j_count != 2'd0);
+  assign job_slot    = j_slot[j_rd];
+  assign job_send    = j_send[j_rd];
+  assign job_seg     = j_seg[j_rd];
+  assign job_beats   = j_beats[j_rd];
+  assign job_crc     = j_crc[j_rd];
+  assign job_sof     = j_sof[j_rd];
+  assign job_eof     = j_eof[j_rd];
+  assign job_frame   = j_frame[j_rd];
+  assign job_refresh = j_refresh[j_rd];
+  assign job_sendall = j_sendall[j_rd];
+
+  // events and status
+  assign ev_seg_sent  = j_push & s4_send;
+  assign ev_seg_skip  = j_push & ~s4_send;
+  assign ev_oversize  = s4_valid & (s4_kind == KIND_OVER);
+  assign ev_slot_drop = s4_valid & (s4_kind == KIND_DROP);
+
+  assign st_sendall_armed = armed;
+  assign st_sendall_run   = running;
+  assign frame_num        = frame;
+
+endmodule
