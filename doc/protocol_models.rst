@@ -99,53 +99,75 @@ Segment signature pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``models/sigpipe.m`` models the tracker's read-modify-write of the signature
-store cycle by cycle. The store is cut down to 2 SRAMs of 2 rows of 2
+store cycle by cycle, with the stages, registers and conditions of
+``dptx_tracker``. The store is cut down to 2 SRAMs of 2 rows of 2
 signatures, and a signature to one bit. Segment ``s`` maps as in Memories,
 with ``s[0]`` standing for the signature in the row, ``s[1]`` for the row and
-``s[2]`` for the SRAM. Segment 8 stands for every segment above 8191. One
-segment may enter in every cycle, either the next one of the frame or
-segment 0 of a new frame, which gives back-to-back segments in one row, in
-neighbouring rows and in the same row of the other SRAM.
+``s[2]`` for the SRAM. Segment 8 stands for every slot that leaves the store
+alone: segments above 8191, and dropped and held slots. One slot may enter
+in every cycle in which the read stage is free, either the next segment of
+the frame or segment 0 of a new frame, which gives back-to-back segments in
+one row, in neighbouring rows and in the same row of the other SRAM.
 
-The pipeline has three stages. In the read stage the segment reads row
-``s[10:3]`` of SRAM ``s[12:11]``. In the compare stage, one cycle later, the
-row comes from ``rd_out`` of that SRAM, unless the write stage holds a write
-to the same SRAM and row, whose merged row is then taken instead. The stage
-compares signature ``s[2:0]`` with the CRC, decides, and replaces the
-signature. In the write stage the merged row is written back.
+The pipeline has four stages.
+
+#. Read: the segment reads row ``s[10:3]`` of SRAM ``s[12:11]``.
+#. SRAM output: the row on ``rd_out`` of that SRAM is registered, unless the
+   write stage holds a write to the same SRAM and row, whose merged row is
+   registered instead.
+#. Compare: the registered row, or the write stage's merged row if that
+   stage writes the same SRAM and row, gives signature ``s[2:0]``. The stage
+   compares it with the CRC, decides, and replaces the signature.
+#. Write: the merged row is written back.
 
 The model checks that every decision uses the signature of the segment's last
 write in program order, that every row written back holds the last CRC of
 both of its segments, that an idle store holds the last CRC of every segment,
-that the SRAM sees one access per cycle, and that the pipeline cannot get
-stuck and always drains.
+that an SRAM sees one access per cycle, and that the pipeline cannot get stuck
+and always drains.
 
 Decisions
 ^^^^^^^^^
 
-#. The write stage is the only forwarding source. The forward compares
-   ``s[12:3]`` (SRAM and row) of the compare and write stages, qualified by the
-   write stage's valid and write enable. A forward is needed only when two
-   segments enter in consecutive cycles.
+#. The write stage is the only forwarding source, and it forwards into the
+   SRAM output register and into the compare stage. Each forward compares
+   ``s[12:3]`` (SRAM and row) of the write stage and the receiving stage,
+   qualified by the write stage's valid and its use of the store. A segment
+   that reads one cycle behind another of the same row takes that row in the
+   compare stage, and one that reads two cycles behind takes it into the
+   output register. Both forwards can act in one cycle, for two segments
+   behind the same write.
 #. The read stage stalls while the write stage writes the same SRAM
    (``s[12:11]`` equal), because the SRAM has a single port. This is the only
-   stall. The compare stage gets a bubble, and the stalled read comes after
-   the write, so it needs no forward.
-#. Segments above 8191 pass through all three stages without an SRAM access.
-   They never stall a read and are never forwarded.
+   stall. Stages 2 to 4 never stall, and stage 2 gets a bubble. Nothing enters
+   stage 2 while the read waits, so it waits at most three cycles, and the
+   read that follows the write needs no forward from it.
+#. Segments above 8191, and dropped and held slots, pass through all four
+   stages without an SRAM access. They never stall a read and are never
+   forwarded.
 #. The pipeline never waits for the framer. The decision goes into the
-   tracker's queue entry, which waits for ``job_ready`` on its own.
-#. ``rd_out`` is used only in the cycle after the read, so no read data is
-   held.
+   tracker's job queue, which waits for ``job_ready`` on its own.
+#. ``rd_out`` is registered in the cycle after the read, so the macro need
+   not hold it. A write cycle also returns the old row on ``rd_out``, and no
+   stage takes it.
 
 Size and what the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The model leaves out send-all, refresh and the frame number, which change
-the decision but not the row written. The store starts at zero, because the
-checks compare equality only and any contents can be written in. Eight
-segments in two SRAMs are the smallest store in which rows and SRAMs both
-collide.
+the decision but not the row written, the slot and job queues, and the link
+reset, after which send-all sends a whole frame and writes every signature.
+The store starts at zero, because the checks compare equality only and any
+contents can be written in. Eight segments in two SRAMs are the smallest
+store in which rows and SRAMs both collide. Fields of empty stages, and
+registers that the RTL holds but no stage uses, are undefined, among them
+``rd_out`` outside the cycle after a read.
+
+In the design segment 0 of a frame waits for the frame phase division, and
+the two slots keep at most two segments in the tracker. The model assumes
+neither. Its rows of two signatures cannot hold three segments of one frame,
+as the design's rows of eight can, and segment 0 of a new frame right behind
+the last segments stands in for those orders.
 
 Runs
 ~~~~
@@ -161,21 +183,30 @@ slot       1,045,864  76 s          ingest waits, both slots held,
                                     framer sends through a pixel reset,
                                     ingest writes as a link reset starts,
                                     a late toggle sample
-sigpipe    138,752    2 s           read stall, row forward, same row in
-                                    the other SRAM behind a write
+sigpipe    721,152    30 s          read stall, forward into the output
+                                    register, forward into the compare
+                                    stage, both forwards in one cycle,
+                                    same row in the other SRAM behind a
+                                    write
 ========== ========== ============= ====================================
 
 The slot model takes 14 s to explore its states and the rest to prove that
-``px_ready`` can return. Both models passed at the sizes above.
+``px_ready`` can return. The signature model takes 5 s to explore its states
+and the rest to prove that the pipeline drains. Both models passed at the
+sizes above.
 
 Cases found
 ~~~~~~~~~~~
 
 Each case below is a counterexample that the checker found in a variant of a
-model with one rule changed, and each is a testbench case. S6 was found in a
-first version of the slot model and fixed in the design as decision 7.
-The synchronizer cases need a testbench model of ``dptx_sync2`` that can
-delay a change by one cycle.
+model with one rule changed, and each that the design can produce is a
+testbench case. S6 was found in a first version of the slot model and fixed
+in the design as decision 7. The synchronizer cases need a testbench model of
+``dptx_sync2`` that can delay a change by one cycle. For P1 to P3 the checker
+also ran with segment 0 of a new frame entering only an empty pipeline, as in
+the design, and the orders below come from those runs. P4 needs segment 0 of
+a new frame right behind segment 4, which the frame phase division prevents,
+so it has no testbench case.
 
 ==== ================================ ===============================================
 Case Change                           Counterexample
@@ -207,14 +238,23 @@ S6   ingest's reset clears the        ``pxrst_n`` falls right after slot 0 close
      descriptors                      The link half announces slot 0 before
                                       ``l_pxrst_n`` arrives and reads a cleared
                                       descriptor.
-P1   no forward                       Segment 1 (CRC 1) is followed at once by
-                                      segment 0 of a new frame. Segment 0's read
-                                      misses segment 1's pending write, and the row
-                                      written back restores segment 1's old CRC.
-P2   no read stall                    Segments 0, 1 and 2 enter back to back. The
-                                      read of segment 2 falls in the cycle in which
-                                      segment 0 is written to the same SRAM.
-P3   forward compares the row within  Segment 5 (SRAM 1, row 0) is followed at once
-     the SRAM only                    by segment 0 (SRAM 0, row 0). Segment 0 takes
-                                      SRAM 1's row and decides on a wrong signature.
+P1   no forward into the compare      Segment 0 (CRC 1) is followed at once by
+     stage                            segment 1. Segment 1 reaches the compare stage
+                                      with the row read before segment 0's write,
+                                      and the row it writes back restores segment
+                                      0's old CRC. With segment 0 of a new frame in
+                                      place of segment 1, the decision is stale.
+P2   no forward into the SRAM output  Segment 0 (CRC 1) is followed by an empty
+     register                         cycle and segment 1. Segment 1 registers the
+                                      SRAM's row while segment 0 is in the write
+                                      stage, and the row it writes back restores
+                                      segment 0's old CRC.
+P3   no read stall                    Segment 0 is followed by two empty cycles and
+                                      segment 1. The read of segment 1 falls in the
+                                      cycle in which segment 0 is written to the
+                                      same SRAM.
+P4   forward compares the row within  Segment 4 (SRAM 1, row 0, CRC 1) is followed
+     the SRAM only                    at once by segment 0 of a new frame (SRAM 0,
+                                      row 0). Segment 0 takes SRAM 1's row from the
+                                      write stage and decides on a wrong signature.
 ==== ================================ ===============================================

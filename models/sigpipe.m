@@ -1,8 +1,10 @@
 -- Tracker signature read-modify-write pipeline, one rule per lclk cycle
 --
+-- Stages as in dptx_tracker: 1 read, 2 SRAM output, 3 compare, 4 write.
 -- Store cut down to 2 SRAMs of 2 rows of 2 signatures, and a CRC of one bit.
--- Segment s maps as in the design, with s[0] the signature in the row, s[1]
--- the row and s[2] the SRAM. Segment 8 stands for every s above 8191.
+-- Segment s maps as in the design, with s[0] the lane, s[1] the row and s[2]
+-- the SRAM. Segment 8 stands for every slot that leaves the store alone:
+-- segments above 8191, and dropped and held slots.
 
 const
   SEGS: 8;
@@ -10,8 +12,10 @@ const
 type
   seg_t: 0..SEGS;
   crc_t: 0..1;
-  addr_t: 0..3;
-  row_t: array [0..1] of crc_t;
+  sram_t: 0..1;
+  addr_t: 0..1;
+  lane_t: 0..1;
+  row_t: array [lane_t] of crc_t;
 
   stage_t: record
     v: boolean;
@@ -19,170 +23,247 @@ type
     crc: crc_t;
   end;
 
-  write_t: record
-    v: boolean;
-    seg: seg_t;
-    we: boolean;
-    row: row_t;
-  end;
-
 var
-  mem: array [addr_t] of row_t;
-  rd_out: row_t;
+  mem: array [sram_t] of array [addr_t] of row_t;
+  rdata: array [sram_t] of row_t;  -- macro output
   last: seg_t;
-  rd: stage_t;
-  cmp: stage_t;
-  wr: write_t;
+  s1: stage_t;
+  s2: stage_t;
+  s3: stage_t;
+  s4: stage_t;
+  s3_row: row_t;
+  s4_row: row_t;
 
   -- signatures in program order, no hardware
   arch: array [0..SEGS - 1] of crc_t;
 
-function stored(s: seg_t): boolean;
-begin
-  return s < SEGS;
-end;
-
-function row_of(s: seg_t): addr_t;
-begin
-  return s / 2;
-end;
-
-function sram_of(s: seg_t): 0..1;
+-- segment fields
+function sram_of(s: seg_t): sram_t;
 begin
   return s / 4;
 end;
 
+function addr_of(s: seg_t): addr_t;
+begin
+  return s / 2 % 2;
+end;
+
+function lane_of(s: seg_t): lane_t;
+begin
+  return s % 2;
+end;
+
+-- KIND_RMW
+function rmw(st: stage_t): boolean;
+begin
+  return st.v & st.seg < SEGS;
+end;
+
+function same_row(a: seg_t; b: seg_t): boolean;
+begin
+  return sram_of(a) = sram_of(b) & addr_of(a) = addr_of(b);
+end;
+
+-- the RTL's wires
+function s4_write(): boolean;
+begin
+  return rmw(s4);
+end;
+
+function s1_read(): boolean;
+begin
+  return rmw(s1);
+end;
+
+function s1_blocked(): boolean;
+begin
+  return s1_read() & s4_write() & sram_of(s4.seg) = sram_of(s1.seg);
+end;
+
+function s1_move(): boolean;
+begin
+  return s1.v & !s1_blocked();
+end;
+
+function fwd_into_s3(): boolean;
+begin
+  return rmw(s2) & s4_write() & same_row(s4.seg, s2.seg);
+end;
+
+function fwd_at_s3(): boolean;
+begin
+  return rmw(s3) & s4_write() & same_row(s4.seg, s3.seg);
+end;
+
 function idle(): boolean;
 begin
-  return !rd.v & !cmp.v & !wr.v;
+  return !s1.v & !s2.v & !s3.v & !s4.v;
+end;
+
+procedure bubble(var st: stage_t);
+begin
+  st.v := false;
+  undefine st.seg;
+  undefine st.crc;
 end;
 
 startstate "power-up"
 begin
-  for a: addr_t do
-    for k: 0..1 do
-      mem[a][k] := 0;
+  for k: sram_t do
+    for a: addr_t do
+      for l: lane_t do
+        mem[k][a][l] := 0;
+      end;
     end;
   end;
   for s: 0..SEGS - 1 do
     arch[s] := 0;
   end;
-  undefine rd_out;
+  undefine rdata;
   last := SEGS;
-  rd.v := false;
-  undefine rd.seg;
-  undefine rd.crc;
-  cmp.v := false;
-  undefine cmp.seg;
-  undefine cmp.crc;
-  wr.v := false;
-  undefine wr.seg;
-  undefine wr.we;
-  undefine wr.row;
+  bubble(s1);
+  bubble(s2);
+  bubble(s3);
+  bubble(s4);
+  undefine s3_row;
+  undefine s4_row;
 end;
 
--- take: 0 no segment, 1 the next segment of the frame, 2 segment 0 of a new frame
+-- take: 0 no slot, 1 the next segment of the frame, 2 segment 0 of a new frame
 
 ruleset take: 0..2; crc: crc_t do
 rule "lclk"
   !(take = 0 & crc = 1)
 ==>
 var
-  stall: boolean;
-  rd_en: boolean;
-  base: row_t;
-  merged: row_t;
-  old: crc_t;
-  next_rd: stage_t;
-  next_cmp: stage_t;
-  next_wr: write_t;
-  next_rd_out: row_t;
+  blocked: boolean;
+  move: boolean;
+  into_s3: boolean;
+  at_s3: boolean;
+  sel_write: boolean;
+  sel_read: boolean;
+  a: addr_t;
+  row_now: row_t;
+  next_rdata: array [sram_t] of row_t;
+  next_s3_row: row_t;
+  next_s4_row: row_t;
+  next_s1: stage_t;
+  next_s2: stage_t;
+  next_s3: stage_t;
+  next_s4: stage_t;
   s: seg_t;
 begin
-  -- read stage: one access per cycle, so a read waits while the write stage
-  -- writes the same SRAM
-  stall := rd.v & stored(rd.seg) & wr.v & wr.we & sram_of(wr.seg) = sram_of(rd.seg);
-  rd_en := rd.v & stored(rd.seg) & !stall;
-  undefine next_rd_out;
-  if rd_en then
-    assert !(wr.v & wr.we & sram_of(wr.seg) = sram_of(rd.seg))
-      "read and write of one SRAM in one cycle";
-    next_rd_out := mem[row_of(rd.seg)];
-  end;
+  blocked := s1_blocked();
+  move := s1_move();
+  into_s3 := fwd_into_s3();
+  at_s3 := fwd_at_s3();
 
   -- write stage
-  if wr.v & wr.we then
-    for k: 0..1 do
-      assert wr.row[k] = arch[row_of(wr.seg) * 2 + k] "store row written with a lost update";
+  if s4_write() then
+    for l: lane_t do
+      assert s4_row[l] = arch[sram_of(s4.seg) * 4 + addr_of(s4.seg) * 2 + l]
+        "store row written with a lost update";
     end;
-    mem[row_of(wr.seg)] := wr.row;
   end;
 
-  -- compare and merge stage, with the pending row forwarded from the write stage
-  undefine next_wr;
-  next_wr.v := false;
-  if cmp.v then
-    next_wr.v := true;
-    next_wr.seg := cmp.seg;
-    next_wr.we := stored(cmp.seg);
-    if stored(cmp.seg) then
-      if wr.v & wr.we & row_of(wr.seg) = row_of(cmp.seg) then
-        base := wr.row;
-      else
-        assert !isundefined(rd_out[0]) "compare stage without read data";
-        base := rd_out;
+  -- SRAMs: one port, and a write also returns the old row
+  next_rdata := rdata;
+  for k: sram_t do
+    sel_write := s4_write() & sram_of(s4.seg) = k;
+    sel_read := s1_read() & !blocked & sram_of(s1.seg) = k;
+    assert !(sel_write & sel_read) "read and write of one SRAM in one cycle";
+    if sel_write | sel_read then
+      a := sel_write ? addr_of(s4.seg) : addr_of(s1.seg);
+      next_rdata[k] := mem[k][a];
+      if sel_write then
+        mem[k][a] := s4_row;
       end;
-      old := base[cmp.seg % 2];
-      assert old = arch[cmp.seg] "decision on a stale signature";
-      merged := base;
-      merged[cmp.seg % 2] := cmp.crc;
-      next_wr.row := merged;
-      arch[cmp.seg] := cmp.crc;
     end;
   end;
 
-  -- advance
-  undefine next_cmp;
-  next_cmp.v := false;
-  if rd.v & !stall then
-    next_cmp := rd;
+  -- SRAM output register, forwarded from the write stage
+  undefine next_s3_row;
+  if rmw(s2) then
+    if into_s3 then
+      next_s3_row := s4_row;
+    else
+      assert !isundefined(rdata[sram_of(s2.seg)][0]) "SRAM output without a read";
+      next_s3_row := rdata[sram_of(s2.seg)];
+    end;
   end;
-  next_rd := rd;
-  if !rd.v | !stall then
-    undefine next_rd;
-    next_rd.v := false;
+
+  -- compare and merge, forwarded from the write stage
+  undefine next_s4_row;
+  if rmw(s3) then
+    if at_s3 then
+      row_now := s4_row;
+    else
+      row_now := s3_row;
+    end;
+    assert row_now[lane_of(s3.seg)] = arch[s3.seg] "decision on a stale signature";
+    next_s4_row := row_now;
+    next_s4_row[lane_of(s3.seg)] := s3.crc;
+    arch[s3.seg] := s3.crc;
+  end;
+
+  -- advance; stages 2 to 4 never stall
+  next_s4 := s3;
+  next_s3 := s2;
+  bubble(next_s2);
+  if move then
+    next_s2 := s1;
+  end;
+  next_s1 := s1;
+  if !s1.v | move then
+    bubble(next_s1);
     if take != 0 then
       if take = 1 then
         s := (last = SEGS) ? SEGS : last + 1;
       else
         s := 0;
       end;
-      next_rd.v := true;
-      next_rd.seg := s;
-      next_rd.crc := crc;
+      next_s1.v := true;
+      next_s1.seg := s;
+      next_s1.crc := crc;
       last := s;
     end;
   end;
 
-  rd := next_rd;
-  cmp := next_cmp;
-  wr := next_wr;
-  rd_out := next_rd_out;
+  s1 := next_s1;
+  s2 := next_s2;
+  s3 := next_s3;
+  s4 := next_s4;
+  s3_row := next_s3_row;
+  s4_row := next_s4_row;
+
+  -- only stage 2 reads the macro output, in the cycle after its read
+  for k: sram_t do
+    if !(rmw(s2) & sram_of(s2.seg) = k) then
+      undefine next_rdata[k];
+    end;
+  end;
+  rdata := next_rdata;
 end;
 end;
 
 invariant "an idle store holds the last CRC of every segment"
-  idle() -> forall s: 0..SEGS - 1 do mem[row_of(s)][s % 2] = arch[s] end;
+  idle() -> forall s: 0..SEGS - 1 do mem[sram_of(s)][addr_of(s)][lane_of(s)] = arch[s] end;
 
 liveness "the pipeline drains"
   idle();
 
 cover "a read waits for the write stage"
-  rd.v & stored(rd.seg) & wr.v & wr.we & sram_of(wr.seg) = sram_of(rd.seg);
+  s1_blocked();
 
-cover "a pending row is forwarded"
-  cmp.v & stored(cmp.seg) & wr.v & wr.we & row_of(wr.seg) = row_of(cmp.seg);
+cover "the write stage is forwarded into the output register"
+  fwd_into_s3();
+
+cover "the write stage is forwarded into the compare stage"
+  fwd_at_s3();
+
+cover "both forwards in one cycle"
+  fwd_into_s3() & fwd_at_s3();
 
 cover "same row in the other SRAM behind a write"
-  cmp.v & stored(cmp.seg) & wr.v & wr.we & sram_of(wr.seg) != sram_of(cmp.seg) &
-  cmp.seg % 4 / 2 = wr.seg % 4 / 2;
+  rmw(s3) & s4_write() & sram_of(s4.seg) != sram_of(s3.seg) &
+  addr_of(s4.seg) = addr_of(s3.seg);
