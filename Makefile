@@ -1,7 +1,7 @@
 # longridge-dptx build
 
 BUILD    ?= build
-PACE_DEPTH ?= 8
+PACE_DEPTH ?= 12
 THREADS  ?= 4
 
 .PHONY: all ci signoff model

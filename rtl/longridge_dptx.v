@@ -1,6 +1,6 @@
 // DisplayPort 2.1 UHBR20 source link layer with RS FEC and Panel Replay.
 module longridge_dptx #(
-  parameter PACE_DEPTH = 8
+  parameter PACE_DEPTH = 12
 ) (
   // link clock and reset
   input  wire         lclk,
