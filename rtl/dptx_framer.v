@@ -3,7 +3,8 @@
 // lanes. Data rows come from the byte-offset packer, which places each 15-byte beat
 // at byte 15*b mod 64 of a 64-byte accumulator and hands the row over when a beat
 // reaches byte 63. A fill row is pushed only when the next group header would
-// otherwise find fewer than four blocks.
+// otherwise find fewer than four blocks. The scramblers take their own copies of
+// push, formed a cycle early from the same terms as push itself.
 module dptx_framer #(
   parameter PACE_DEPTH = 8
 ) (
@@ -38,6 +39,7 @@ module dptx_framer #(
   input  wire [5:0]   lead,
   input  wire         pop,
   output wire         push,
+  output reg  [3:0]   lane_push,
   output wire         push_ctrl,
   output wire [511:0] push_row,
 
@@ -293,19 +295,29 @@ module dptx_framer #(
   // flop is set one cycle ahead for a cycle p in which the row register is empty and
   // every remaining push slot before the header (lead(p) - 1 of them) is needed to
   // reach four blocks. lead is the count of the cycle before p, hence the offsets.
+  // pop arrives late, so both outcomes are formed and pop picks one at the end.
   wire       row_full_next = data_load | ctrl_load | (row_full & ~push_full);
-  wire [3:0] used_next     = used + {3'd0, push} - {3'd0, pop};
-  wire [6:0] used_lead     = {3'd0, used_next} + {1'd0, lead};
+  wire [3:0] used_kept     = used + {3'd0, push};
+  wire [3:0] used_popped   = used_kept - 4'd1;
+  wire [3:0] used_next     = pop ? used_popped : used_kept;
+  wire [6:0] lead_kept     = {3'd0, used_kept} + {1'd0, lead};
+  wire [6:0] lead_popped   = {3'd0, used_popped} + {1'd0, lead};
+  wire       short_kept    = (lead_kept <= 7'd6) & (used_kept <= 4'd3);
+  wire       short_popped  = (lead_popped <= 7'd6) & (used_popped <= 4'd3);
+  wire       room_next     = pop ? (used_popped < DEPTH) : (used_kept < DEPTH);
+  wire       fill_next     = ~row_full_next & (lead >= 6'd3) & (pop ? short_popped : short_kept);
 
   always @(posedge lclk) begin
     if (!l_rst_n || !run) begin
-      used <= 4'd0;
-      room <= 1'b0;
-      fill <= 1'b0;
+      used      <= 4'd0;
+      room      <= 1'b0;
+      fill      <= 1'b0;
+      lane_push <= 4'd0;
     end else begin
-      used <= used_next;
-      room <= used_next < DEPTH;
-      fill <= ~row_full_next & (lead >= 6'd3) & (used_lead <= 7'd6) & (used_next <= 4'd3);
+      used      <= used_next;
+      room      <= room_next;
+      fill      <= fill_next;
+      lane_push <= {4{(row_full_next & room_next) | fill_next}};
     end
   end
 

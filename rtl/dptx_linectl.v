@@ -2,30 +2,34 @@
 // and the pointers of the pacing FIFOs. Every lane sees the same word slots, so one
 // copy of this state steers them all. Pipeline: T0 decides the slot, the pacing FIFO
 // forms the lane word in T1, the encoder in T2 and the staging write sees it in T3.
+// The controls that fan out into the lanes leave as copies, one per half lane for
+// the FIFOs and one per lane for the encoders, each loaded exactly as the others.
 module dptx_linectl #(
   parameter PACE_DEPTH = 8,
   parameter START_LEAD = 8
 ) (
-  input  wire                  lclk,
-  input  wire                  l_rst_n,
-  input  wire                  cfg_link_en,
-  input  wire                  hclk_phase,
-  input  wire                  push,
+  input  wire                    lclk,
+  input  wire                    l_rst_n,
+  input  wire                    cfg_link_en,
+  input  wire                    hclk_phase,
+  input  wire                    push,
 
-  output reg                   run,
-  output reg  [5:0]            lead,
-  output reg                   ev_underflow,
+  output reg                     run,
+  output reg  [5:0]              lead,
+  output reg                     ev_underflow,
 
-  output reg  [PACE_DEPTH-1:0] write_sel,
-  output reg  [PACE_DEPTH-1:0] head_sel,
-  output reg                   lane_hdr,
-  output reg                   lane_load,
-  output reg                   lane_shift,
-  output reg                   lane_idle_hdr,
+  // FIFO controls as copies, 2n and 2n+1 for the two halves of lane n
+  output reg  [8*PACE_DEPTH-1:0] write_sel,
+  output reg  [8*PACE_DEPTH-1:0] head_sel,
+  output reg  [3:0]              lane_hdr,
+  output reg  [7:0]              lane_load,
+  output reg  [7:0]              lane_shift,
+  output reg  [3:0]              lane_idle_hdr,
+  output reg                     pop,
 
-  output reg                   enc_data,
-  output reg                   enc_parity,
-  output wire                  stage_word
+  output reg  [3:0]              enc_data,
+  output reg  [3:0]              enc_parity,
+  output reg                     stage_word
 );
 
   localparam [7:0] DATA_WORDS = 8'd194;
@@ -38,6 +42,7 @@ module dptx_linectl #(
   localparam START_PHASE = (START_LEAD % 2 == 0) ? 1'b1 : 1'b0;
 
   reg                  flow;
+  reg                  load;
   reg [7:0]            fec_word;
   reg [5:0]            group_word;
   reg                  group_idle;
@@ -100,19 +105,23 @@ module dptx_linectl #(
     end
   end
 
-  // lane word selection for T1
+  // lane word selection for T1, with copies for the pointers and the framer
   always @(posedge lclk) begin
     if (!l_rst_n || !run) begin
-      lane_hdr      <= 1'b0;
-      lane_load     <= 1'b0;
-      lane_shift    <= 1'b0;
-      lane_idle_hdr <= 1'b0;
+      lane_hdr      <= 4'd0;
+      lane_load     <= 8'd0;
+      lane_shift    <= 8'd0;
+      lane_idle_hdr <= 4'd0;
+      load          <= 1'b0;
+      pop           <= 1'b0;
       ev_underflow  <= 1'b0;
     end else begin
-      lane_hdr      <= header & enough;
-      lane_idle_hdr <= header & ~enough;
-      lane_load     <= block_start & ~group_idle;
-      lane_shift    <= data_slot & ~header & ~block_start & ~group_idle;
+      lane_hdr      <= {4{header & enough}};
+      lane_idle_hdr <= {4{header & ~enough}};
+      lane_load     <= {8{block_start & ~group_idle}};
+      lane_shift    <= {8{data_slot & ~header & ~block_start & ~group_idle}};
+      load          <= block_start & ~group_idle;
+      pop           <= block_start & ~group_idle;
       ev_underflow  <= header & ~enough;
     end
   end
@@ -120,21 +129,21 @@ module dptx_linectl #(
   // FIFO pointers, a block is freed when its first payload word is read
   always @(posedge lclk) begin
     if (!l_rst_n || !run) begin
-      head_sel  <= {{(PACE_DEPTH-1){1'b0}}, 1'b1};
+      head_sel  <= {8{{(PACE_DEPTH-1){1'b0}}, 1'b1}};
       tail_sel  <= {{(PACE_DEPTH-1){1'b0}}, 1'b1};
-      write_sel <= {PACE_DEPTH{1'b0}};
+      write_sel <= {8*PACE_DEPTH{1'b0}};
       write_q   <= 1'b0;
       level     <= 4'd0;
     end else begin
-      if (lane_load) begin
-        head_sel <= rotate(head_sel);
+      if (load) begin
+        head_sel <= {8{rotate(head_sel[PACE_DEPTH-1:0])}};
       end
       if (push) begin
         tail_sel <= rotate(tail_sel);
       end
-      write_sel <= push ? tail_sel : {PACE_DEPTH{1'b0}};
+      write_sel <= push ? {8{tail_sel}} : {8*PACE_DEPTH{1'b0}};
       write_q   <= push;
-      level     <= level + {3'd0, write_q} - {3'd0, lane_load};
+      level     <= level + {3'd0, write_q} - {3'd0, load};
     end
   end
 
@@ -143,16 +152,16 @@ module dptx_linectl #(
     if (!l_rst_n || !run) begin
       slot_data   <= 1'b0;
       slot_parity <= 1'b0;
-      enc_data    <= 1'b0;
-      enc_parity  <= 1'b0;
+      enc_data    <= 4'd0;
+      enc_parity  <= 4'd0;
+      stage_word  <= 1'b0;
     end else begin
       slot_data   <= data_slot;
       slot_parity <= parity_slot;
-      enc_data    <= slot_data;
-      enc_parity  <= slot_parity;
+      enc_data    <= {4{slot_data}};
+      enc_parity  <= {4{slot_parity}};
+      stage_word  <= slot_data | slot_parity;
     end
   end
-
-  assign stage_word = enc_data | enc_parity;
 
 endmodule

@@ -1,21 +1,23 @@
 // Pacing FIFO of one lane: PACE_DEPTH blocks of {header, payload} in flops and the
 // serializer that sends them as 16-bit lane words. The serializer copies a block at
 // its first payload word, which frees the entry, and sends the other seven words
-// from its own register. Pointers and slot decisions come from the line control.
+// from its own register. Pointers and slot decisions come from the line control,
+// in two copies each: copy 0 steers the header, payload bits 63:0 and the lane
+// word, copy 1 payload bits 127:64.
 module dptx_pacefifo #(
   parameter PACE_DEPTH = 8
 ) (
-  input  wire                  lclk,
+  input  wire                    lclk,
 
-  input  wire [PACE_DEPTH-1:0] write_sel,
-  input  wire [131:0]          write_block,
+  input  wire [2*PACE_DEPTH-1:0] write_sel,
+  input  wire [131:0]            write_block,
 
-  input  wire [PACE_DEPTH-1:0] head_sel,
-  input  wire                  lane_hdr,
-  input  wire                  lane_load,
-  input  wire                  lane_shift,
-  input  wire                  lane_idle_hdr,
-  output reg  [15:0]           word
+  input  wire [2*PACE_DEPTH-1:0] head_sel,
+  input  wire                    lane_hdr,
+  input  wire [1:0]              lane_load,
+  input  wire [1:0]              lane_shift,
+  input  wire                    lane_idle_hdr,
+  output reg  [15:0]             word
 );
 
   reg [131:0] entry [0:PACE_DEPTH-1];
@@ -31,7 +33,11 @@ module dptx_pacefifo #(
   always @(posedge lclk) begin
     for (i = 0; i < PACE_DEPTH; i = i + 1) begin
       if (write_sel[i]) begin
-        entry[i] <= write_block;
+        entry[i][131:128] <= write_block[131:128];
+        entry[i][63:0]    <= write_block[63:0];
+      end
+      if (write_sel[PACE_DEPTH + i]) begin
+        entry[i][127:64] <= write_block[127:64];
       end
     end
   end
@@ -41,7 +47,8 @@ module dptx_pacefifo #(
     head_payload = 128'd0;
     header_word  = 16'd0;
     for (i = 0; i < PACE_DEPTH; i = i + 1) begin
-      head_payload = head_payload | (entry[i][127:0] & {128{head_sel[i]}});
+      head_payload[63:0]   = head_payload[63:0] | (entry[i][63:0] & {64{head_sel[i]}});
+      head_payload[127:64] = head_payload[127:64] | (entry[i][127:64] & {64{head_sel[PACE_DEPTH + i]}});
       for (k = 0; k < 4; k = k + 1) begin
         header_word[4*k +: 4] = header_word[4*k +: 4] |
                                 (entry[(i + k) % PACE_DEPTH][131:128] & {4{head_sel[i]}});
@@ -53,18 +60,24 @@ module dptx_pacefifo #(
   always @(posedge lclk) begin
     if (lane_hdr) begin
       word <= header_word;
-    end else if (lane_load) begin
+    end else if (lane_load[0]) begin
       word <= head_payload[15:0];
-    end else if (lane_shift) begin
+    end else if (lane_shift[0]) begin
       word <= serial[15:0];
     end else begin
       word <= {16{lane_idle_hdr}};
     end
 
-    if (lane_load) begin
-      serial <= head_payload[127:16];
-    end else if (lane_shift) begin
-      serial <= {16'd0, serial[111:16]};
+    if (lane_load[0]) begin
+      serial[47:0] <= head_payload[63:16];
+    end else if (lane_shift[0]) begin
+      serial[47:0] <= serial[63:16];
+    end
+
+    if (lane_load[1]) begin
+      serial[111:48] <= head_payload[127:64];
+    end else if (lane_shift[1]) begin
+      serial[111:48] <= {16'd0, serial[111:64]};
     end
   end
 

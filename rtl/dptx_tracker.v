@@ -251,33 +251,44 @@ module dptx_tracker (
   wire [1:0] s4_sram = s4_seg[12:11];
   wire [7:0] s4_addr = s4_seg[10:3];
 
+  reg s1_blocked;
+
   wire s4_write   = s4_valid & (s4_kind == KIND_RMW);
   wire s1_read    = s1_valid & (s1_kind == KIND_RMW);
-  wire s1_blocked = s1_read & s4_write & (s4_sram == s1_sram);
   wire s1_move    = s1_valid & ~s1_blocked;
   wire s2_rmw     = s2_valid & (s2_kind == KIND_RMW);
   wire s3_rmw     = s3_valid & (s3_kind == KIND_RMW);
 
   assign s1_free = ~s1_valid | s1_move;
 
+  // An s1 read waits while s4 writes the same SRAM. The flag is formed a cycle
+  // early from the next s1 and from s3, which becomes s4, to keep the SRAM compare
+  // off the take path.
+  wire [1:0] head_kind    = head_hold ? KIND_HOLD : (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
+  wire       read_next    = s1_free ? (s0_take & (head_kind == KIND_RMW)) : s1_read;
+  wire [1:0] sram_next    = s1_free ? cur_seg[12:11] : s1_sram;
+  wire       blocked_next = read_next & s3_rmw & (s3_sram == sram_next);
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      s2_valid   <= 1'b0;
+      s3_valid   <= 1'b0;
+      s4_valid   <= 1'b0;
+      s1_blocked <= 1'b0;
     end else begin
       if (s1_free)
         s1_valid <= s0_take;
-      s2_valid <= s1_move;
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
+      s2_valid   <= s1_move;
+      s3_valid   <= s2_valid;
+      s4_valid   <= s3_valid;
+      s1_blocked <= blocked_next;
     end
   end
 
   always @(posedge clk) begin
     if (s0_take & s1_free) begin
-      s1_kind  <= head_hold ? KIND_HOLD : (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
+      s1_kind  <= head_kind;
       s1_slot  <= head_slot;
       s1_beats <= head_beats;
       s1_sof   <= head_sof;

@@ -246,19 +246,21 @@ module longridge_dptx #(
   );
 
   // link side: framer, scramblers, pacing FIFOs, encoders, staging, gearbox
-  wire [5:0]            line_lead;
-  wire                  lane_push;
-  wire                  lane_push_ctrl;
-  wire [511:0]          lane_push_row;
-  wire [PACE_DEPTH-1:0] pace_write_sel;
-  wire [PACE_DEPTH-1:0] pace_head_sel;
-  wire                  lane_hdr;
-  wire                  lane_load;
-  wire                  lane_shift;
-  wire                  lane_idle_hdr;
-  wire                  enc_data;
-  wire                  enc_parity;
-  wire                  stage_word;
+  wire [5:0]              line_lead;
+  wire                    line_push;
+  wire                    line_pop;
+  wire [3:0]              lane_push;
+  wire                    lane_push_ctrl;
+  wire [511:0]            lane_push_row;
+  wire [8*PACE_DEPTH-1:0] pace_write_sel;
+  wire [8*PACE_DEPTH-1:0] pace_head_sel;
+  wire [3:0]              lane_hdr;
+  wire [7:0]              lane_load;
+  wire [7:0]              lane_shift;
+  wire [3:0]              lane_idle_hdr;
+  wire [3:0]              enc_data;
+  wire [3:0]              enc_parity;
+  wire                    stage_word;
   wire [527:0]          scrambled_block;
   wire [63:0]           lane_word;
   wire [63:0]           stage_wdata;
@@ -278,7 +280,7 @@ module longridge_dptx #(
     .l_rst_n       (l_rst_n),
     .cfg_link_en   (cfg_link_en),
     .hclk_phase    (hclk_phase),
-    .push          (lane_push),
+    .push          (line_push),
     .run           (st_line_run),
     .lead          (line_lead),
     .ev_underflow  (ev_underflow),
@@ -288,6 +290,7 @@ module longridge_dptx #(
     .lane_load     (lane_load),
     .lane_shift    (lane_shift),
     .lane_idle_hdr (lane_idle_hdr),
+    .pop           (line_pop),
     .enc_data      (enc_data),
     .enc_parity    (enc_parity),
     .stage_word    (stage_word)
@@ -317,8 +320,9 @@ module longridge_dptx #(
     .rd_row       (rd_row),
     .rd_data      (rd_data),
     .lead         (line_lead),
-    .pop          (lane_load),
-    .push         (lane_push),
+    .pop          (line_pop),
+    .push         (line_push),
+    .lane_push    (lane_push),
     .push_ctrl    (lane_push_ctrl),
     .push_row     (lane_push_row),
     .ev_frame     (ev_frame)
@@ -331,7 +335,7 @@ module longridge_dptx #(
     .lclk         (lclk_g),
     .l_rst_n      (l_rst_n),
     .run          (st_line_run),
-    .push         (lane_push),
+    .push         (lane_push[0]),
     .push_ctrl    (lane_push_ctrl),
     .push_payload (lane_push_row[127:0]),
     .block        (scrambled_block[131:0])
@@ -341,13 +345,13 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo0 (
     .lclk          (lclk_g),
-    .write_sel     (pace_write_sel),
+    .write_sel     (pace_write_sel[2*PACE_DEPTH-1:0]),
     .write_block   (scrambled_block[131:0]),
-    .head_sel      (pace_head_sel),
-    .lane_hdr      (lane_hdr),
-    .lane_load     (lane_load),
-    .lane_shift    (lane_shift),
-    .lane_idle_hdr (lane_idle_hdr),
+    .head_sel      (pace_head_sel[2*PACE_DEPTH-1:0]),
+    .lane_hdr      (lane_hdr[0]),
+    .lane_load     (lane_load[1:0]),
+    .lane_shift    (lane_shift[1:0]),
+    .lane_idle_hdr (lane_idle_hdr[0]),
     .word          (lane_word[15:0])
   );
 
@@ -355,8 +359,8 @@ module longridge_dptx #(
     .lclk       (lclk_g),
     .l_rst_n    (l_rst_n),
     .run        (st_line_run),
-    .enc_data   (enc_data),
-    .enc_parity (enc_parity),
+    .enc_data   (enc_data[0]),
+    .enc_parity (enc_parity[0]),
     .word_in    (lane_word[15:0]),
     .word_out   (stage_wdata[15:0])
   );
@@ -368,7 +372,7 @@ module longridge_dptx #(
     .lclk         (lclk_g),
     .l_rst_n      (l_rst_n),
     .run          (st_line_run),
-    .push         (lane_push),
+    .push         (lane_push[1]),
     .push_ctrl    (lane_push_ctrl),
     .push_payload (lane_push_row[255:128]),
     .block        (scrambled_block[263:132])
@@ -378,13 +382,13 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo1 (
     .lclk          (lclk_g),
-    .write_sel     (pace_write_sel),
+    .write_sel     (pace_write_sel[4*PACE_DEPTH-1:2*PACE_DEPTH]),
     .write_block   (scrambled_block[263:132]),
-    .head_sel      (pace_head_sel),
-    .lane_hdr      (lane_hdr),
-    .lane_load     (lane_load),
-    .lane_shift    (lane_shift),
-    .lane_idle_hdr (lane_idle_hdr),
+    .head_sel      (pace_head_sel[4*PACE_DEPTH-1:2*PACE_DEPTH]),
+    .lane_hdr      (lane_hdr[1]),
+    .lane_load     (lane_load[3:2]),
+    .lane_shift    (lane_shift[3:2]),
+    .lane_idle_hdr (lane_idle_hdr[1]),
     .word          (lane_word[31:16])
   );
 
@@ -392,8 +396,8 @@ module longridge_dptx #(
     .lclk       (lclk_g),
     .l_rst_n    (l_rst_n),
     .run        (st_line_run),
-    .enc_data   (enc_data),
-    .enc_parity (enc_parity),
+    .enc_data   (enc_data[1]),
+    .enc_parity (enc_parity[1]),
     .word_in    (lane_word[31:16]),
     .word_out   (stage_wdata[31:16])
   );
@@ -405,7 +409,7 @@ module longridge_dptx #(
     .lclk         (lclk_g),
     .l_rst_n      (l_rst_n),
     .run          (st_line_run),
-    .push         (lane_push),
+    .push         (lane_push[2]),
     .push_ctrl    (lane_push_ctrl),
     .push_payload (lane_push_row[383:256]),
     .block        (scrambled_block[395:264])
@@ -415,13 +419,13 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo2 (
     .lclk          (lclk_g),
-    .write_sel     (pace_write_sel),
+    .write_sel     (pace_write_sel[6*PACE_DEPTH-1:4*PACE_DEPTH]),
     .write_block   (scrambled_block[395:264]),
-    .head_sel      (pace_head_sel),
-    .lane_hdr      (lane_hdr),
-    .lane_load     (lane_load),
-    .lane_shift    (lane_shift),
-    .lane_idle_hdr (lane_idle_hdr),
+    .head_sel      (pace_head_sel[6*PACE_DEPTH-1:4*PACE_DEPTH]),
+    .lane_hdr      (lane_hdr[2]),
+    .lane_load     (lane_load[5:4]),
+    .lane_shift    (lane_shift[5:4]),
+    .lane_idle_hdr (lane_idle_hdr[2]),
     .word          (lane_word[47:32])
   );
 
@@ -429,8 +433,8 @@ module longridge_dptx #(
     .lclk       (lclk_g),
     .l_rst_n    (l_rst_n),
     .run        (st_line_run),
-    .enc_data   (enc_data),
-    .enc_parity (enc_parity),
+    .enc_data   (enc_data[2]),
+    .enc_parity (enc_parity[2]),
     .word_in    (lane_word[47:32]),
     .word_out   (stage_wdata[47:32])
   );
@@ -442,7 +446,7 @@ module longridge_dptx #(
     .lclk         (lclk_g),
     .l_rst_n      (l_rst_n),
     .run          (st_line_run),
-    .push         (lane_push),
+    .push         (lane_push[3]),
     .push_ctrl    (lane_push_ctrl),
     .push_payload (lane_push_row[511:384]),
     .block        (scrambled_block[527:396])
@@ -452,13 +456,13 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo3 (
     .lclk          (lclk_g),
-    .write_sel     (pace_write_sel),
+    .write_sel     (pace_write_sel[8*PACE_DEPTH-1:6*PACE_DEPTH]),
     .write_block   (scrambled_block[527:396]),
-    .head_sel      (pace_head_sel),
-    .lane_hdr      (lane_hdr),
-    .lane_load     (lane_load),
-    .lane_shift    (lane_shift),
-    .lane_idle_hdr (lane_idle_hdr),
+    .head_sel      (pace_head_sel[8*PACE_DEPTH-1:6*PACE_DEPTH]),
+    .lane_hdr      (lane_hdr[3]),
+    .lane_load     (lane_load[7:6]),
+    .lane_shift    (lane_shift[7:6]),
+    .lane_idle_hdr (lane_idle_hdr[3]),
     .word          (lane_word[63:48])
   );
 
@@ -466,8 +470,8 @@ module longridge_dptx #(
     .lclk       (lclk_g),
     .l_rst_n    (l_rst_n),
     .run        (st_line_run),
-    .enc_data   (enc_data),
-    .enc_parity (enc_parity),
+    .enc_data   (enc_data[3]),
+    .enc_parity (enc_parity[3]),
     .word_in    (lane_word[63:48]),
     .word_out   (stage_wdata[63:48])
   );
