@@ -18,3 +18,9 @@ include models/model.mk
 
 # floorplan, placement, clock tree, routing, views
 include flow/flow.mk
+
+# clock tree, routing, GDS and hand-off views
+-include flow/route.mk
+
+# the project's own checks of targets that sign-off does not measure
+-include scripts/checks.mk

@@ -1,0 +1,61 @@
+# Placement stage
+
+set ::env(DB) $::env(PNR_DIR)/floorplan.odb
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(PNR_DIR)/reports
+file delete -force $reports
+file mkdir $reports
+
+# first placement, for the chain order only
+global_placement -density $place_density -skip_io
+scan_stitch $::env(PNR_DIR)/chains.txt
+
+# placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+# scan_en holds one value in every mode, so repair would leave its net of
+# some ten thousand pins unbuffered; its case is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+# The netlist was sized for estimated wires; a setup repair on the placed
+# wires makes the report speak of placement, not of synthesis.
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# checks
+global_connect
+check_supplies $block
+check_macros $block
+check_constraints func $reports/check_setup_func.rpt
+set modes func
+if {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""} {
+  add_mode shift $::env(SDC_SHIFT)
+  check_constraints shift $reports/check_setup_shift.rpt
+  lappend modes shift
+}
+
+write_db $::env(PNR_DIR)/place.odb
+write_def $::env(PNR_DIR)/place.def
+write_verilog -remove_cells [list $tap_cell] $::env(PNR_DIR)/place.v
+
+# timing at the corner, each mode
+estimate_parasitics -placement
+foreach mode $modes {
+  set scene ${mode}_$corner
+  report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/setup_${mode}.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 1 > $reports/hold_${mode}.rpt
+  report_checks -scenes $scene -path_delay max -group_path_count 1 -format end > $reports/slack_${mode}.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 1 -format end >> $reports/slack_${mode}.rpt
+}
+
+# congestion estimate
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

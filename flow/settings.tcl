@@ -1,0 +1,75 @@
+# longridge_dptx layout settings, by stage
+
+# kit
+set tech_lef       asap7_tech_1x_201209.lef
+set vt_flavors     {R L SL}
+set macro_masters  {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64}
+set site           asap7sc7p5t
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICGx*DC*}
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set power_layers   {M8 M9}
+
+# outline
+set utilization    0.52
+set aspect         1.3
+set core_margin    1.08
+
+# macros
+# Every macro has its pins on its west edge in R0, so MY turns them east.
+# Pairs stand mirrored about a shared pin channel.
+set macro_halo     2.0
+set macro_grid     0.048
+set channel_width  10.0
+set channel_density 40
+set store_master   fakeram_256x128
+set segment_master fakeregfile_128x64
+set staging_master fakeregfile_64x64
+set segment_centres {0.25 0.72}
+set staging_centre 0.5
+set staging_lift   16.2
+set datapath_gap   4.0
+
+# fabric stages
+set fabric_band    36.0
+set stage_width    14.0
+set stage_modules  {u_fab_a u_fab_b u_fab_c}
+
+# pins: name, edge, layers, span along the edge, ports
+# A span is {from to} in fractions of the edge, or {centre LENGTH} in um.
+set pin_pitch_tracks 2
+set pin_groups {
+  pixel      north {M5}    {0.04 0.52}    {pxclk pxrst_n px_*}
+  axi        north {M5}    {0.60 0.97}    {s_axi_* irq}
+  phy        south {M5}    {0.10 0.46}    {lclk lrst_n phy_*}
+  fabric_in  west  {M4 M6} {centre 36.0}  {fclk frst_n fab_in_*}
+  test       west  {M4}    {0.08 0.24}    {sclk test_mode scan_en scan_in* scan_out*}
+  fabric_out east  {M6}    {centre 72.0}  {fab_out_*}
+}
+
+# power grid
+set rail_width     0.018
+set m8_width       1.6
+set m8_pitch       10.8
+set m8_offset      2.0
+set m9_width       0.544
+set m9_pitch       5.4
+set m9_offset      1.2
+set stack_cut_pitch 0.114
+set m89_cut_pitch  0.114
+
+# scan
+set scan_chains    16
+set scan_domains   {lclk hclk pxclk fclk}
+set divided_clock  hclk
+set scan_swap      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_band      10.8
+set scan_out_buffer BUFx4_ASAP7_75t_R
+
+# placement
+set place_density  0.62
+
+# congestion estimate after placement
+set route_adjustment 0.25
