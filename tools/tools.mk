@@ -1,1 +1,69 @@
-# tool names (owned by the synthesis and constraints work)
+# Tools of the flow and their command lines
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQ      ?= eqcheck
+SIGNOFF ?= signoff
+
+SYNTH_CMD = $(SYNTH) tools/synth.tcl
+PNR_CMD   = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+SIM_CMD   = $(SIM) sim
+EQ_CMD    = $(EQ) --config
+
+# one run of the testbench (tb/bench.mk gives its files, test and seed)
+SIM_BENCH = $(SIM_CMD) -f $(BENCH_DIR)/files.f --top longridge_dptx_tb --timescale 1ns/1ps --seed $(SEED)
+
+.PHONY: synth eqcheck early synth-inputs
+
+# synthesis
+# The netlist is rebuilt when the hashes of its inputs change, not their dates,
+# so a fresh checkout or a touched file does not start a new run.
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/longridge_dptx.v
+SYNTH_INPUTS  = $(sort $(wildcard rtl/*.v)) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+
+synth: $(SYNTH_NETLIST)
+
+synth-inputs:
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(SYNTH_INPUTS); echo "PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $(SYNTH_DIR)/inputs.new
+	@if cmp -s $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; then rm $(SYNTH_DIR)/inputs.new; \
+	 else mv $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; fi
+
+$(SYNTH_DIR)/inputs.sha256: synth-inputs ;
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of longridge_dptx, PACE_DEPTH=$(PACE_DEPTH), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_CMD) out=$(SYNTH_DIR) depth=$(PACE_DEPTH) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# equivalence of the RTL and the last netlist of the flow
+# eqcheck refuses paths through a link and inputs in its working folder, so it
+# runs in the real build folder with its inputs in in/ below it. Scan is
+# compared with scan_en held low and scan_out taken off both designs.
+EQ_NETLIST = $(firstword $(wildcard $(BUILD)/pnr/place.v) $(SYNTH_NETLIST))
+EQ_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ AO INVBUF OA SIMPLE, \
+               $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
+             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64, \
+               /opt/orfs/flow/platforms/asap7/lib/NLDM/$(macro).lib)
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/eqcheck
+	@set -e; dir=$$(realpath $(BUILD)/eqcheck); rm -rf $$dir/in $$dir/report.json $$dir/eqcheck.log; mkdir -p $$dir/in; \
+	 echo "equivalence of $(EQ_NETLIST) and the RTL, log in $$dir/eqcheck.log"; \
+	 $(SYNTH) ref --top longridge_dptx $(addprefix --lib ,$(EQ_LIBS)) -G PACE_DEPTH=$(PACE_DEPTH) \
+	   --remove-port scan_out --findings $$dir/in/ref.found -o $$dir/in/ref.v $(sort $(wildcard rtl/*.v)) \
+	   > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
+	 tclsh tools/drop_port.tcl longridge_dptx scan_out $(EQ_NETLIST) $$dir/in/net.v; \
+	 cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
+	 cp tools/eqcheck.yaml $$dir/job.yaml; \
+	 cd $$dir && $(EQ_CMD) job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
+	 grep Verdict run.log
+
+# constraints and taps before routing
+EARLY_INPUT = $(firstword $(wildcard $(BUILD)/pnr/place.def) $(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/longridge_dptx.toml --early $(EARLY_INPUT) --out $(BUILD)/early -j $(THREADS)
