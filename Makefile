@@ -7,6 +7,31 @@ THREADS  ?= 4
 .PHONY: all ci signoff model
 all: place
 
+# CI: the bench and its checks, the flow through global placement with its
+# equivalence, constraint and floorplan checks, in this order
+CI_STEPS = model-ref bench synth place eqcheck early floorplan
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+ci:
+	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
+
+ci-model-ref:
+	python3 model/test_ref.py
+	python3 model/gen_vectors.py --check
+
+ci-bench:
+	$(SIGNOFF) run signoff/longridge_dptx.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci_signoff -j $(THREADS)
+
+ci-synth: synth
+
+ci-place: place
+
+ci-eqcheck: eqcheck
+
+ci-early: early
+
+ci-floorplan: check-floorplan test-check-floorplan
+
 # tool names and the synthesis recipe
 include tools/tools.mk
 
