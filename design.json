@@ -24,7 +24,7 @@
     "inc": [],
     "data": ["tests/cases/crc16.hex", "tests/cases/rs.hex", "tests/cases/scrambler.hex",
              "tests/cases/segment.hex", "tests/cases/phy.hex"],
-    "seconds": 40,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -1,1 +1,23 @@
-# testbench targets (owned by the testbench work)
+# testbench runs
+
+BENCH_DIR   = $(BUILD)/bench
+BENCH_TB    = tb/dptx_tb_pkg.sv tb/dptx_line_rx.sv tb/dptx_fab_check.sv tb/longridge_dptx_tb.sv
+BENCH_RTL   = $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard rtl/*.v))
+BENCH_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: bench sim
+
+# every run of the bench in Verilator, as CI runs it
+bench:
+	$(SIGNOFF) run signoff/longridge_dptx.toml --only lock,design,bench --out $(BUILD)/signoff_bench -j $(THREADS)
+
+# one run in the four-state simulator, for example make sim TEST=reset_min SEED=3
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
+
+sim: $(BENCH_DIR)/files.f
+	$(if $(SIM_BENCH),,$(error tools/tools.mk must define SIM_BENCH))
+	$(SIM_BENCH) +test=$(TEST) +seed=$(SEED) +period_ns=0.8
