@@ -1,0 +1,78 @@
+# Kit views and a layout from DEF, for the checks that run in openroad
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+
+# LEF, and Liberty where a corner is named
+proc read_views {{corner ""}} {
+  read_lef $::platform/lef/$::tech_lef
+  foreach vt $::vt_flavors {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform/lef/$macro.lef
+  }
+  if {$corner eq ""} { return }
+  foreach vt $::vt_flavors {
+    set tag [dict get {R RVT L LVT SL SLVT} $vt]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $::platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  # The macros have a typical view only, read at every corner.
+  foreach macro $::macro_masters {
+    read_liberty $::platform/lib/NLDM/$macro.lib
+  }
+  # Every figure of the checks is in ps, as the kit and the constraints are.
+  if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
+    error "time unit [sta::unit_scale_abbrev_suffix time], not ps"
+  }
+}
+
+proc read_layout {path} {
+  if {![file exists $path]} {
+    error "no layout $path"
+  }
+  read_def $path
+  set ::def $path
+  set ::block [ord::get_db_block]
+}
+
+# Parasitics are extracted where the layout is routed, and otherwise
+# estimated from placement as the flow estimates them. An extraction is kept
+# in SPEF and read again while it is newer than the layout.
+proc load_parasitics {spef} {
+  set routed 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return "estimated from placement"
+  }
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::def]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    file mkdir [file dirname $spef]
+    write_spef $spef
+  }
+  read_spef $spef
+  return "extracted ($spef)"
+}
+
+# standard-cell area in um2, without macros, taps, fill and decaps
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
