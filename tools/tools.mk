@@ -14,6 +14,9 @@ EQ_CMD    = $(EQ) --config
 # one run of the testbench (tb/bench.mk gives its files, test and seed)
 SIM_BENCH = $(SIM_CMD) -f $(BENCH_DIR)/files.f --top longridge_dptx_tb --timescale 1ns/1ps --seed $(SEED)
 
+# one run of a testbench of the own checks: $(call SIM_CHECK,top module,file list)
+SIM_CHECK = $(SIM_CMD) -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
 .PHONY: synth eqcheck early synth-inputs
 
 # synthesis
