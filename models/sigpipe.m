@@ -33,6 +33,7 @@ var
   s4: stage_t;
   s3_row: row_t;
   s4_row: row_t;
+  fwd_reg: boolean;  -- fwd_at_s3 of the RTL, registered from s2 and s3
 
   -- signatures in program order, no hardware
   arch: array [0..SEGS - 1] of crc_t;
@@ -90,6 +91,7 @@ begin
   return rmw(s2) & s4_write() & same_row(s4.seg, s2.seg);
 end;
 
+-- what the registered fwd_at_s3 stands for
 function fwd_at_s3(): boolean;
 begin
   return rmw(s3) & s4_write() & same_row(s4.seg, s3.seg);
@@ -127,6 +129,7 @@ begin
   bubble(s4);
   undefine s3_row;
   undefine s4_row;
+  fwd_reg := false;
 end;
 
 -- take: 0 no slot, 1 the next segment of the frame, 2 segment 0 of a new frame
@@ -156,7 +159,7 @@ begin
   blocked := s1_blocked();
   move := s1_move();
   into_s3 := fwd_into_s3();
-  at_s3 := fwd_at_s3();
+  at_s3 := fwd_reg;
 
   -- write stage
   if s4_write() then
@@ -206,6 +209,9 @@ begin
     arch[s3.seg] := s3.crc;
   end;
 
+  -- forward flag for the next cycle, from the stages that move to s3 and s4
+  fwd_reg := rmw(s2) & rmw(s3) & same_row(s3.seg, s2.seg);
+
   -- advance; stages 2 to 4 never stall
   next_s4 := s3;
   next_s3 := s2;
@@ -248,6 +254,9 @@ end;
 
 invariant "an idle store holds the last CRC of every segment"
   idle() -> forall s: 0..SEGS - 1 do mem[sram_of(s)][addr_of(s)][lane_of(s)] = arch[s] end;
+
+invariant "the registered forward flag equals the s3 and s4 row compare"
+  fwd_reg = fwd_at_s3();
 
 liveness "the pipeline drains"
   idle();

@@ -30,19 +30,28 @@ module dptx_ingest (
 );
 
   // CRC-16, polynomial 0x1021, beat bit 119 first
-  function [15:0] crc_beat;
-    input [15:0]  crc_in;
-    input [119:0] beat;
+  // Every bit of the CRC after a beat is a fixed XOR of the 16 CRC bits before it
+  // and the 120 beat bits. We run the serial update on masks at elaboration and
+  // build each bit as one balanced XOR tree, because the serial form is a chain
+  // of about 34 gates.
+  function [135:0] crc_mask;
+    input integer index;
     integer i;
-    reg [15:0] value;
-    reg        feedback;
+    integer j;
+    reg [16*136-1:0] masks;
+    reg [135:0]      feedback;
     begin
-      value = crc_in;
-      for (i = 119; i >= 0; i = i - 1) begin
-        feedback = value[15] ^ beat[i];
-        value = {value[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+      for (j = 0; j < 16; j = j + 1) begin
+        masks[136*j +: 136] = 136'd1 << (120 + j);
       end
-      crc_beat = value;
+      for (i = 119; i >= 0; i = i - 1) begin
+        feedback = masks[136*15 +: 136] ^ (136'd1 << i);
+        masks = {masks[136*15-1:0], 136'd0};
+        masks[136*0 +: 136]  = masks[136*0 +: 136] ^ feedback;
+        masks[136*5 +: 136]  = masks[136*5 +: 136] ^ feedback;
+        masks[136*12 +: 136] = masks[136*12 +: 136] ^ feedback;
+      end
+      crc_mask = masks[136*index +: 136];
     end
   endfunction
 
@@ -68,8 +77,18 @@ module dptx_ingest (
 
   // crc holds the initial value while the slot is empty, which keeps the row
   // count out of the CRC path
-  wire [15:0] crc_next  = crc_beat(crc, beat_data);
-  wire        first_sof = partial ? slot_sof : beat_sof;
+  wire [135:0] crc_terms = {crc, beat_data};
+  wire [15:0]  crc_next;
+  wire         first_sof = partial ? slot_sof : beat_sof;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_crc
+      localparam [135:0] CRC_MASK = crc_mask(bit_index);
+      assign crc_next[bit_index] = ^(crc_terms & CRC_MASK);
+    end
+  endgenerate
 
   // next state of the slot and the input register, for the ready prediction
   wire       closing    = split | finish;

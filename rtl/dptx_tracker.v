@@ -247,7 +247,6 @@ module dptx_tracker (
   wire [7:0] s2_addr = s2_seg[10:3];
   wire [1:0] s3_sram = s3_seg[12:11];
   wire [7:0] s3_addr = s3_seg[10:3];
-  wire [2:0] s3_lane = s3_seg[2:0];
   wire [1:0] s4_sram = s4_seg[12:11];
   wire [7:0] s4_addr = s4_seg[10:3];
 
@@ -363,22 +362,47 @@ module dptx_tracker (
   end
 
   // compare, forwarded from one stage ahead
-  wire         fwd_at_s3  = s3_rmw & s4_write & (s4_sram == s3_sram) & (s4_addr == s3_addr);
-  wire [127:0] row_now    = fwd_at_s3 ? s4_row : s3_row;
-  wire [15:0]  stored_crc = row_now[16*s3_lane +: 16];
-  wire         changed    = (stored_crc != s3_crc);
-  wire         s3_send    = (s3_kind == KIND_OVER) | (s3_run | s3_hit | changed);
+  // The forward select, the lane of s[2:0] and the send terms that need no
+  // signature are registered from stage 2, which leaves only the lane compare
+  // and an OR in stage 3. Stages 2 to 4 never stall, so the flag formed from s2
+  // and s3 equals the s3 and s4 row compare that it replaces.
+  reg       fwd_at_s3;
+  reg [7:0] s3_lane_hot;
+  reg       s3_forced;
 
+  wire fwd_at_s3_next = s2_rmw & s3_rmw & (s3_sram == s2_sram) & (s3_addr == s2_addr);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fwd_at_s3 <= 1'b0;
+    else
+      fwd_at_s3 <= fwd_at_s3_next;
+    s3_lane_hot <= 8'd1 << s2_seg[2:0];
+    s3_forced   <= (s2_kind == KIND_OVER) | s2_run | s2_hit;
+  end
+
+  wire [127:0] row_now = fwd_at_s3 ? s4_row : s3_row;
+
+  reg [15:0]  s3_lane_crc;
+  reg [15:0]  s4_lane_crc;
   reg [127:0] row_merged;
   integer lane;
 
   always @(*) begin
-    row_merged = row_now;
+    s3_lane_crc = 16'd0;
+    s4_lane_crc = 16'd0;
+    row_merged  = row_now;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      if (s3_lane == lane[2:0])
+      if (s3_lane_hot[lane]) begin
+        s3_lane_crc = s3_lane_crc | s3_row[16*lane +: 16];
+        s4_lane_crc = s4_lane_crc | s4_row[16*lane +: 16];
         row_merged[16*lane +: 16] = s3_crc;
+      end
     end
   end
+
+  wire changed = fwd_at_s3 ? (s4_lane_crc != s3_crc) : (s3_lane_crc != s3_crc);
+  wire s3_send = s3_forced | changed;
 
   always @(posedge clk) begin
     if (s3_rmw)
