@@ -81,6 +81,7 @@ proc scan_swap {} {
     if {![info exists swap($base)]} { continue }
     set name [$inst getName]
     if {[lsearch -exact $keep $name] >= 0} { continue }
+    if {[string match $::scan_keep_plain $name]} { continue }
     set master [$db findMaster $swap($base)$suffix]
     if {$master eq "NULL"} {
       error "scan: no master $swap($base)$suffix"

@@ -64,6 +64,10 @@ set m89_cut_pitch  0.114
 set scan_chains    16
 set scan_domains   {lclk hclk pxclk fclk}
 set divided_clock  hclk
+# The clock and reset unit holds the divider and every reset synchronizer,
+# including the both-edge copies of one domain's reset in another, and stays off
+# the chains.
+set scan_keep_plain {u_clkrst/*}
 set scan_swap      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
 set scan_band      10.8
 set scan_out_buffer BUFx4_ASAP7_75t_R
