@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each finding
 below has a failing case, and the specification carries its fix. Rows 1 to 11
 come from the review of the plan, and rows 12 to 15 from a second review of
-the specification. The bench runs are named as in the testbench.
+the specification. Row 16 was found while writing the bench. The bench runs
+are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,17 @@ the specification. The bench runs are named as in the testbench.
        ``px_ready`` falls first.
      - Bench runs ``reset_pxrst`` and ``reset_lrst``. Sign-off
        ``crossings``.
+   * - 16
+     - Send-all after a reset writes the signatures of its own frame's
+       segments only. A later frame with more segments compares the extra
+       ones with store rows never written since power-up, so a changed
+       segment there is skipped once in 65,536, as in row 2.
+     - serious
+     - A high-water mark counts the segment indices written since the last
+       reset of either domain. A segment at or above it is sent whatever its
+       CRC and written, and the mark moves past it.
+     - Bench run ``sendall``: after a reset, a frame with more segments than
+       any before it sends each of the extra segments.
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261

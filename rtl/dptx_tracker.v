@@ -104,6 +104,7 @@ module dptx_tracker (
   reg        running;
   reg        dirty;
   reg        toggle_seen;
+  reg [13:0] mark;
 
   // frame phase: (frame + 1) mod N, one quotient bit a cycle
   reg        div_busy;
@@ -157,6 +158,7 @@ module dptx_tracker (
 
   wire        take_frame = s0_take & head_frame;
   wire [15:0] cur_seg    = head_sof ? 16'd0 : seg_count;
+  wire [15:0] next_seg   = cur_seg + 16'd1;
   wire        cur_over   = ~head_sof & (over_frame | (seg_count[15:13] != 3'd0));
   wire [13:0] cur_n      = head_sof ? div_n : refresh_n;
   wire [13:0] cur_phase  = head_sof ? 14'd0 : seg_phase;
@@ -169,6 +171,12 @@ module dptx_tracker (
   wire cause         = ~pxrst_n | toggle_change | ~link_up | ~cfg_link_en | (take_frame & cur_over);
   wire cur_run       = head_sof ? armed : running;
   wire cur_dirty     = (head_sof ? 1'b0 : dirty) | cause;
+
+  // Store rows at and above the mark have not been written since reset and
+  // hold stale or power-up bits, so such a segment is sent whatever its CRC.
+  // A frame's segments come in index order from 0, so the index can only meet
+  // the mark, never pass it.
+  wire cur_new = head_sof ? (mark == 14'd0) : (seg_count[13:0] == mark);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -189,7 +197,7 @@ module dptx_tracker (
       if (take_frame) begin
         in_frame    <= ~head_eof;
         over_frame  <= cur_over;
-        seg_count   <= cur_seg + 16'd1;
+        seg_count   <= next_seg;
         frame       <= cur_frame;
         refresh_n   <= cur_n;
         seg_phase   <= next_phase;
@@ -218,6 +226,14 @@ module dptx_tracker (
     end
   end
 
+  // high-water mark of the signature store
+  always @(posedge clk) begin
+    if (!rst_n || !pxrst_n)
+      mark <= 14'd0;
+    else if (take_frame & ~cur_over & cur_new)
+      mark <= next_seg[13:0];
+  end
+
   // pipeline stages: 1 read, 2 SRAM output, 3 compare, 4 write
   reg        s1_valid;
   reg        s2_valid;
@@ -236,6 +252,7 @@ module dptx_tracker (
   reg [15:0] s1_frame,   s2_frame,   s3_frame,   s4_frame;
   reg        s1_hit,     s2_hit,     s3_hit,     s4_hit;
   reg        s1_run,     s2_run,     s3_run,     s4_run;
+  reg        s1_new,     s2_new;
   reg        s4_send;
   reg [127:0] s3_row;
   reg [127:0] s4_row;
@@ -297,6 +314,7 @@ module dptx_tracker (
       s1_frame <= cur_frame;
       s1_hit   <= cur_hit;
       s1_run   <= cur_run;
+      s1_new   <= cur_new;
     end
 
     s2_kind  <= s1_kind;
@@ -309,6 +327,7 @@ module dptx_tracker (
     s2_frame <= s1_frame;
     s2_hit   <= s1_hit;
     s2_run   <= s1_run;
+    s2_new   <= s1_new;
 
     s3_kind  <= s2_kind;
     s3_slot  <= s2_slot;
@@ -378,7 +397,7 @@ module dptx_tracker (
     else
       fwd_at_s3 <= fwd_at_s3_next;
     s3_lane_hot <= 8'd1 << s2_seg[2:0];
-    s3_forced   <= (s2_kind == KIND_OVER) | s2_run | s2_hit;
+    s3_forced   <= (s2_kind == KIND_OVER) | s2_run | s2_hit | s2_new;
   end
 
   wire [127:0] row_now = fwd_at_s3 ? s4_row : s3_row;
