@@ -115,16 +115,21 @@ The pipeline has four stages.
 #. SRAM output: the row on ``rd_out`` of that SRAM is registered, unless the
    write stage holds a write to the same SRAM and row, whose merged row is
    registered instead.
-#. Compare: the registered row, or the write stage's merged row if that
-   stage writes the same SRAM and row, gives signature ``s[2:0]``. The stage
-   compares it with the CRC, decides, and replaces the signature.
+#. Compare: the registered row gives signature ``s[2:0]``. If the write
+   stage writes the same SRAM and row, the signature comes instead from a
+   register that took it from the merged row when that row was registered
+   (the segment was then in stage 2). The stage compares the signature with
+   the CRC, decides, and replaces the signature in the row, which again is
+   the write stage's merged row when the forward applies.
 #. Write: the merged row is written back.
 
 The model checks that every decision uses the signature of the segment's last
 write in program order, that every row written back holds the last CRC of
 both of its segments, that an idle store holds the last CRC of every segment,
 that an SRAM sees one access per cycle, and that the pipeline cannot get stuck
-and always drains.
+and always drains. It also checks that the registered forward flag equals the
+row compare of stages 3 and 4, and that the registered forward signature
+equals the write stage's row in the lane of stage 3 whenever stage 4 writes.
 
 Decisions
 ^^^^^^^^^

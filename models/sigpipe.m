@@ -33,6 +33,7 @@ var
   s4: stage_t;
   s3_row: row_t;
   s4_row: row_t;
+  s4_sig: crc_t;     -- s4_fwd_sig of the RTL, the lane of s4_row that s3 compares
   fwd_reg: boolean;  -- fwd_at_s3 of the RTL, registered from s2 and s3
 
   -- signatures in program order, no hardware
@@ -129,6 +130,7 @@ begin
   bubble(s4);
   undefine s3_row;
   undefine s4_row;
+  undefine s4_sig;
   fwd_reg := false;
 end;
 
@@ -147,9 +149,11 @@ var
   sel_read: boolean;
   a: addr_t;
   row_now: row_t;
+  sig: crc_t;
   next_rdata: array [sram_t] of row_t;
   next_s3_row: row_t;
   next_s4_row: row_t;
+  next_s4_sig: crc_t;
   next_s1: stage_t;
   next_s2: stage_t;
   next_s3: stage_t;
@@ -197,16 +201,24 @@ begin
 
   -- compare and merge, forwarded from the write stage
   undefine next_s4_row;
+  undefine next_s4_sig;
   if rmw(s3) then
     if at_s3 then
       row_now := s4_row;
+      sig := s4_sig;
     else
       row_now := s3_row;
+      sig := s3_row[lane_of(s3.seg)];
     end;
-    assert row_now[lane_of(s3.seg)] = arch[s3.seg] "decision on a stale signature";
+    assert sig = arch[s3.seg] "decision on a stale signature";
     next_s4_row := row_now;
     next_s4_row[lane_of(s3.seg)] := s3.crc;
     arch[s3.seg] := s3.crc;
+
+    -- the signature that the segment now in s2 will compare if it is forwarded
+    if s2.v then
+      next_s4_sig := next_s4_row[lane_of(s2.seg)];
+    end;
   end;
 
   -- forward flag for the next cycle, from the stages that move to s3 and s4
@@ -241,6 +253,11 @@ begin
   s4 := next_s4;
   s3_row := next_s3_row;
   s4_row := next_s4_row;
+  if isundefined(next_s4_sig) then
+    undefine s4_sig;
+  else
+    s4_sig := next_s4_sig;
+  end;
 
   -- only stage 2 reads the macro output, in the cycle after its read
   for k: sram_t do
@@ -257,6 +274,9 @@ invariant "an idle store holds the last CRC of every segment"
 
 invariant "the registered forward flag equals the s3 and s4 row compare"
   fwd_reg = fwd_at_s3();
+
+invariant "the registered forward signature equals the s4 row in the s3 lane"
+  s4_write() & s3.v -> s4_sig = s4_row[lane_of(s3.seg)];
 
 liveness "the pipeline drains"
   idle();

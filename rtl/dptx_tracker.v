@@ -385,6 +385,9 @@ module dptx_tracker (
   // signature are registered from stage 2, which leaves only the lane compare
   // and an OR in stage 3. Stages 2 to 4 never stall, so the flag formed from s2
   // and s3 equals the s3 and s4 row compare that it replaces.
+  // The forwarded signature is registered with s4_row, from the merged row's
+  // lane of the segment in s2, which is in s3 next. This keeps s4_row, which
+  // also drives the SRAM write data, off the compare.
   reg       fwd_at_s3;
   reg [7:0] s3_lane_hot;
   reg       s3_forced;
@@ -403,29 +406,29 @@ module dptx_tracker (
   wire [127:0] row_now = fwd_at_s3 ? s4_row : s3_row;
 
   reg [15:0]  s3_lane_crc;
-  reg [15:0]  s4_lane_crc;
   reg [127:0] row_merged;
+  reg [15:0]  s4_fwd_sig;
   integer lane;
 
   always @(*) begin
     s3_lane_crc = 16'd0;
-    s4_lane_crc = 16'd0;
     row_merged  = row_now;
     for (lane = 0; lane < 8; lane = lane + 1) begin
       if (s3_lane_hot[lane]) begin
         s3_lane_crc = s3_lane_crc | s3_row[16*lane +: 16];
-        s4_lane_crc = s4_lane_crc | s4_row[16*lane +: 16];
         row_merged[16*lane +: 16] = s3_crc;
       end
     end
   end
 
-  wire changed = fwd_at_s3 ? (s4_lane_crc != s3_crc) : (s3_lane_crc != s3_crc);
+  wire changed = fwd_at_s3 ? (s4_fwd_sig != s3_crc) : (s3_lane_crc != s3_crc);
   wire s3_send = s3_forced | changed;
 
   always @(posedge clk) begin
-    if (s3_rmw)
-      s4_row <= row_merged;
+    if (s3_rmw) begin
+      s4_row     <= row_merged;
+      s4_fwd_sig <= row_merged[16*s2_seg[2:0] +: 16];
+    end
     if (s3_valid)
       s4_send <= s3_send;
   end
