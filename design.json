@@ -33,7 +33,7 @@
       "+test=reset_frst +seed=4",
       "+test=reset_min +seed=5",
       "+test=collision +seed=6",
-      "+test=sendall +seed=7",
+      "+test=sendall +seed=7 +hwm=1",
       "+test=linkloss +seed=8",
       "+test=bubbles +seed=9",
       "+test=oversize +seed=10",

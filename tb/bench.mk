@@ -13,11 +13,14 @@ SEED ?= 1
 bench:
 	$(SIGNOFF) run signoff/longridge_dptx.toml --only lock,design,bench --out $(BUILD)/signoff_bench -j $(THREADS)
 
-# one run in the four-state simulator, for example make sim TEST=reset_min SEED=3
+# one run in the four-state simulator, for example make sim TEST=reset_min SEED=3,
+# with the run's other plusargs from design.json (such as +hwm=1)
+RUN_PLUSARGS = $(filter-out +test=% +seed=%,$(shell sed -n 's/^ *"+test=$(TEST) \([^"]*\)".*/\1/p' design.json))
+
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
 
 sim: $(BENCH_DIR)/files.f
 	$(if $(SIM_BENCH),,$(error tools/tools.mk must define SIM_BENCH))
-	$(SIM_BENCH) +test=$(TEST) +seed=$(SEED) +period_ns=0.8
+	$(SIM_BENCH) +test=$(TEST) +seed=$(SEED) $(RUN_PLUSARGS) +period_ns=0.8
