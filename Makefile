@@ -10,7 +10,7 @@ all: place
 # CI: the bench and its checks, the flow through global placement with its
 # equivalence, constraint and floorplan checks, in this order
 CI_STEPS = model-ref bench synth place eqcheck early floorplan
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
