@@ -1,4 +1,5 @@
-# Pictures of the placed design for the documents
+# Pictures of the placed design for the documents, and with PICTURES=routed
+# one of the routed design
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -29,17 +30,27 @@ set hidden {
   {Instances/Physical/Welltap false} {Instances/Physical/Endcap false}
 }
 
-# placement with macros, regions and pins
-set options $hidden
-save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
-  $::env(IMAGES)/placed.png
-mark_generated $::env(IMAGES)/placed.png
+# routed layout, with the signal and clock wires over the cells
+if {[info exists ::env(PICTURES)] && $::env(PICTURES) eq "routed"} {
+  set options {
+    {Nets/Power false} {Nets/Ground false}
+    {Instances/Physical/Welltap false} {Instances/Physical/Endcap false} {{Instances/Physical/Fill cell} false}
+  }
+  save_image -resolution 0.25 {*}[join [lmap option $options {list -display_option $option}]] \
+    $::env(IMAGES)/routed.png
+  mark_generated $::env(IMAGES)/routed.png
+} else {
+  # placement with macros, regions and pins
+  set options $hidden
+  save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
+    $::env(IMAGES)/placed.png
+  mark_generated $::env(IMAGES)/placed.png
 
-# cell density
-gui::set_heatmap Placement rebuild
-set options $hidden
-lappend options {{Heat Maps/Placement Density} true}
-save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
-  $::env(IMAGES)/placed_density.png
-mark_generated $::env(IMAGES)/placed_density.png
-
+  # cell density
+  gui::set_heatmap Placement rebuild
+  set options $hidden
+  lappend options {{Heat Maps/Placement Density} true}
+  save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
+    $::env(IMAGES)/placed_density.png
+  mark_generated $::env(IMAGES)/placed_density.png
+}

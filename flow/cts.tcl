@@ -1,0 +1,314 @@
+# Clock tree stage: clock roots at their pins, trees, timing repair at the
+# slow and fast corners, legal placement, then reports.
+
+set ::env(DB) $::env(PNR_DIR)/place.odb
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/clock_report.tcl
+set block [ord::get_db_block]
+if {[info commands estimate_by_extraction_rules] ne ""} {
+  estimate_by_extraction_rules
+}
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(PNR_DIR)/reports_cts
+file delete -force $reports
+file mkdir $reports
+set started [clock seconds]
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+
+# divider
+# The divider flop's output is also hclk_phase, which earlier repairs have
+# buffered across the die, with the clock buffer behind them. The flop now
+# drives two cells beside it: a driver of the clock buffer, of the polarity
+# that it had, and a buffer for the phase loads. The hclk source path is
+# then three short stages.
+source $flow_dir/scan.tcl
+set divider_buffer [$block findInst u_clkrst/u_div/u_buf]
+set divider_net [[$divider_buffer findITerm A] getNet]
+set inverters 0
+for {set depth 0} {![[[[$divider_net getFirstOutput] getInst] getMaster] isSequential]} {incr depth} {
+  set inst [[$divider_net getFirstOutput] getInst]
+  if {$depth > 8 || ![is_single_input $inst]} {
+    error "divider: [$inst getName] stands between the divider flop and its buffer"
+  }
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    incr inverters
+  }
+  set divider_net [[input_iterm $inst] getNet]
+}
+set divider_flop [[$divider_net getFirstOutput] getInst]
+[$divider_buffer findITerm A] disconnect
+set phase_net [odb::dbNet_create $block u_clkrst/u_div/phase]
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $phase_net
+  }
+}
+set phase_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] u_clkrst/u_div/phase_buf]
+[$phase_buffer findITerm A] connect $divider_net
+[$phase_buffer findITerm Y] connect $phase_net
+set divider_cells [list [$divider_flop getName] [$phase_buffer getName]]
+if {$inverters % 2} {
+  set driven [odb::dbNet_create $block u_clkrst/u_div/clock_q]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_SL] u_clkrst/u_div/clock_inv]
+  [$inverter findITerm A] connect $divider_net
+  [$inverter findITerm Y] connect $driven
+  [$divider_buffer findITerm A] connect $driven
+  lappend divider_cells [$inverter getName]
+} else {
+  [$divider_buffer findITerm A] connect $divider_net
+}
+lappend divider_cells u_clkrst/u_div/u_buf
+set divider_gate [[[[$divider_flop findITerm D] getNet] getFirstOutput] getInst]
+if {![[$divider_gate getMaster] isSequential]} {
+  lappend divider_cells [$divider_gate getName]
+}
+# The hclk source path takes strong super-low-Vt cells, so that hclk comes
+# as little as possible after lclk. The lclk mux is on that path too.
+$divider_flop swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
+$divider_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach name {u_clkrst/u_lclk_mux/u_mux u_clkrst/u_hclk_mux/u_mux} {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+}
+
+# clock roots
+# Each clock mux goes to its clock pin. The divider joins the lclk mux at the
+# lclk pin, with the hclk mux, so that hclk leaves the lclk tree at its root
+# and both trees start from the south edge.
+set root_cells [dict create \
+  lclk  [concat u_clkrst/u_lclk_mux/u_sel_inv u_clkrst/u_lclk_mux/u_mux $divider_cells \
+          u_clkrst/u_hclk_mux/u_sel_inv u_clkrst/u_hclk_mux/u_mux] \
+  pxclk [list u_clkrst/u_pxclk_mux/u_sel_inv u_clkrst/u_pxclk_mux/u_mux] \
+  fclk  [list u_clkrst/u_fclk_mux/u_sel_inv u_clkrst/u_fclk_mux/u_mux]]
+set core [$block getCoreArea]
+dict for {port names} $root_cells {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock roots: no cell $name"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+detailed_placement
+# The tree builder moves the roots to the middle of their sinks unless
+# they are fixed.
+dict for {port names} $root_cells {
+  foreach name $names {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# SRAM clock pins and forwarded clocks
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers, so their clock pins leave the nets here and are
+# hung on the register tree once it stands. The buffers of the forwarded
+# clocks go the same way, so that phy_hclk and s_axi_hclk leave the tree
+# about when the hclk registers are clocked.
+set tree_loads {}
+foreach master $macro_masters {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock]} {
+        lappend tree_loads [sta::sta_to_db_pin $pin]
+      }
+    }
+  }
+}
+foreach name {u_clkrst/u_phy_hclk_buf/u_buf u_clkrst/u_axi_hclk_buf/u_buf} {
+  lappend tree_loads [[$block findInst $name] findITerm A]
+}
+set load_nets {}
+foreach iterm $tree_loads {
+  lappend load_nets $iterm [$iterm getNet]
+  $iterm disconnect
+}
+puts "clock roots: [llength $tree_loads] SRAM clock pins and forwarded clock buffers taken off their nets"
+
+# trees
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 40
+set area_placed [cell_area]
+estimate_parasitics -placement
+# The nets between the divider flop and the hclk mux carry the source of
+# hclk and get no tree, nor does the short net from the lclk pin to its mux,
+# which would only delay the divider.
+set_cts_config -skip_nets [list [$divider_net getName] [[[$divider_buffer findITerm A] getNet] getName] \
+  [[[$divider_buffer findITerm Y] getNet] getName] [[[$block findBTerm lclk] getNet] getName]]
+if {![info exists cts_tool_options]} {
+  set cts_tool_options {}
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_tool_options
+report_cts -out_file $reports/cts.rpt
+
+# Each of these pins joins the tree beside the leaf buffer of its clock
+# that stands nearest: on that buffer's input net, a forwarded clock's own
+# buffer directly and an SRAM pin through a new buffer of the same cell.
+# Leaves are reached from the pin's old net through tree buffers alone, so
+# no pin lands behind a clock gate.
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_clock_gate]} {
+        incr registers
+      } elseif {[$master getName] in $::cts_buffers || [$master getName] eq $::cts_root_buffer} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves [[$net getFirstOutput] getInst]
+    }
+  }
+  return $leaves
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach {iterm net} $load_nets {
+  lassign [centre [$iterm getBBox]] x y
+  set nearest ""
+  set nearest_distance inf
+  foreach leaf [tree_leaves $net] {
+    if {[[$leaf getMaster] getName] ni $cts_buffers} { continue }
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$nearest eq ""} {
+    error "clock roots: no leaf buffer of the tree on [$net getName] for $name"
+  }
+  $iterm connect [[$nearest findITerm A] getNet]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_leaf
+  }
+  puts [format "clock roots: %s beside %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / $dbu}]]
+}
+detailed_placement
+
+# lclk trunk
+# The tree builder holds every lclk register back until the hclk registers
+# behind the divider are clocked, which can take lclk past its insertion
+# target. Buffers that only delay (one buffer as their load) then come off
+# the top of the lclk trunk until its last register is clocked within the
+# target, and hclk lands later than lclk by less than the skew limit.
+set lclk_insertion 350
+proc delay_buffers {net} {
+  set found {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ni $::cts_buffers} { continue }
+      set output [[$inst findITerm Y] getNet]
+      set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+      if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $::cts_buffers} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} { return $found }
+    lappend found $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+set lclk_root [[[$block findInst u_clkrst/u_lclk_mux/u_mux] findITerm Y] getNet]
+while 1 {
+  estimate_parasitics -placement
+  lassign [spread [dict values [register_latencies lclk func_$corner]]] low mean high
+  set padding [delay_buffers $lclk_root]
+  puts [format "lclk trunk: latest register %.1f ps, %d delay buffers on the trunk" $high [llength $padding]]
+  if {$high <= $lclk_insertion || [llength $padding] == 0} { break }
+  remove_buffers [lindex $padding 0]
+}
+
+# constraints against the built tree, at both corners
+add_built_scenes
+set modes {func shift}
+
+# sclk runs from its pin to the four clock muxes and has no tree of its own.
+set_mode shift
+repair_clock_nets
+set_mode func
+estimate_parasitics -placement
+set area_tree [cell_area]
+
+# repair
+# scan_en holds a constant in both modes, so repair_design would leave its
+# net of some ten thousand pins as it is; its case is lifted for the repair.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set_mode func
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
+repair_timing -setup
+set area_setup [cell_area]
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+set area_hold [cell_area]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies $block
+
+write_db $::env(PNR_DIR)/cts.odb
+write_def $::env(PNR_DIR)/cts.def
+
+# reports
+estimate_parasitics -placement
+foreach scene [list func_$corner func_FF] {
+  report_tree $scene $reports/tree_$scene.rpt
+}
+foreach mode $modes {
+  foreach scene [list ${mode}_$corner ${mode}_FF] {
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -digits 1 > $reports/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded \
+      -digits 1 > $reports/hold_$scene.rpt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+report_hold_buffers $reports/hold_buffers.rpt
+set handle [open $reports/summary.rpt w]
+puts $handle "setup WNS [report_figure report_worst_slack -max] ps, TNS [report_figure report_tns -max] ps"
+puts $handle "hold WNS [report_figure report_worst_slack -min] ps, TNS [report_figure report_tns -min] ps"
+puts $handle [format "cell area: placed %.1f, tree %.1f, setup repair %.1f, hold repair %.1f um2" \
+  $area_placed $area_tree $area_setup $area_hold]
+puts $handle "run time [expr {[clock seconds] - $started}] s"
+close $handle

@@ -1,0 +1,93 @@
+# clock tree, routing, fill, GDS and hand-off views
+
+# Every stage from the clock tree on runs on a fixed number of threads, so
+# that a rerun on another machine gives the same layout.
+ROUTE_THREADS := 4
+VIEW_CORNERS  := SS TT FF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+ROUTE_COMMON  = $(PNR_COMMON) flow/corners.tcl flow/clock_report.tcl $(PNR_SDC) $(PNR_SDC_SHIFT)
+CTS_INPUTS    = $(ROUTE_COMMON) flow/cts.tcl $(PNR_DIR)/place.odb
+ROUTE_INPUTS  = $(ROUTE_COMMON) flow/route.tcl $(PNR_DIR)/cts.odb
+FINAL_INPUTS  = $(ROUTE_COMMON) flow/final.tcl $(PNR_DIR)/route.odb
+VIEWS_INPUTS  = $(ROUTE_COMMON) flow/views.tcl $(PNR_DIR)/final.odb
+
+# the kit's layouts and abstracts for the GDS
+GDS_LYT    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register files and SRAMs have no layout; they stay black boxes.
+GDS_EMPTY  = ^fake
+GDS_INPUTS = scripts/gds_merge.py $(PNR_DIR)/final.def $(GDS_LYT) $(GDS_LEFS) $(GDS_CELLS)
+
+VIEWS_DIR  = $(PNR_DIR)/views
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/longridge_dptx_$(corner).lib) \
+             $(VIEWS_DIR)/longridge_dptx.lef
+
+.PHONY: cts route final gds views
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+final: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+views: $(VIEW_FILES)
+
+$(PNR_DIR)/cts.hash $(PNR_DIR)/cts.odb $(PNR_DIR)/route.hash $(PNR_DIR)/route.odb \
+$(PNR_DIR)/final.hash $(PNR_DIR)/final.odb $(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(ROUTE_THREADS)
+
+$(PNR_DIR)/cts.hash: pnr-force $(PNR_DIR)/place.odb
+	$(call pnr_stamp,$@,$(CTS_INPUTS))
+
+$(PNR_DIR)/route.hash: pnr-force $(PNR_DIR)/cts.odb
+	$(call pnr_stamp,$@,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/final.hash: pnr-force $(PNR_DIR)/route.odb
+	$(call pnr_stamp,$@,$(FINAL_INPUTS))
+
+$(PNR_DIR)/gds.hash: pnr-force $(PNR_DIR)/final.odb
+	$(call pnr_stamp,$@,$(GDS_INPUTS))
+
+$(PNR_DIR)/views.hash: pnr-force $(PNR_DIR)/final.odb
+	$(call pnr_stamp,$@,$(VIEWS_INPUTS))
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.hash
+	$(call pnr_run,cts,$@ $(PNR_DIR)/cts.def)
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.hash
+	$(call pnr_run,route,$@)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.hash
+	$(call pnr_run,final,$@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.hash
+	@rm -f $@
+	@echo "gds: $(PNR_DIR)/gds.log"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(PNR_DIR)/final.def --lyt $(GDS_LYT) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
+	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+
+# The timing models take the constraints without the input drivers, which
+# the model would count into every arc; each corner has a session of its own.
+$(VIEWS_DIR)/longridge_dptx_%.lib: $(PNR_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@
+	@grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEWS_DIR)/model_$*.sdc
+	@echo "views: $(PNR_DIR)/views_$*.log"
+	@$(PNR_ENV) CORNER=$* SDC=$(VIEWS_DIR)/model_$*.sdc VIEW=model $(PNR_RUN) flow/views.tcl \
+	  > $(PNR_DIR)/views_$*.log 2>&1 || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/longridge_dptx.lef: $(PNR_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@
+	@echo "views: $(PNR_DIR)/views.log"
+	@$(PNR_ENV) VIEW=layout $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/views.log; exit 1; }
+
+# picture of the routed layout
+.PHONY: route-picture
+route-picture: $(PNR_DIR)/final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def IMAGES=doc/images PICTURES=routed \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PNR_DIR)/route_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/route_picture.log; exit 1; }
