@@ -106,6 +106,9 @@ proc pair {west east} {
 set store [macros_of $store_master 4]
 lassign [macro_size $store_master] store_w store_h
 set entries [concat [pair [lindex $store 0] [lindex $store 1]] [pair [lindex $store 2] [lindex $store 3]]]
+# The two pairs stand back to back. Their M4 obstructions need 72 nm between
+# them, and the grid snap alone left 32 nm, so the second pair keeps a gap.
+lset entries 8 $pair_spacing
 set x [on_grid [expr {$core_x1 - 4 * $store_w - 2 * $channel_width}] down]
 while {[lindex [macro_row $entries $x $store_w] 1] > $core_x1} {
   set x [expr {$x - $macro_grid}]

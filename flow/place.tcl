@@ -16,6 +16,8 @@ scan_stitch $::env(PNR_DIR)/chains.txt
 
 # placement
 global_placement -timing_driven -density $place_density
+# Every port gets a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 # scan_en holds one value in every mode, so repair would leave its net of
 # some ten thousand pins unbuffered; its case is lifted for the repair.

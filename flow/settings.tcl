@@ -23,6 +23,7 @@ set core_margin    1.08
 set macro_halo     2.0
 set macro_grid     0.048
 set channel_width  10.0
+set pair_spacing   0.072
 set channel_density 40
 set store_master   fakeram_256x128
 set segment_master fakeregfile_128x64
@@ -34,7 +35,7 @@ set datapath_gap   4.0
 
 # fabric stages
 set fabric_band    36.0
-set stage_width    14.0
+set stage_width    20.0
 set stage_modules  {u_fab_a u_fab_b u_fab_c}
 
 # pins: name, edge, layers, span along the edge, ports
