@@ -49,3 +49,8 @@ include flow/flow.mk
 
 # the project's own checks of targets that sign-off does not measure
 -include scripts/checks.mk
+
+# the whole flow to GDS, the sign-off command and the project's own checks
+signoff: gds views
+	$(SIGNOFF) run signoff/longridge_dptx.toml -j $(THREADS); status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status

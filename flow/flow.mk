@@ -41,7 +41,7 @@ define pnr_run
 	@$(PNR_ENV) $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -40 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-$(PNR_DIR)/floorplan.hash: pnr-force
+$(PNR_DIR)/floorplan.hash: pnr-force $(PNR_NETLIST)
 	$(call pnr_stamp,$@,$(FLOORPLAN_INPUTS))
 
 $(PNR_DIR)/place.hash: pnr-force $(PNR_DIR)/floorplan.odb
