@@ -1,4 +1,4 @@
-# clock tree, routing, fill, GDS and hand-off views
+# clock tree, routing, fill, ECO, GDS and hand-off views
 
 # Every stage from the clock tree on runs on a fixed number of threads, so
 # that a rerun on another machine gives the same layout.
@@ -10,7 +10,11 @@ ROUTE_COMMON  = $(PNR_COMMON) flow/corners.tcl flow/clock_report.tcl $(PNR_SDC) 
 CTS_INPUTS    = $(ROUTE_COMMON) flow/cts.tcl $(PNR_DIR)/place.odb
 ROUTE_INPUTS  = $(ROUTE_COMMON) flow/route.tcl $(PNR_DIR)/cts.odb
 FINAL_INPUTS  = $(ROUTE_COMMON) flow/final.tcl $(PNR_DIR)/route.odb
-VIEWS_INPUTS  = $(ROUTE_COMMON) flow/views.tcl $(PNR_DIR)/final.odb
+ECO_INPUTS    = $(ROUTE_COMMON) flow/eco.tcl $(PNR_DIR)/final.odb
+VIEWS_INPUTS  = $(ROUTE_COMMON) flow/views.tcl $(PNR_DIR)/eco.odb
+
+# The ECO's layout is the last one: the GDS, the views and the pictures take it.
+LAYOUT_DEF = $(PNR_DIR)/eco.def
 
 # the kit's layouts and abstracts for the GDS
 GDS_LYT    = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -20,21 +24,23 @@ GDS_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The register files and SRAMs have no layout; they stay black boxes.
 GDS_EMPTY  = ^fake
-GDS_INPUTS = scripts/gds_merge.py $(PNR_DIR)/final.def $(GDS_LYT) $(GDS_LEFS) $(GDS_CELLS)
+GDS_INPUTS = scripts/gds_merge.py $(LAYOUT_DEF) $(GDS_LYT) $(GDS_LEFS) $(GDS_CELLS)
 
 VIEWS_DIR  = $(PNR_DIR)/views
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/longridge_dptx_$(corner).lib) \
              $(VIEWS_DIR)/longridge_dptx.lef
 
-.PHONY: cts route final gds views
+.PHONY: cts route final eco gds views
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/final.odb
+eco: $(PNR_DIR)/eco.odb
 gds: $(PNR_DIR)/final.gds
 views: $(VIEW_FILES)
 
 $(PNR_DIR)/cts.hash $(PNR_DIR)/cts.odb $(PNR_DIR)/route.hash $(PNR_DIR)/route.odb \
-$(PNR_DIR)/final.hash $(PNR_DIR)/final.odb $(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/final.hash $(PNR_DIR)/final.odb $(PNR_DIR)/eco.hash $(PNR_DIR)/eco.odb \
+$(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(ROUTE_THREADS)
 
 $(PNR_DIR)/cts.hash: pnr-force $(PNR_DIR)/place.odb
 	$(call pnr_stamp,$@,$(CTS_INPUTS))
@@ -45,10 +51,13 @@ $(PNR_DIR)/route.hash: pnr-force $(PNR_DIR)/cts.odb
 $(PNR_DIR)/final.hash: pnr-force $(PNR_DIR)/route.odb
 	$(call pnr_stamp,$@,$(FINAL_INPUTS))
 
-$(PNR_DIR)/gds.hash: pnr-force $(PNR_DIR)/final.odb
+$(PNR_DIR)/eco.hash: pnr-force $(PNR_DIR)/final.odb
+	$(call pnr_stamp,$@,$(ECO_INPUTS))
+
+$(PNR_DIR)/gds.hash: pnr-force $(PNR_DIR)/eco.odb
 	$(call pnr_stamp,$@,$(GDS_INPUTS))
 
-$(PNR_DIR)/views.hash: pnr-force $(PNR_DIR)/final.odb
+$(PNR_DIR)/views.hash: pnr-force $(PNR_DIR)/eco.odb
 	$(call pnr_stamp,$@,$(VIEWS_INPUTS))
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.hash
@@ -60,10 +69,13 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.hash
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.hash
 	$(call pnr_run,final,$@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v)
 
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.hash
+	$(call pnr_run,eco,$@ $(PNR_DIR)/eco.def $(PNR_DIR)/eco.v)
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.hash
 	@rm -f $@
 	@echo "gds: $(PNR_DIR)/gds.log"
-	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(PNR_DIR)/final.def --lyt $(GDS_LYT) \
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DEF) --lyt $(GDS_LYT) \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
 	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
@@ -86,8 +98,8 @@ $(VIEWS_DIR)/longridge_dptx.lef: $(PNR_DIR)/views.hash
 
 # picture of the routed layout
 .PHONY: route-picture
-route-picture: $(PNR_DIR)/final.odb
+route-picture: $(PNR_DIR)/eco.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/final.def IMAGES=doc/images PICTURES=routed \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DEF) IMAGES=doc/images PICTURES=routed \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PNR_DIR)/route_picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/route_picture.log; exit 1; }

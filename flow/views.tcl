@@ -2,7 +2,7 @@
 # one corner; VIEW=layout the abstract, parasitics, constraints, netlist,
 # pin order and hold buffer report.
 
-set ::env(DB) $::env(PNR_DIR)/final.odb
+set ::env(DB) $::env(PNR_DIR)/eco.odb
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]

@@ -10,8 +10,8 @@ OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew scan-shift x
 # extracted parasitics, or until it exists from the clock tree's layout with
 # estimated ones. The other layout checks take the latest layout, and the
 # scan shift the latest netlist.
-FINAL_DEF     ?= $(PNR_DIR)/final.def
-FINAL_NETLIST ?= $(PNR_DIR)/final.v
+FINAL_DEF     ?= $(PNR_DIR)/eco.def
+FINAL_NETLIST ?= $(PNR_DIR)/eco.v
 CLOCK_LAYOUT  = $(firstword $(wildcard $(FINAL_DEF) $(PNR_DIR)/cts.def))
 LATEST_LAYOUT = $(firstword $(wildcard $(FINAL_DEF) $(PNR_DIR)/cts.def $(PNR_DIR)/place.def))
 SCAN_NETLIST  = $(firstword $(wildcard $(FINAL_NETLIST) $(PNR_DIR)/place.v))

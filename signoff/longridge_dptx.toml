@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/longridge_dptx.v"
-def = "build/pnr/final.def"
+def = "build/pnr/eco.def"
 gds = "build/pnr/final.gds"
 
 [[mode]]

@@ -1,0 +1,246 @@
+# ECO stage: design-rule and timing repair on the routed, filled layout,
+# with only the changed cells placed and their nets routed again.
+
+set ::env(DB) $::env(PNR_DIR)/final.odb
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/clock_report.tcl
+set block [ord::get_db_block]
+if {[info commands estimate_by_extraction_rules] ne ""} {
+  estimate_by_extraction_rules
+}
+set reports $::env(PNR_DIR)/reports_eco
+file delete -force $reports
+file mkdir $reports
+set started [clock seconds]
+
+add_built_scenes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# extracted wires
+proc extract_wires {} {
+  if {[info commands extract_for_timing] ne ""} {
+    extract_for_timing
+    return
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::reports/extracted.spef
+  read_spef $::reports/extracted.spef
+}
+
+# Both modes hold scan_en and test_mode by case analysis, and the timer then
+# gives their nets no slew, so no repair sees them. Sign-off checks their
+# transitions all the same, since both toggle in test. The limits are
+# repaired and reported with the case analysis lifted, and timing with the
+# constraints as written.
+set held_ports {scan_en test_mode}
+proc lift_held_ports {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::held_ports]
+  }
+  set_mode func
+}
+proc restore_constraints {} {
+  read_constraints $::env(SDC) -mode func
+  read_constraints $::env(SDC_SHIFT) -mode shift
+  set_mode func
+}
+
+# Worst slew slack and the count of pins over their limit at one scene.
+proc slew_figures {scene} {
+  with_output_to_variable text {report_check_types -scenes $scene -max_slew -violators -digits 1}
+  set count [regexp -all -line {VIOLATED} $text]
+  with_output_to_variable text {report_check_types -scenes $scene -max_slew -digits 1}
+  set worst "none"
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+      set worst "$slew ps at $pin, limit $limit ps"
+      break
+    }
+  }
+  return "$count over the limit, worst $worst"
+}
+
+# The worst slack of one scene, over its path groups.
+proc scene_slack {scene delay} {
+  with_output_to_variable text {report_check_types -scenes $scene -${delay}_delay -digits 1}
+  set slacks [lmap {line slack} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)\s*$} $text] { set slack }]
+  if {[llength $slacks] == 0} {
+    error "report: no $delay slack at $scene"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+proc worst_slack {delay} {
+  lmap scene [list func_$::corner func_FF shift_$::corner shift_FF] { scene_slack $scene $delay }
+}
+proc report_limits {file} {
+  set handle [open $file w]
+  foreach scene [list func_$::corner func_FF shift_$::corner shift_FF] {
+    puts $handle "$scene: [slew_figures $scene]"
+  }
+  close $handle
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $file
+}
+
+extract_wires
+set setup_before [tcl::mathfunc::min {*}[worst_slack max]]
+set hold_before [tcl::mathfunc::min {*}[worst_slack min]]
+lift_held_ports
+foreach scene [list func_$corner func_FF] {
+  set slew_before($scene) [slew_figures $scene]
+}
+report_limits $reports/limits_before.rpt
+
+# fill off, cells and connections before the repair
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+remove_fillers
+set cells_before [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# repair
+global_route -start_incremental
+repair_design
+restore_constraints
+set setup_repaired [tcl::mathfunc::min {*}[worst_slack max]]
+set hold_repaired [tcl::mathfunc::min {*}[worst_slack min]]
+if {$setup_repaired < 0} {
+  repair_timing -setup
+}
+if {$hold_repaired < 0} {
+  set hold_margin 10
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Only new and changed cells may move: every other placed cell is locked
+# while the legalizer runs, and free again after it.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the changed nets
+# A net is routed again where its pins changed, or where one of its cells
+# was added, resized or moved.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $cells_added cells added, [llength $changed] new or resized, [dict size $touched] nets to route"
+
+# detailed route
+set routed [clock seconds]
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set detailed_seconds [expr {[clock seconds] - $routed}]
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+  set handle [open $reports/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+if {$violations > 0} {
+  write_db $::env(PNR_DIR)/eco_violations.odb
+  error "eco: $violations violations left by the detailed route ($reports/drc.rpt)"
+}
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+
+# rules over the whole layout, fill included
+drt::check_drc -output_file $reports/drc_final.rpt
+set handle [open $reports/drc_final.rpt]
+set faults [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+if {$faults > 0} {
+  write_db $::env(PNR_DIR)/eco_violations.odb
+  error "eco: $faults violations in the filled layout ($reports/drc_final.rpt)"
+}
+
+write_db $::env(PNR_DIR)/eco.odb
+write_def $::env(PNR_DIR)/eco.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(PNR_DIR)/eco.v
+
+# timing on extracted wires
+extract_wires
+foreach mode {func shift} {
+  foreach scene [list ${mode}_$corner ${mode}_FF] {
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -digits 1 > $reports/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded \
+      -digits 1 > $reports/hold_$scene.rpt
+  }
+}
+set timing {}
+foreach scene [list func_$corner func_FF shift_$corner shift_FF] {
+  lappend timing "$scene: setup WNS [scene_slack $scene max] ps, hold WNS [scene_slack $scene min] ps"
+}
+lift_held_ports
+foreach scene [list func_$corner func_FF] {
+  set slew_after($scene) [slew_figures $scene]
+}
+report_limits $reports/limits.rpt
+
+set handle [open $reports/summary.rpt w]
+foreach scene [list func_$corner func_FF] {
+  puts $handle "max slew at $scene before: $slew_before($scene)"
+  puts $handle "max slew at $scene after: $slew_after($scene)"
+}
+puts $handle "before the ECO: setup WNS $setup_before ps, hold WNS $hold_before ps"
+puts $handle "after repair, before routing: setup WNS $setup_repaired ps, hold WNS $hold_repaired ps"
+puts $handle [join $timing \n]
+puts $handle "cells: $cells_added added, [llength $changed] new or resized, [dict size $touched] nets routed again"
+puts $handle "detailed route: $violations violations, $detailed_seconds s; filled layout: $faults violations"
+puts $handle "run time [expr {[clock seconds] - $started}] s"
+close $handle
