@@ -12,3 +12,8 @@ set cts_tool_options {-no_gate_clones}
 proc estimate_by_extraction_rules {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# Extraction hands its result to the timer directly, without a SPEF.
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
