@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that reached a stage, newest last. Slacks are the worst
+at SS (0.63 V, 100 C) in ``func`` unless the row says otherwise. Hold at
+placement is before any clock tree, with ideal clocks. Overflow counts the
+global router's gcell edges over the adjusted capacity. Area is standard-cell
+area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-d4-d8-d12
+     - 8c4222e
+     - synthesis
+     - +16 (estimate, d12)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,881 (d12, before scan)
+     - synthesis.rst
+   * - place-1
+     - 525c926
+     - placement
+     - -42 (lclk)
+     - not recorded
+     - -9 (fclk), -32 (reset synchronizer, shift)
+     - 177 edges, all with free tracks
+     - n/a
+     - about 8,540 (57.4% utilization)
+     - placement.rst
+   * - place-2
+     - 93a530e
+     - placement
+     - +37 (lclk)
+     - 0
+     - -9 (fclk)
+     - 182 edges, all with free tracks
+     - n/a
+     - 8,321
+     - placement.rst
+   * - route-1
+     - 918d0e6
+     - GDS, sign-off signoff-0
+     - +90
+     - 0
+     - +10 (FF)
+     - 0
+     - 0 router, 3 deck (V1.S.3)
+     - 8,784
+     - signoff.rst
+   * - route-2, ECO
+     - 14691c4
+     - GDS, sign-off signoff-1
+     - +78
+     - 0
+     - +10 (FF)
+     - 0
+     - 0 router, 1 deck (V1.S.3)
+     - 9,040
+     - signoff.rst

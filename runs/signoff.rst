@@ -1,0 +1,91 @@
+Whole sign-off runs
+===================
+
+Two whole runs of the ``signoff`` command, in ``func`` and ``shift`` at SS,
+TT and FF, on the routed, filled and streamed layout.
+
+signoff-0 (layout of commit 918d0e6)
+------------------------------------
+
+The first whole run failed eight checks. Four had causes in the project's
+own set-up, and the run taught us one flow fault.
+
+=============== ====================================================== ==========================================
+Check           What it said                                           Cause and fix
+=============== ====================================================== ==========================================
+rtl             ``u_tracker.s4_send`` differs; 16 RTL registers        The layout was placed from a netlist older
+                (``s4_fwd_sig``) have no partner                       than the RTL, because the floorplan stage
+                                                                       hashed the netlist without asking make to
+                                                                       rebuild it. The stage now depends on it.
+gatesim         every run fails from the all-ones start: "idle         The gearbox register holds its power-up
+                block on lane 0 with payload ...ffff" at 39.7 ns       value for the two phy_hclk edges after
+                                                                       restart that the specification leaves
+                                                                       open; the bench judged them. Bench fixed.
+electrical      9 pins over 320 ps at SS, worst 395 ps on              The scan_en net is constant under case
+                ``u_fabpipe/u_fab_c/u_gate/rebuffer327/A``             analysis, so no repair saw its slew. An
+                                                                       ECO stage on the routed database now
+                                                                       repairs it (1 buffer, 1 resize).
+structure       AXI address bits 1:0 unread                            Byte offsets of word registers; listed.
+crossings       70 crossings unlisted                                  Resets, PHY status, slot toggles and
+                                                                       descriptors listed with their reasons.
+ir, drc         see signoff-1                                          open
+record          no row in ``runs/signoff.csv``                         signoff-1 ran with ``--record``
+=============== ====================================================== ==========================================
+
+signoff-1 (layout of commit 14691c4)
+------------------------------------
+
+Every check but ``ir`` and ``drc`` passes, gate-level simulation from three
+random starts and from all ones included. The verdict was SIGNOFF FAIL,
+because the two misses were not yet in ``signoff/pending`` when the run
+began. The run wrote ``runs/signoff.csv`` (``--record``), and its figures are
+setup slack +72 ps, hold slack +8.8 ps, 9,040 um2 of cells and 101 mW.
+Excerpts from the report:
+
+::
+
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 6.0981 % (at most 3), 42.7 mV at u_stage1/u_sram (59.044, 31.2)
+           fail drop/VSS: 5.2243 % (at most 3), 36.6 mV at u_stage0/u_sram (40.66, 31.2)
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.3: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (80.65, 46.15)
+
+The drop peaks at the two staging SRAMs near the south edge. The M8 straps
+run over the macros only, and each SRAM's M4 supply pins reach the M9 supply
+pins through a few via stacks, so 2 mW an SRAM gives 6%. The next grid
+gives the SRAMs a macro grid of their own on M5 to M7 joined to the M8
+straps at a finer pitch. The DRC marker is one pair of V1 cuts that the
+router's rules allow and the kit's deck does not; an ECO round on that net
+is the next step. Both stand in ``signoff/pending``.
+
+The project's own checks on the same layout (``make own-checks``):
+
+::
+
+   pass lclk skew 21.2 ps, limit 80
+   pass hclk skew 12.3 ps, limit 80
+   pass crossing skew 10.0 ps, limit 80
+   pass lclk insertion 294.2 ps, limit 350
+   pass hclk insertion 290.4 ps, limit 420
+   pass SLVT 1.5% of cells, limit 25%
+   pass hold buffers 5.47% of the standard-cell area, limit 8%
+   scan: PASS, 3457 bits through 16 chains, none lost
+   xprop: PASS, hold 1x the minimum, 3200 samples ... none unknown
+
+Hold buffers by domain (``scripts/hold_buffers.tcl``):
+
+::
+
+   Domain    Buffers   Area um2  Share %
+   lclk          530      43.27     0.48
+   hclk          373      32.59     0.36
+   pxclk        1151     111.00     1.23
+   fclk         4041     307.54     3.40
+   total        6095     494.39     5.47
