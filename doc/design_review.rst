@@ -7,8 +7,11 @@ corners, the clock and power plans, and the design's own hazards. Each finding
 below has a failing case, and the specification carries its fix. Rows 1 to 11
 come from the review of the plan, and rows 12 to 15 from a second review of
 the specification. Row 16 was found while writing the bench, and rows 17
-and 18 while answering the bench's mutant survivors. The bench runs are
-named as in the testbench.
+and 18 while answering the bench's mutant survivors. Rows 19 and 20 come from working cases through
+the change of release 1.1, which adds ``ERR`` bit 4 (PHY lost) at the
+request of the SoC's firmware, which otherwise has to poll ``STATUS`` to
+learn that the PHY dropped its PLL lock or a lane. The bench runs are named
+as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +208,26 @@ named as in the testbench.
      - Bench run ``oversize``: pairs of one-beat frames with pxclk at
        0.25 ns, faster than lclk. This shows the slot order at any clock
        ratio, not timing, which sign-off checks at 600 MHz.
+   * - 19
+     - A PHY input that is low when ``lrst_n`` is released, or when
+       ``LINK_EN`` is written, would read as a fall if the last value of
+       ``STATUS`` started at 1 or at X, and would raise ``irq`` on a link
+       that never ran.
+     - serious
+     - The last value of ``STATUS`` bits 0 to 4 is cleared by the reset,
+       and a fall counts only while ``STATUS`` bit 7 reads 1 (specification,
+       Registers).
+     - Bench runs ``linkloss`` and ``regs`` (PHY falls while running and
+       while held, levels low from reset on); gate-level timing simulation
+       of the reset run.
+   * - 20
+     - Software clears ``ERR`` bit 4 in the same cycle as a new fall of
+       another PHY status bit. If the clear won, that loss would go
+       unreported.
+     - moderate
+     - A set wins over a clear in the same cycle, as for bits 0 to 3
+       (specification, Requests that meet).
+     - Bench run ``linkloss``: a clear written in the cycle of a fall.
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261

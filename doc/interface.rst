@@ -374,12 +374,13 @@ Registers
      - 0x00000000
      - sticky errors: bit 0 FIFO underflow (an idle group was sent), bit 1
        staging overrun or underrun, bit 2 oversize frame, bit 3 slot dropped
-       outside a frame
+       outside a frame, bit 4 PHY lost (a PHY status bit fell while the line
+       ran)
    * - 0x010
      - ``IRQ_EN``
      - RW
      - 0x00000000
-     - bits 3:0 enable the ``ERR`` bit of the same number
+     - bits 4:0 enable the ``ERR`` bit of the same number
    * - 0x014
      - ``REFRESH``
      - RW
@@ -423,6 +424,17 @@ OR of ``ERR & IRQ_EN``, registered on hclk, so it follows a change of either
 one cycle later. It stays high until software clears the ``ERR`` bit or its
 enable.
 
+``ERR`` bit 4 tells software that the PHY dropped its PLL lock or a lane while
+the line ran, so that it need not poll ``STATUS``. A fall is an hclk cycle in
+which one of ``STATUS`` bits 0 to 4 reads 0 after it read 1 in the cycle
+before. Bit 4 is set by a fall in a cycle in which ``STATUS`` bit 7 reads 1,
+and a read accepted one cycle after the fall shows it. For example, if
+``phy_lane_ready[2]`` drops while the line runs, ``STATUS`` bit 3 reads 0
+from some cycle n on, ``ERR`` bit 4 reads 1 from cycle n+1 and ``irq`` rises
+in cycle n+2 if ``IRQ_EN`` bit 4 is set. A fall while the line is held sets
+nothing, and neither do levels that are already low when ``lrst_n`` is
+released or when ``LINK_EN`` is written. Bit 4 was added in release 1.1.
+
 The counters add one per event and wrap from 0xFFFFFFFF to 0. A dropped slot
 counts neither as sent nor as skipped. Every event reaches its counter, its
 ``ERR`` bit or ``FRAME_NUM`` within eight hclk cycles of the lclk cycle in
@@ -443,7 +455,7 @@ ring has drained.
 
 ``phy_pll_locked`` and ``phy_lane_ready`` are levels sampled on hclk. They go
 to ``STATUS``, and while any of them is low send-all stays armed. They don't
-stop the line.
+stop the line. A fall of any of them while the line runs sets ``ERR`` bit 4.
 
 Fabric pass-through
 -------------------
@@ -513,10 +525,14 @@ Requests that meet
      - The written value is stored and that event is lost. Because the edge
        of an event isn't visible at the ports, for each event within eight
        hclk cycles of the write the counter may end with or without it
-   * - A clear of an ``ERR`` bit in the cycle it sets
+   * - A clear of an ``ERR`` bit in the cycle it sets (for bit 4, the cycle
+       of the fall)
      - The bit stays set
    * - A read of ``ERR`` in the cycle a bit sets
      - The read returns the old value, and the next read shows the bit
+   * - A second fall, of the same or another PHY status bit, while ``ERR``
+       bit 4 is set
+     - Nothing changes. Bit 4 is one flag for every PHY status bit
    * - ``CTRL.SENDALL`` during a frame
      - Send-all starts at the next frame start. During a send-all frame the
        request keeps send-all armed at its end, so the next frame is a

@@ -350,3 +350,38 @@ def decode_line(lanes):
                 lanes_payload.append(payload)
             rows.append(Row(header, tuple(lanes_payload)))
     return rows
+
+
+# error flags and interrupt, one step per hclk cycle
+ERR_PHY_LOST = 4
+ERR_BITS = 5
+
+
+class ErrorFlags:
+    """ERR, IRQ_EN and irq as a read at each hclk edge sees them."""
+
+    def __init__(self):
+        self.err = 0
+        self.irq_en = 0
+        self.irq = 0
+        self.status_last = 0
+
+    def step(self, status, events=0, clear=0, irq_en=None):
+        """Advances one cycle. status is STATUS as read in this cycle,
+        events the ERR bits 3:0 set in it, clear the W1C mask written in it,
+        irq_en a new IRQ_EN value written in it. Returns ERR and irq as they
+        are in this cycle."""
+        shown = (self.err, self.irq)
+        phy = status & 0x1F
+        line = (status >> 7) & 1
+        fell = self.status_last & ~phy & 0x1F
+        sets = events & 0xF
+        if line and fell:
+            sets |= 1 << ERR_PHY_LOST
+        mask = (1 << ERR_BITS) - 1
+        self.irq = int(bool(self.err & self.irq_en))
+        self.err = ((self.err & ~clear) | sets) & mask
+        if irq_en is not None:
+            self.irq_en = irq_en & mask
+        self.status_last = phy
+        return shown

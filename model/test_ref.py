@@ -222,5 +222,51 @@ class VectorTest(unittest.TestCase):
         self.assertEqual(gen_vectors.stale_files(), [])
 
 
+class ErrorFlagTest(unittest.TestCase):
+    LINE = 0x80
+    UP = 0x1F
+
+    def run_steps(self, statuses, **writes):
+        flags = ref.ErrorFlags()
+        shown = []
+        for cycle, status in enumerate(statuses):
+            clear = writes.get("clear", {}).get(cycle, 0)
+            enable = writes.get("irq_en", {}).get(cycle)
+            shown.append(flags.step(status, clear=clear, irq_en=enable))
+        return flags, shown
+
+    def test_each_status_bit_fall_sets_bit_4(self):
+        for bit in range(5):
+            flags, shown = self.run_steps([self.LINE | self.UP, self.LINE | (self.UP & ~(1 << bit)), self.LINE])
+            self.assertEqual(shown[1][0], 0)
+            self.assertEqual(shown[2][0], 1 << 4)
+
+    def test_fall_while_held_sets_nothing(self):
+        flags, shown = self.run_steps([self.UP, 0x0F, self.LINE | 0x0F])
+        self.assertEqual(flags.err, 0)
+
+    def test_levels_low_at_reset_and_link_enable_set_nothing(self):
+        flags, shown = self.run_steps([0x00, 0x00, self.LINE | 0x00, self.LINE | 0x01])
+        self.assertEqual(flags.err, 0)
+
+    def test_clear_in_the_cycle_of_a_new_fall_keeps_the_bit(self):
+        statuses = [self.LINE | self.UP, self.LINE | 0x1E, self.LINE | 0x1F, self.LINE | 0x1D, self.LINE | 0x1D]
+        flags, shown = self.run_steps(statuses, clear={3: 0x10})
+        self.assertEqual(flags.err, 0x10)
+        flags, shown = self.run_steps(statuses, clear={2: 0x10})
+        self.assertEqual(shown[3][0], 0)
+        self.assertEqual(flags.err, 0x10)
+        flags, shown = self.run_steps(statuses[:3], clear={2: 0x10})
+        self.assertEqual(flags.err, 0)
+
+    def test_irq_follows_enable(self):
+        statuses = [self.LINE | self.UP, self.LINE | 0x0F] + [self.LINE | 0x0F] * 4
+        flags, shown = self.run_steps(statuses, irq_en={0: 0x10})
+        self.assertEqual([irq for _, irq in shown], [0, 0, 0, 1, 1, 1])
+        flags, shown = self.run_steps(statuses, irq_en={0: 0x0F})
+        self.assertEqual(flags.irq, 0)
+        self.assertEqual(flags.err, 0x10)
+
+
 if __name__ == "__main__":
     unittest.main()
