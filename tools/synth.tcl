@@ -1,5 +1,5 @@
 # Synthesis of longridge_dptx at the slow corner; KEY=VALUE words replace these defaults
-array set arg {out build/synth depth 12 threads 4 vt {LVT RVT SLVT} sdc constraints/func.sdc leak 0.04 effort high}
+array set arg {out build/synth rtl rtl depth 12 threads 4 vt {LVT RVT SLVT} sdc constraints/func.sdc leak 0.04 effort high}
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![info exists arg($key)]} {
         error "synth.tcl: unknown word '$word'"
@@ -40,7 +40,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy dptx_*
-read_rtl -top longridge_dptx -parameter PACE_DEPTH=$arg(depth) [lsort [glob rtl/*.v]]
+read_rtl -top longridge_dptx -parameter PACE_DEPTH=$arg(depth) [lsort [glob $arg(rtl)/*.v]]
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 synthesize -effort $arg(effort) -stages $arg(out)/stages

@@ -46,21 +46,25 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # eqcheck refuses paths through a link and inputs in its working folder, so it
 # runs in the real build folder with its inputs in in/ below it. Scan is
 # compared with scan_en held low and scan_out taken off both designs.
-EQ_NETLIST = $(firstword $(wildcard $(BUILD)/pnr/place.v) $(SYNTH_NETLIST))
+EQ_NETLIST ?= $(firstword $(wildcard $(BUILD)/pnr/place.v) $(SYNTH_NETLIST))
+EQ_DIR     ?= $(BUILD)/eqcheck
+EQ_RTL     ?= rtl
+EQ_SYNTH   ?= $(SYNTH_NETLIST)
+EQ_STAGES  ?= $(dir $(EQ_SYNTH))stages
 EQ_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ AO INVBUF OA SIMPLE, \
                $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
              $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64, \
                /opt/orfs/flow/platforms/asap7/lib/NLDM/$(macro).lib)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	@mkdir -p $(BUILD)/eqcheck
-	@set -e; dir=$$(realpath $(BUILD)/eqcheck); rm -rf $$dir/in $$dir/report.json $$dir/eqcheck.log; mkdir -p $$dir/in; \
-	 echo "equivalence of $(EQ_NETLIST) and the RTL, log in $$dir/eqcheck.log"; \
+eqcheck: $(EQ_NETLIST) $(EQ_SYNTH)
+	@mkdir -p $(EQ_DIR)
+	@set -e; dir=$$(realpath $(EQ_DIR)); rm -rf $$dir/in $$dir/report.json $$dir/eqcheck.log; mkdir -p $$dir/in; \
+	 echo "equivalence of $(EQ_NETLIST) and the RTL in $(EQ_RTL), log in $$dir/eqcheck.log"; \
 	 $(SYNTH) ref --top longridge_dptx $(addprefix --lib ,$(EQ_LIBS)) -G PACE_DEPTH=$(PACE_DEPTH) \
-	   --remove-port scan_out --findings $$dir/in/ref.found -o $$dir/in/ref.v $(sort $(wildcard rtl/*.v)) \
+	   --remove-port scan_out --findings $$dir/in/ref.found -o $$dir/in/ref.v $(sort $(wildcard $(EQ_RTL)/*.v)) \
 	   > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
 	 tclsh tools/drop_port.tcl longridge_dptx scan_out $(EQ_NETLIST) $$dir/in/net.v; \
-	 cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
+	 cp -r $(EQ_STAGES) $$dir/in/stages; \
 	 cp tools/eqcheck.yaml $$dir/job.yaml; \
 	 cd $$dir && $(EQ_CMD) job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
 	 grep Verdict run.log
