@@ -53,6 +53,9 @@ include flow/flow.mk
 # the project's own checks of targets that sign-off does not measure
 -include scripts/checks.mk
 
+# release 1.1: the ECO on the released layout
+-include eco/eco.mk
+
 # the whole flow to GDS, the sign-off command and the project's own checks
 SIGNOFF_ARGS ?=
 
