@@ -17,6 +17,20 @@ SIM_BENCH = $(SIM_CMD) -f $(BENCH_DIR)/files.f --top longridge_dptx_tb --timesca
 # one run of a testbench of the own checks: $(call SIM_CHECK,top module,file list)
 SIM_CHECK = $(SIM_CMD) -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS)
 
+# one timed run of the testbench on a netlist, annotated with SDF at its
+# minimum or maximum delays, with every timing-check violation in a table:
+# $(call SIM_TIMED,file list,min or max,SDF,violation table,seed)
+SIM_TIMED = $(SIM_CMD) -f $(1) --top longridge_dptx_tb --timescale 1ns/1ps --seed $(5) \
+  -sdf $(2):longridge_dptx_tb.dut=$(3) -neg_tchk -tchk_report $(4) --threads $(THREADS) --build-threads $(THREADS)
+
+# What the verdict of a timed run reads in the simulator's output: its own
+# lines, the SDF summary with every cell, path, check and macro annotated,
+# the count of violations, and the columns of the violation table.
+SIM_TIMED_READ = --tool-line '^\[(sdf|tchk)\] ' \
+  --annotated 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\);.* 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.*skipped constructs 0; parse errors 0;.*macro shells: ([0-9]+)/\4 matched' \
+  --violations '^\[tchk\] timing checks .*: ([0-9]+) violation' \
+  --columns 'time=t instance=instance check=check event=t_event'
+
 .PHONY: synth eqcheck early synth-inputs
 
 # synthesis
