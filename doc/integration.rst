@@ -58,7 +58,8 @@ The models are extracted at SS, TT and FF with the block's own 5% derates
 therefore give the block instances a cell derate of 1.0 and add its own
 uncertainty. Read one corner a session: with several loaded, the fast model
 can take the slow corner's arcs. The model's area is the die's,
-28,160.6 um2.
+28,160.6 um2. `Timing with the models`_ says how the arcs are made and what
+they assume of the top.
 
 Outline and pins
 ----------------
@@ -415,58 +416,120 @@ synchronizers.
 Timing with the models
 ----------------------
 
-Liberty has no way to name hclk, so a model relates every hclk register at
-the AXI and PHY ports to ``lclk``, its one clock pin. The top defines
-``phy_hclk`` and ``s_axi_hclk`` as ``lclk`` divided by two at the block's
-pins, which the model's arcs from ``lclk`` then delay, and sets two ``lclk``
-cycles for setup, with hold at the shared edge, between those clocks and
-``lclk``. ``longridge_dptx_model.sdc`` does both. We compared the ports timed
-through each model with the routed block of run signoff-2 under that SDC
-(run record *Hand-off views*). Model minus block, the worst slack of each
-interface differs by:
+Each model is one cell with a clock pin per clock (``lclk``, ``pxclk``,
+``fclk``), setup and hold checks on the inputs and clock-to-output arcs on the
+outputs. Liberty has no way to name hclk, so a model relates every hclk
+register at the AXI and PHY ports to ``lclk``. The top defines ``phy_hclk``
+and ``s_axi_hclk`` as ``lclk`` divided by two at the block's pins, which the
+model's arcs from ``lclk`` then delay, and sets two ``lclk`` cycles for setup,
+with hold at the shared edge, between those clocks and ``lclk``. The hclk
+registers behind the AXI and PHY status inputs keep hclk's 48-ps setup
+uncertainty, given from the forwarded clocks to ``lclk``.
+``longridge_dptx_model.sdc`` does all of this.
+
+The model writer gives its clock-to-output arcs without the derates and
+gives the forwarded clocks no arc at all. The view flow therefore replaces
+every output arc by the arrivals of the routed block, with its derates,
+measured at each point of a table of clock transition (0 to 320 ps) and
+output load (1 to 80 fF). The load is what the top adds at the pin: an
+output pin has no capacitance of its own in the model, since the wire inside
+the pin is in its arcs. The setup and hold checks of the inputs come from the
+model writer, which derates them correctly.
+
+A forwarded clock and the hclk registers that launch or capture its data
+share the divider, the hclk mux and the first tree buffers. The routed block
+credits the variation of that shared path (clock reconvergence), but a top
+cannot see inside the model, so the view flow puts the credit into the arcs
+of these ports. It lowers the setup and hold checks of the AXI and PHY
+status inputs, and it lowers the late arcs and raises the early arcs of the
+AXI and PHY data outputs. The credit is the block's own under the budgets of
+``longridge_dptx_model.sdc``, taken with the sharpest ``lclk`` edge where it
+is smallest:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Setup (ps), SS / TT / FF
-     - Hold (ps), SS / TT / FF
-   * - pixel in
-     - within 0.1
-     - -13.3 / -11.2 / -7.7
-   * - fabric in
-     - within 0.2
-     - +1.8 / +1.1 / +0.9
-   * - pixel out
-     - +24.5 / +16.5 / +12.0
-     - +19.9 / +13.9 / +10.4
-   * - fabric out
-     - +26.5 / +18.4 / +14.5
-     - +19.2 / +14.3 / +11.1
-   * - AXI in
-     - -13.1 / -3.5 / +1.1
-     - -36.6 / -27.3 / -22.3
-   * - AXI out, PHY data out
-     - -9.0 / -7.9 / -7.2 at most
-     - -15.3 / -11.6 / -9.7 at most
-   * - PHY status in
-     - -7.0 / +1.1 / +5.6
-     - -36.9 / -27.5 / -22.3
-   * - forwarded clocks' arrival
-     - within 1.3
-     -
+   * - Ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - AXI4-Lite, ``irq``
+     - 36.4
+     - 27.1
+     - 22.0
+   * - ``phy_tx_data``, ``phy_pll_locked``, ``phy_lane_ready``
+     - 37.0 (30.7 on ``phy_lane_ready[3]``)
+     - 27.5 (22.7)
+     - 22.3 (18.3)
 
-A positive figure means that the model is optimistic. On the pixel and
-fabric outputs it is, by up to 26.5 ps of setup and 19.9 ps of hold at SS, so
-the top should keep 30 ps of margin on those outputs at every corner, or time
-them flat. At the AXI and PHY ports the model is pessimistic by up to 37 ps of
-hold, because the credit for the clock path that the forwarded clock shares
-with the hclk registers lies inside the block. It is pessimistic on the
-pixel inputs' hold too, by up to 13.3 ps, and agrees with the block within
-2 ps on the fabric inputs. The few optimistic setup figures at the inputs
-(5.6 ps at most, PHY status at FF) lie on paths with over 490 ps of slack.
-For the final check of the SoC, timing flat with the netlist and the SPEF
-(``read_spef -path`` for each instance) is the reference.
+The credit is valid only when these ports are timed against their forwarded
+clock, as the interface requires: the AXI4-Lite master on ``s_axi_hclk`` and
+the PHY on ``phy_hclk``. A path between these ports and any other clock would
+come out optimistic by the credit, so the top must not time them against
+``lclk`` or a clock of its own. A Liberty clock insertion delay on the pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``) cannot carry the credit,
+because the timer credits only a path that it sees pin by pin. The models
+keep these attributes only as the insertion delays for the top's clock tree
+builder.
+
+Two effects of the sign-off timer are added to the arcs, so that they are
+never faster than the block's sign-off timing. The timer carries the slew of
+the held ``test_mode`` net through the clock muxes, which makes each clock up
+to 1.4 ps later at SS (0.8 ps at TT, 0.5 ps at FF). It also drives an input
+pin without a delay in the wire between the pin and the first cell, while the
+top's timer lumps that wire into the pin's capacitance and the model's checks
+count it again. The late arcs and the hold checks take the first effect, the
+hold checks of each input the second (up to 3.5 ps on the longest wires of
+the fabric input).
+
+``make views-timing`` times every port of the routed block flat and through
+each model, under ``longridge_dptx_model.sdc``, and fails if a model's slack
+is larger than the block's by more than 1 ps at any port, corner and check.
+On the release 1.0 layout (commit 1dbe2ee) every corner passes. The model's
+slack minus the block's, in ps (a negative figure means that the model is
+pessimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outputs, setup
+     - Outputs, hold
+     - Inputs, setup
+     - Inputs, hold
+   * - SS
+     - -7.4 to +0.2
+     - -8.6 to +0.7
+     - -2.7 to +0.5
+     - -1.8 to +0.3
+   * - TT
+     - -8.0 to +0.1
+     - -8.6 to +0.5
+     - -1.7 to +0.4
+     - -2.0 to 0.0
+   * - FF
+     - -8.4 to +0.1
+     - -8.6 to +0.4
+     - -1.1 to +0.3
+     - -2.2 to 0.0
+
+The pessimism that remains has three causes. At the AXI and PHY ports the
+block cancels the ``test_mode`` slew inside the shared clock path, while the
+model takes it on, which costs 1.5 to 2.7 ps at SS. Where an output's early and
+late arrival lie closer than twice the credit, the credited arcs cross, and
+the timer takes the worse one for each check. This costs up to 8.6 ps on
+``phy_tx_data[116]`` and 6 ps on ``s_axi_rdata[19]``, and 1.5 ps or less on
+the other AXI and PHY outputs. The wire allowance at the inputs is taken with
+the sharpest edge at the pin, so the fabric inputs keep up to 2.2 ps of hold
+pessimism.
+
+The comparison holds for the drivers and loads of the port budgets. With a
+``BUFx2_ASAP7_75t_R`` on every input and 15 fF on every output, we found the
+model up to 1.2 ps optimistic on the fabric ports and 1.5 ps late on the
+forwarded clocks' late arrival at SS. A top with weaker drivers than the
+budgets should keep 2 ps of margin on those paths or time them flat. For the
+final check of the SoC, timing flat with the netlist and the SPEF
+(``read_spef -path`` for each instance) remains the reference.
 
 Fabric pass-through
 -------------------
@@ -568,13 +631,17 @@ Known weaknesses
    * - Item
      - Figure
      - State
-   * - Models optimistic on the pixel and fabric outputs
-     - up to 26.5 ps of setup and 19.9 ps of hold at SS
-     - keep 30 ps of margin
-   * - Models pessimistic at the AXI and PHY ports and the pixel inputs
-     - up to 36.9 ps of hold at SS at the PHY status inputs, 13.3 ps at the
-       pixel inputs
+   * - Model credit for the shared clock path
+     - valid only with the AXI and PHY ports timed against their forwarded
+       clocks
+     - a rule for the top
+   * - Models pessimistic at the AXI and PHY outputs
+     - up to 8.6 ps at ``phy_tx_data[116]``, where the credited arcs cross
      - flat timing recovers it
+   * - Models with weaker drivers than the budgets
+     - up to 1.2 ps optimistic on the fabric ports and 1.5 ps on the
+       forwarded clocks with ``BUFx2_ASAP7_75t_R`` and 15 fF
+     - keep 2 ps of margin
    * - Hold slack of the block
      - +6.3 ps at FF, the worst over modes and corners
      - met, small; time the block flat at FF in the SoC

@@ -4,7 +4,7 @@
 VIEW_THREADS := 4
 VIEW_CORNERS := SS TT FF
 
-VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl $(PNR_DIR)/eco.odb
+VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(PNR_DIR)/eco.odb
 VIEWS_DIR    = $(PNR_DIR)/views
 VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/longridge_dptx_$(corner).lib)
 VIEW_SPEFS   = $(VIEW_MODELS:.lib=.spef)
@@ -13,7 +13,7 @@ VIEW_LAYOUT  = $(VIEWS_DIR)/longridge_dptx.lef $(VIEWS_DIR)/longridge_dptx.v \
 VIEW_FILES   = $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_LAYOUT) $(VIEWS_DIR)/longridge_dptx.gds \
                $(VIEWS_DIR)/longridge_dptx_model.sdc $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/hold_buffers.rpt
 
-.PHONY: views views-timing check-lef test-check-lef pin-order
+.PHONY: views views-timing test-views-timing check-lef test-check-lef pin-order
 views: $(VIEW_FILES)
 
 $(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(VIEW_THREADS)
@@ -21,15 +21,18 @@ $(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(VIEW_THREADS)
 $(PNR_DIR)/views.hash: pnr-force $(PNR_DIR)/eco.odb
 	$(call pnr_stamp,$@,$(VIEWS_INPUTS))
 
-# The timing models take the constraints without the input drivers, which
-# the model would count into every arc; each corner has a session of its own.
+# The timing models take the constraints and the port budgets without the
+# input drivers, which the model would count into every arc; each corner has
+# a session of its own.
 $(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/longridge_dptx_%.spef: $(PNR_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/longridge_dptx_$*.lib $(VIEWS_DIR)/longridge_dptx_$*.spef
 	@grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEWS_DIR)/model_$*.sdc
+	@grep -v '^set_driving_cell' scripts/model_ports.sdc > $(VIEWS_DIR)/model_ports_$*.sdc
 	@echo "views: $(PNR_DIR)/views_$*.log"
-	@$(PNR_ENV) CORNER=$* SDC=$(VIEWS_DIR)/model_$*.sdc VIEW=model VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl \
-	  > $(PNR_DIR)/views_$*.log 2>&1 || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
+	@$(PNR_ENV) CORNER=$* SDC=$(VIEWS_DIR)/model_$*.sdc SIGNOFF_SDC=$(PNR_SDC) PORT_SDC=$(VIEWS_DIR)/model_ports_$*.sdc VIEW=model \
+	  VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
 
 $(VIEW_LAYOUT) &: $(PNR_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
@@ -69,21 +72,59 @@ $(VIEWS_DIR)/hold_buffers.rpt: scripts/hold_buffers.tcl $(PNR_DIR)/eco.odb
 
 # The ports timed through each Liberty model against the routed block at the
 # same corner, with the same port budgets: the block alone with its netlist
-# and SPEF, then the model as the one cell of a top.
+# and SPEF, then the model as the one cell of a top. A model that is
+# optimistic at a port by more than 1 ps fails, and so does a corner
+# without its report.
 MODEL_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash \
   -threads $(VIEW_THREADS) -exit scripts/model_timing.tcl
 
 views-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_timing_$(corner).rpt)
+	@for corner in $(VIEW_CORNERS); do \
+	  grep -q "^pass $$corner:" $(VIEWS_DIR)/model_timing_$$corner.rpt 2>/dev/null \
+	    || { echo "model timing: no passing report of $$corner"; exit 1; }; \
+	done
 
-$(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/longridge_dptx_%.spef \
-    $(VIEWS_DIR)/longridge_dptx.v scripts/model_timing.tcl scripts/model_ports.sdc
-	@rm -f $@ $(VIEWS_DIR)/flat_timing_$*.rpt
-	@echo "model timing $*: $(VIEWS_DIR)/flat_timing_$*.log, $(VIEWS_DIR)/model_timing_$*.log"
-	@CORNER=$* TIMED=block REPORT=$(VIEWS_DIR)/flat_timing_$*.rpt $(MODEL_TIMING) \
-	  > $(VIEWS_DIR)/flat_timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/flat_timing_$*.log; exit 1; }
-	@CORNER=$* TIMED=model FLAT=$(VIEWS_DIR)/flat_timing_$*.rpt REPORT=$@ $(MODEL_TIMING) \
-	  > $(VIEWS_DIR)/model_timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_timing_$*.log; exit 1; }
-	@cat $@
+.PRECIOUS: $(VIEWS_DIR)/flat_timing_%.rpt
+$(VIEWS_DIR)/flat_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.spef $(VIEWS_DIR)/longridge_dptx.v \
+    scripts/model_timing.tcl scripts/model_ports.sdc
+	@rm -f $@
+	@echo "block timing $*: $(VIEWS_DIR)/flat_timing_$*.log"
+	@CORNER=$* TIMED=block REPORT=$@.new $(MODEL_TIMING) > $(VIEWS_DIR)/flat_timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/flat_timing_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/flat_timing_%.rpt \
+    $(VIEWS_DIR)/longridge_dptx.lef scripts/model_timing.tcl scripts/model_ports.sdc
+	@rm -f $@ $@.new
+	@echo "model timing $*: $(VIEWS_DIR)/model_timing_$*.log"
+	@CORNER=$* TIMED=model FLAT=$(VIEWS_DIR)/flat_timing_$*.rpt REPORT=$@.new $(MODEL_TIMING) \
+	  > $(VIEWS_DIR)/model_timing_$*.log 2>&1; status=$$?; \
+	 if [ -f $@.new ]; then cat $@.new; else tail -20 $(VIEWS_DIR)/model_timing_$*.log; fi; \
+	 [ $$status -eq 0 ] && mv $@.new $@
+
+# The check must fail on a model with one arc 5 ps fast (px_ready's late
+# arcs), on a block report with a line it can't read and on a missing corner,
+# each for that reason.
+TEST_VIEWS = $(VIEWS_DIR)/cases
+test-views-timing: $(VIEWS_DIR)/longridge_dptx_SS.lib $(VIEWS_DIR)/flat_timing_SS.rpt \
+    $(VIEWS_DIR)/longridge_dptx.lef tests/cases/faster_arc.awk tests/cases/flat_timing_garbled.txt
+	@mkdir -p $(TEST_VIEWS)
+	@rm -f $(TEST_VIEWS)/model_timing_*
+	@awk -v pin=px_ready -v by=5 -f tests/cases/faster_arc.awk $< > $(TEST_VIEWS)/faster_arc.lib
+	@if CORNER=SS TIMED=model FLAT=$(VIEWS_DIR)/flat_timing_SS.rpt MODEL_LIB=$(TEST_VIEWS)/faster_arc.lib \
+	    REPORT=$(TEST_VIEWS)/model_timing_faster.rpt $(MODEL_TIMING) > $(TEST_VIEWS)/faster_arc.log 2>&1; then \
+	  echo "model timing passed a model with a fast arc"; exit 1; fi
+	@grep '^OPTIMISTIC\|^FAIL' $(TEST_VIEWS)/model_timing_faster.rpt
+	@grep -q '^OPTIMISTIC px_ready setup: .* by [4-6]\.[0-9]* ps' $(TEST_VIEWS)/model_timing_faster.rpt
+	@{ cat $(VIEWS_DIR)/flat_timing_SS.rpt tests/cases/flat_timing_garbled.txt; } > $(TEST_VIEWS)/flat_timing_garbled.rpt
+	@if CORNER=SS TIMED=model FLAT=$(TEST_VIEWS)/flat_timing_garbled.rpt \
+	    REPORT=$(TEST_VIEWS)/model_timing_garbled.rpt $(MODEL_TIMING) > $(TEST_VIEWS)/garbled.log 2>&1; then \
+	  echo "model timing passed a block report with a line it can't read"; exit 1; fi
+	@grep -o 'flat_timing_garbled.rpt line [0-9]* unparsed.*' $(TEST_VIEWS)/garbled.log | head -1
+	@if $(MAKE) --no-print-directory -s VIEWS_DIR=$(TEST_VIEWS) VIEW_CORNERS=SS \
+	    -o $(TEST_VIEWS)/model_timing_SS.rpt views-timing > $(TEST_VIEWS)/corner.log 2>&1; then \
+	  echo "model timing passed without the report of a corner"; exit 1; fi
+	@grep 'no passing report of SS' $(TEST_VIEWS)/corner.log
 
 # the abstract against the final DEF, and the committed pin order against both
 CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(LAYOUT_DEF) --table doc/pin_order.rst

@@ -231,3 +231,157 @@ The views were not read by a top-level flow: no top was placed, routed or
 signed off with them. The models cover ``func`` only, and the shift mode is
 timed only through the netlist and SPEF. The worst paths behind the model's
 errors were traced on the layout of run signoff-1 only.
+
+Models without optimism (release 1.0 layout)
+--------------------------------------------
+
+The models of the release 1.0 layout (commit 1dbe2ee) were built again
+from a copy of its routed database with the view flow of this record, and
+timed by ``make views-timing``, which now compares the slack of every port
+rather than the worst of each interface.
+
+Causes
+~~~~~~
+
+The model writer leaves the derates out of every clock-to-output arc, in the
+clock part and in the data part alike. Timed flat at SS under the port
+budgets, ``px_ready``'s worst setup path arrives at 493.9 ps with the
+derates and at 470.4 ps without them, and the model gives 469.4 ps. Its
+earliest path arrives at 378.8 ps with the derates and at 398.7 ps without,
+and the model gives 398.7 ps. The setup and hold checks at the inputs carry
+the derates, which is why only the outputs were optimistic.
+
+Four smaller causes came to light once the outputs were right. Each one
+moves the model away from the block as sign-off's timer sees it:
+
+* The router's timer lets the two inputs of a gate that share one net
+  switch together. On ``u_ingest/_1222_`` (``AO32x1``, A2 and A3 both on
+  ``net6365``) that makes the early delay 56.5 ps against 77.4 ps with the
+  inputs one by one, as sign-off's timer has it. The pixel inputs' hold was
+  up to 19.6 ps pessimistic for this.
+* Sign-off's timer carries the slew of the held ``test_mode`` net through
+  the clock muxes (41 ps at the ``pxclk`` mux's A2 pin), so that the mux
+  output leaves with 31.4 ps instead of 26.2 ps and each clock arrives up to
+  1.4 ps later. The router's timer gives held nets no slew.
+* The shared clock path of a forwarded clock and its hclk registers is
+  credited in the block (36.4 ps on the AXI ports at SS) and lies inside
+  the model. This was the 37 ps of hold pessimism at the AXI and PHY status
+  inputs, and the setup side was hidden by the model SDC, which gave the
+  hclk registers behind the inputs ``lclk``'s 24 ps of setup uncertainty
+  instead of hclk's 48 ps.
+* The driver of the port budgets takes an input pin's wire to its first
+  cell without delay: ``fab_in_data[268]`` reaches ``input5883/A`` with
+  29.6 ps, while the model's check counts 1.6 ps of wire and a 34.3-ps edge.
+  The fabric inputs' hold was up to 2.2 ps optimistic for this.
+
+Fix
+~~~
+
+The view flow keeps the model writer's input checks and replaces every
+output arc by the block's own arrivals with the derates, on a table of
+seven clock transitions and seven loads. The session times gates with
+shared inputs one by one, as sign-off does. It adds the measured lag of the
+held slews to the late arcs and the hold checks, and the wire allowance of
+each input pin to its hold checks. It takes the shared clock credit of each
+AXI and PHY port under the model's port budgets and puts it into that
+port's arcs. The model SDC gives the forwarded clocks hclk's setup
+uncertainty towards ``lclk``. ``make test-views-timing`` shows that the check
+fails on a model whose late ``px_ready`` arcs are 5 ps fast, on a block
+report with a line that it can't read and on a missing corner::
+
+   OPTIMISTIC px_ready setup: model 377.68, block 372.78, by 4.90 ps
+   FAIL SS: 1 of 2900 checks fail
+   flat_timing_garbled.rpt line 1497 unparsed: 'port px_ready 372.78'
+   model timing: no passing report of SS
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Model minus block of the slack at each port (ps), the most optimistic and
+the most pessimistic figure of all outputs or all inputs. "Before" are the
+release 1.0 models timed by the new check, with the hclk uncertainty of the
+new model SDC, so the AXI and PHY status inputs show their whole credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Models
+     - Outputs, setup
+     - Outputs, hold
+     - Inputs, setup
+     - Inputs, hold
+   * - SS
+     - before
+     - -13.5 to +26.5
+     - -15.3 to +24.6
+     - -51.0 to +0.5
+     - -59.2 to +2.2
+   * - SS
+     - after
+     - -7.4 to +0.2
+     - -8.6 to +0.7
+     - -2.7 to +0.5
+     - -1.8 to +0.3
+   * - TT
+     - before
+     - -10.7 to +18.5
+     - -11.6 to +17.9
+     - -36.2 to +0.3
+     - -42.9 to +1.7
+   * - TT
+     - after
+     - -8.0 to +0.1
+     - -8.6 to +0.5
+     - -1.7 to +0.4
+     - -2.0 to 0.0
+   * - FF
+     - before
+     - -9.0 to +14.5
+     - -9.8 to +13.8
+     - -28.7 to +0.3
+     - -34.6 to +1.3
+   * - FF
+     - after
+     - -8.4 to +0.1
+     - -8.6 to +0.4
+     - -1.1 to +0.3
+     - -2.2 to 0.0
+
+The new models at SS, from ``model_timing_SS.rpt``::
+
+   interface      check  largest port               smallest port
+   pixel in       setup     0.47 px_data[114]           0.20 px_data[12]
+   pixel in       hold      0.10 px_data[75]           -0.09 px_data[114]
+   pixel out      setup    -0.10 px_ready              -0.10 px_ready
+   pixel out      hold      0.50 px_ready               0.50 px_ready
+   AXI in         setup    -1.53 s_axi_awvalid         -2.74 s_axi_araddr[4]
+   AXI in         hold     -1.52 s_axi_wvalid          -1.61 s_axi_wstrb[2]
+   AXI out        setup    -1.55 s_axi_wready          -1.68 irq
+   AXI out        hold     -1.49 s_axi_rvalid          -3.14 s_axi_rdata[19]
+   PHY data out   setup    -1.61 phy_tx_data[16]       -7.44 phy_tx_data[116]
+   PHY data out   hold     -1.52 phy_tx_data[87]       -8.64 phy_tx_data[116]
+   PHY status in  setup    -1.53 phy_lane_ready[2]     -1.66 phy_pll_locked
+   PHY status in  hold     -1.59 phy_lane_ready[2]     -1.78 phy_lane_ready[3]
+   fabric in      setup     0.49 fab_in_data[180]      -0.33 fab_in_data[268]
+   fabric in      hold      0.26 fab_in_data[487]      -1.57 fab_in_data[263]
+   fabric out     setup     0.22 fab_out_data[245]     -0.18 fab_out_data[4]
+   fabric out     hold      0.67 fab_out_data[432]      0.22 fab_out_data[255]
+   phy_hclk       early   310.73   310.36   late   358.92   358.93
+   s_axi_hclk     early   295.77   295.40   late   342.02   342.03
+   pass SS: 2900 checks of 1490 ports, none optimistic by more than 1.0 ps
+
+TT and FF pass in the same way. The largest pessimism is on
+``phy_tx_data[116]``, whose early and late arrival lie closer than twice
+the credit, so the credited arcs cross and the timer takes the worse one
+for each check.
+
+Not checked
+~~~~~~~~~~~
+
+The check holds the budgets' drivers (``BUFx4_ASAP7_75t_R``) and loads
+(10 fF). With ``BUFx2_ASAP7_75t_R`` drivers and 15 fF loads at SS, 429 checks
+came out optimistic by up to 1.2 ps on the fabric ports, and the forwarded
+clocks' late arrival by 1.5 ps. We have not traced that difference. The
+scan ports and resets have no budget in the model SDC and are not compared.
+The models were not read by a top-level flow.

@@ -85,8 +85,10 @@ set_output_delay -clock fclk -min 0 [get_ports {fab_out_valid fab_out_data[*]}]
 # The model relates every hclk register at the ports to lclk, the one clock
 # pin it has, and hclk rises at every second lclk edge. Setup therefore gets
 # two lclk cycles between the forwarded clocks and lclk, and hold stays at
-# the edge that both share.
+# the edge that both share. The hclk registers behind the inputs keep hclk's
+# setup uncertainty.
 if {$block_model} {
+  set_clock_uncertainty -setup 48 -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
   set_multicycle_path 2 -setup -end -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
   set_multicycle_path 1 -hold -end -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
   set_multicycle_path 2 -setup -start -from [get_clocks lclk] -to [get_clocks {phy_hclk s_axi_hclk}]
