@@ -79,7 +79,9 @@ each with its own seed.
        stale signatures, with the high-water mark (``+hwm=1``).
    * - ``linkloss``
      - PLL and lane-ready loss in mid-frame and across frames, each status
-       input alone.
+       input alone. From release 1.1 also ``ERR`` bit 4 and ``irq`` at the
+       hclk edge of each input's fall, and a clear of bit 4 at the edges
+       around a new fall.
    * - ``bubbles``
      - Gaps in ``px_valid`` that starve the framer, so the line needs fill
        rows.
@@ -88,6 +90,9 @@ each with its own seed.
        one-beat frames in pairs. Uses the fast pxclk described below.
    * - ``regs``
      - Register access, and a read and a write that meet on one register.
+       From release 1.1 also PHY inputs low from reset release, falls
+       while the line is held, a lane down at ``LINK_EN``, and the clear of
+       ``ERR`` bit 4.
    * - ``fabric``
      - The fabric pass-through in its four traffic patterns, with resets.
 
@@ -96,6 +101,95 @@ as CI does. ``make sim TEST=reset_min SEED=5`` runs one in the simulator,
 with that run's other plusargs. All twelve take about 14 s in Verilator,
 12 s of it in ``oversize``. The mutants check repeats them for each mutant,
 so we keep the total under 20 s.
+
+PHY lost
+--------
+
+Release 1.1 adds ``ERR`` bit 4, which a fall of a PHY status input sets
+while the line runs. The release 1.1 bench is the release 1.0 bench with
+the ECO's bench patch applied, which ``make eco-src`` does together with the
+RTL patch. Its cases sit in ``linkloss`` and ``regs``, so the list of runs
+is unchanged.
+
+Every run models bit 4 from the PHY inputs it drives. A fall must set it
+once the line has run for 30 ns after the ``LINK_EN`` write, and may set it
+from that write on. A fall within 10 ns of a rise of the same input, or of
+the start of a clear, may or may not count. The final register checks
+compare bit 4 with this model, as they do for bits 0 to 3.
+
+The PHY inputs pass a two-flop synchronizer, so the port doesn't show the
+cycle of a fall. The specification counts from the edge at which ``STATUS``
+first reads the input low, which we call edge n. ``linkloss`` finds it for
+each input. It drops the input half an lclk period after an hclk edge and
+reads ``STATUS`` with the AR handshake placed at one of the next seven
+edges, one drop for each read. With the drops at that fixed phase, the
+first edge that reads 0 is edge n. The RTL gives three edges, but the bench
+accepts anything from two to six. The same drops are then repeated with
+reads of ``ERR``, which must read 0 at edge n and 1 from edge n+1 on.
+``irq`` is sampled at every edge of these drops. It must rise at edge n+2
+with ``IRQ_EN`` at 0x10 (for the PLL and lanes 1 and 3), and stay low with
+``IRQ_EN`` at 0x0F (for lanes 0 and 2). After every drop the input comes
+back up, bit 4 must still read 1, and a write of 0x10 must clear it. The
+drops fall in mid-frame, the scoreboard keeps matching the line, and the
+line must not restart.
+
+For the clear in the cycle of a fall, one input sets bit 4 and a second one
+drops while a clear is written. A write takes effect at the edge where
+``s_axi_bvalid`` rises, one before the edge at which the master sees it
+high. The bench measures that delay on a write to ``SCRATCH`` and then
+places the clear from two edges before the fall to two edges after it,
+checking each edge it lands on. Bit 4 must stay set when the clear takes
+effect at edge n or earlier, and read 0 when it comes later. ``irq`` is
+compared with the same rule at every edge.
+
+``regs`` covers the line held. It releases ``lrst_n`` with every PHY input
+low and writes ``LINK_EN`` as the first access. It then resets again with
+the PHY up, drops the PLL and lane 1 before ``LINK_EN``, and writes
+``LINK_EN`` with lane 1 still down. Bit 4 must stay 0 and ``irq`` must not
+rise throughout. A lane that falls afterwards sets bit 4, which a write of
+0x0F leaves set and a write of 0x10 clears.
+
+The sign-off configuration of release 1.1 lists faults in the new logic,
+each a change to the patched ``dptx_regs`` that the bench must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``phy_lost_stuck_0``
+     - The fall detect is 0
+     - ``linkloss``, ``regs``
+   * - ``phy_lost_without_line``
+     - Falls count while the line is held
+     - ``regs``
+   * - ``phy_lost_on_rise``
+     - A rise counts instead of a fall
+     - ``linkloss``, ``regs``
+   * - ``phy_lost_pll_only``
+     - Only the PLL bit counts
+     - ``linkloss``, ``regs``
+   * - ``phy_lost_in_sendall_only``
+     - Falls count only during a send-all frame
+     - ``linkloss``, ``regs``
+   * - ``phy_last_held_from_reset``
+     - The last ``STATUS`` value resets to ones and is held while the line
+       is held
+     - ``linkloss``, ``regs``
+   * - ``phy_lost_clear_wins``
+     - A clear of bit 4 wins over a fall in the same cycle
+     - ``linkloss``
+   * - ``err_4_cleared_by_bit_3``
+     - A write of 1 to bit 3 clears bit 4, and bit 4 clears nothing
+     - ``linkloss``, ``regs``
+   * - ``irq_without_enable_4``
+     - ``IRQ_EN`` bit 4 doesn't reach ``irq``
+     - ``linkloss``, ``regs``
+   * - ``err_4_reads_0``
+     - ``ERR`` bit 4 reads 0
+     - ``linkloss``, ``regs``
 
 The fast pixel clock
 --------------------
@@ -166,3 +260,183 @@ gearbox's ``ring_ready`` input, as a placed flop would have, the
 ``workload`` run fails on ``ERR`` bit 1 with the mutant and passes without
 it. The fault is therefore real, and only the zero-delay simulation hides
 it. It is listed in *Design review*.
+
+A reset value of ones for the last ``STATUS`` value of bit 4's fall
+detect can't be seen either. A fall counts only while ``STATUS`` bit 7 is
+1, and that bit is 0 in the first hclk cycle after ``h_rst_n``, the only
+cycle in which the last value still holds its reset value. The line starts
+three edges after release at the earliest, when the last value already
+holds the PHY inputs. All twelve runs pass with this change alone, so the
+fault ``phy_last_held_from_reset`` also holds the last value while the
+line is held, which turns levels low at reset release or at ``LINK_EN``
+into a fall.
+
+Timed runs on the routed netlist
+--------------------------------
+
+The RTL runs and sign-off's gate-level runs have no delays, so they show
+nothing of the clock tree, the clock muxes or a path that is too slow.
+``make gls`` runs the bench on the routed netlist with the delays of its
+extraction, which the timer writes as SDF from the netlist, the SPEF and
+the functional constraints. The slow corner (SS) runs at its maximum
+delays and the fast corner (FF) at its minimum, both with lclk at 0.8 ns,
+and the cells' timing checks are on. A violation is recorded and judged,
+but it doesn't make the flop's output unknown, so a real fault shows as
+violations at one flop and not as unknown values spreading from it.
+
+Each corner runs ``regs`` (seed 11), ``reset_lrst`` (seed 2) and the whole
+``workload`` (seed 1), which has no plusarg that would shorten it. A run
+must pass as on the RTL: the simulator exits cleanly, no ``BENCH FAIL`` is
+printed and the bench's last line is ``BENCH PASS``. The verdicts go into
+``gls.rpt`` in the build folder, with the time of each run and its
+violations by kind. The inputs are make variables (``GLS_NETLIST``,
+``GLS_SPEF_SS``, ``GLS_SPEF_FF`` and ``GLS_BENCH_FILES``), so the same
+check runs on a later netlist and bench.
+
+The kit's RVT cell models are copied for each threshold voltage, with their
+time step cut from 10 ps to 1 ps so that no annotated delay is rounded.
+The SRAM models in ``rtl/macros`` have no specify block. The simulator
+times them at their pins from the SDF instead, with the clock-to-output
+delay and the setup and hold limits of their Liberty views, which exist at
+the typical corner only.
+
+Negative setup and hold limits act, as the kit's models intend. They work
+through delayed copies of a cell's pins, which several checks of the cell
+share, and where their limits can't all be met at once the simulator makes
+some checks looser than their limit. A violation by a few picoseconds can
+therefore go unreported at some flops.
+
+The bench on a netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+Some checks of the bench expect an output to follow its cause in the same
+instant, which no netlist does. The timed runs apply
+``eco/tb_timed.patch`` to a copy of the bench. It changes when the bench
+looks, never what it drives or when.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - RTL runs
+     - Timed runs
+   * - Forwarded clocks rise with lclk
+     - In the same instant
+     - Less than half an lclk period later. The tree puts them about
+       0.3 ns behind lclk at SS.
+   * - Fabric outputs against the model
+     - At the falling fclk edge
+     - 0.4 ns after it. At SS the outputs settle up to 0.75 ns after the
+       rising edge, so at the falling edge some bits are still old.
+   * - ``px_ready`` low after ``pxrst_n`` falls
+     - 1 ps later
+     - 0.8 ns later, the constraints' bound on the reset path
+   * - ``fab_out_valid`` low after ``frst_n`` falls
+     - 1 ps later
+     - 1 ns later, the bound on ``frst_n``
+
+What the check allows
+~~~~~~~~~~~~~~~~~~~~~
+
+Every violation must be of one of three kinds, or the run fails, as it
+does on a line of the simulator's table that the check can't read.
+
+* Settling, in the first 4 ns. At time zero every input and register
+  leaves its unknown value, and the first clock edges find data still
+  moving. That gives about 1,450 violations at SS and 20 at FF, all before
+  1.7 ns and long before the first reset is released.
+* At a synchronizer listed in ``tests/cases/gls_allowed.txt``, each with
+  its reason. These are setup and hold of the first flop of every
+  two-flop synchronizer (the slot toggles both ways, the PHY status inputs
+  and the resets sampled by the other side), and recovery and removal of
+  both flops of the four reset synchronizers.
+* Reset assertion, on the D pin of any flop, from the fall of ``lrst_n``
+  or ``pxrst_n`` to 0.8 ns after it, or to 1 ns after ``frst_n`` falls.
+  A reset asserts asynchronously through its synchronizer and reaches the
+  synchronous resets of its domain at any phase of the clock. The flops
+  at the next edge may take either value, and the edge after that resets
+  them. A monitor bound into the bench (``scripts/gls_resets.sv``) prints
+  the reset edges for the check.
+
+In ``reset_lrst`` two of the four ``lrst_n`` pulses fall in that window for
+some lclk flops of the line, the RS encoders and the tracker, which gives
+80 violations at SS and 145 at FF. Apart from these three kinds, no
+violation has been seen in any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 16 14 14
+
+   * - Run
+     - Corner
+     - Time (s)
+     - Settling
+     - Synchronizers
+     - Reset
+     - Others
+   * - ``regs``
+     - SS
+     - 306
+     - 1,445
+     - 3
+     - 0
+     - 0
+   * - ``reset_lrst``
+     - SS
+     - 64
+     - 1,445
+     - 2
+     - 80
+     - 0
+   * - ``workload``
+     - SS
+     - 110
+     - 1,445
+     - 1
+     - 0
+     - 0
+   * - ``regs``
+     - FF
+     - 245
+     - 19
+     - 13
+     - 0
+     - 0
+   * - ``reset_lrst``
+     - FF
+     - 46
+     - 19
+     - 1
+     - 145
+     - 0
+   * - ``workload``
+     - FF
+     - 108
+     - 19
+     - 4
+     - 0
+     - 0
+
+A time covers the build and the run on four threads, and the build takes a
+few seconds of it. Writing the SDF takes about 35 s a corner, so the
+whole check takes about 16 minutes.
+
+``make test-gls`` shows the check failing on two bad inputs. The first is
+the slow-corner SDF with one register path slowed, from the first flop of
+the slot 0 full-toggle synchronizer to its second flop, so that the data
+reaches the second flop in the middle of its setup window at the next
+edge. ``scripts/gls_bad_sdf.py`` works out the delay from the SDF. The
+bench still passes, and the check fails on the setup violations at that
+flop. The second is a violation table with one time it can't read.
+
+The shared-edge race in the timed runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the routed netlist the gearbox's hclk arrives after the lclk edge that
+clocks ``ring_ready``, as in silicon. The timer gives the path from
+``ring_ready`` to ``rd_run`` a hold slack of 34 ps at FF and 112 ps at SS,
+so at a shared edge the gearbox takes the old value of ``ring_ready``. The
+timed runs therefore resolve the race as silicon does, where the zero-delay
+runs don't. The mutant ``ring_ready inverted`` has not been run in them,
+because it would need a netlist synthesized from the changed RTL.

@@ -83,3 +83,58 @@ start = "build/pnr/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.*"]
 reason = "the register unit takes the new flag, its enable and the last PHY status, and its cells may be replaced, moved or added; everything else keeps its cell and place"
+
+# ERR bit 4 (PHY lost) broken in the patched register unit
+
+[[fault]]
+name = "phy_lost_stuck_0"
+build = '''make eco-src && sed -i "s/phy_lost = lvl_line & |(phy_status_last & ~phy_status)/phy_lost = 1'b0/" build/eco/src/rtl/dptx_regs.v && grep -qF "phy_lost = 1'b0;" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_without_line"
+build = '''make eco-src && sed -i "s/phy_lost = lvl_line & |(/phy_lost = |(/" build/eco/src/rtl/dptx_regs.v && grep -qF "phy_lost = |(phy_status_last & ~phy_status);" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_on_rise"
+build = '''make eco-src && sed -i "s/|(phy_status_last & ~phy_status)/|(~phy_status_last \& phy_status)/" build/eco/src/rtl/dptx_regs.v && grep -qF "|(~phy_status_last & phy_status)" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_pll_only"
+build = '''make eco-src && sed -i "s/|(phy_status_last & ~phy_status)/(phy_status_last[0] \& ~phy_status[0])/" build/eco/src/rtl/dptx_regs.v && grep -qF "(phy_status_last[0] & ~phy_status[0])" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_in_sendall_only"
+build = '''make eco-src && sed -i "s/phy_lost = lvl_line &/phy_lost = lvl_run \&/" build/eco/src/rtl/dptx_regs.v && grep -qF "phy_lost = lvl_run &" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+# A reset value of ones alone can't be seen at the ports, because STATUS bit 7 is 0
+# in the first cycle after reset. This fault also holds the last value while the
+# line is held, so levels low at reset release or at LINK_EN read as a fall.
+[[fault]]
+name = "phy_last_held_from_reset"
+build = '''make eco-src && sed -i -e "s/phy_status_last <= 5'd0;/phy_status_last <= 5'h1F;/" -e "s/      phy_status_last <= phy_status;/      phy_status_last <= lvl_line ? phy_status : phy_status_last;/" build/eco/src/rtl/dptx_regs.v && grep -qF "phy_status_last <= 5'h1F;" build/eco/src/rtl/dptx_regs.v && grep -qF "phy_status_last <= lvl_line ? phy_status : phy_status_last;" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_clear_wins"
+build = '''make eco-src && sed -i "s/err <= (err & ~err_clear) | {phy_lost, hand_err};/err <= ((err | {phy_lost, 4'd0}) \& ~err_clear) | {1'b0, hand_err};/" build/eco/src/rtl/dptx_regs.v && grep -qF "err <= ((err | {phy_lost, 4'd0}) & ~err_clear) | {1'b0, hand_err};" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "err_4_cleared_by_bit_3"
+build = '''make eco-src && sed -i "s/(w_data\[4:0\] & {5{w_strb\[0\]}})/({w_data[3], w_data[3:0]} \& {5{w_strb[0]}})/" build/eco/src/rtl/dptx_regs.v && grep -qF "({w_data[3], w_data[3:0]} & {5{w_strb[0]}})" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "irq_without_enable_4"
+build = '''make eco-src && sed -i "s/irq_q <= |(err & irq_en);/irq_q <= |(err[3:0] \& irq_en[3:0]);/" build/eco/src/rtl/dptx_regs.v && grep -qF "irq_q <= |(err[3:0] & irq_en[3:0]);" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "err_4_reads_0"
+build = '''make eco-src && sed -i "s/rd_value = {27'd0, err};/rd_value = {27'd0, 1'b0, err[3:0]};/" build/eco/src/rtl/dptx_regs.v && grep -qF "rd_value = {27'd0, 1'b0, err[3:0]};" build/eco/src/rtl/dptx_regs.v'''
+fails = "bench"
