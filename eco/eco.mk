@@ -102,3 +102,21 @@ eco-check-lef: eco-layout
 	$(ECO_MAKE) check-lef
 eco-views-timing: eco-layout
 	$(ECO_MAKE) views-timing
+
+# timed simulation of the changed layout's netlist with the patched bench
+ECO_BENCH = $(addprefix $(ECO_SRC)/tb/,dptx_tb_pkg.sv dptx_line_rx.sv dptx_fab_check.sv longridge_dptx_tb.sv)
+
+.PHONY: eco-gls eco-compare eco-pictures
+eco-gls: eco-src eco-views
+	$(MAKE) --no-print-directory gls GLS_DIR=$(ECO_DIR)/gls GLS_NETLIST=$(ECO_PNR)/eco.v \
+	  GLS_SPEF_SS=$(ECO_PNR)/views/longridge_dptx_SS.spef GLS_SPEF_FF=$(ECO_PNR)/views/longridge_dptx_FF.spef \
+	  GLS_BENCH_FILES="$(ECO_BENCH)"
+
+# the changed layout against the released one, and the pictures of the release
+ECO_COMPARE = COMPARE_AFTER=$(ECO_PNR)/eco.def COMPARE_DIR=$(ECO_DIR)/compare
+
+eco-compare: eco-layout
+	$(MAKE) --no-print-directory layout-compare $(ECO_COMPARE)
+
+eco-pictures: eco-layout
+	$(MAKE) --no-print-directory pictures $(ECO_COMPARE) PICTURE_DEF=$(ECO_PNR)/eco.def

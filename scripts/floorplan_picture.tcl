@@ -1,5 +1,17 @@
-# Pictures of the placed design for the documents, and with PICTURES=routed
-# one of the routed design
+# Pictures of a layout for the documents: PICTURES lists them, and with
+# PICTURES=routed this is the one of the routed design
+
+# In the GUI mode an error leaves the window open and waiting, and the exit
+# status is always 0, so there the script runs itself under catch and an
+# error is told by its line in the log.
+if {[gui::enabled] && ![info exists picture_caught]} {
+  set picture_caught 1
+  if {[catch {source [info script]} error]} {
+    puts "picture failed: $error"
+    exit 1
+  }
+  exit 0
+}
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,6 +22,12 @@ foreach macro {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
+
+set pictures {placed placed_density}
+if {[info exists ::env(PICTURES)]} { set pictures $::env(PICTURES) }
+set block [ord::get_db_block]
+set die [lmap value [[$block getDieArea] ll] {ord::dbu_to_microns $value}]
+lappend die {*}[lmap value [[$block getDieArea] ur] {ord::dbu_to_microns $value}]
 
 # Each picture carries a PNG text chunk that names its generator.
 proc mark_generated {path} {
@@ -25,32 +43,138 @@ proc mark_generated {path} {
   close $handle
 }
 
+# save_image only warns when it writes nothing, so the file is checked here.
+proc picture {name options args} {
+  set path $::env(IMAGES)/$name.png
+  file delete $path
+  save_image {*}[join [lmap option $options {list -display_option $option}]] {*}$args $path
+  if {![file exists $path]} { error "no picture written to $path" }
+  mark_generated $path
+  puts "picture: $path, [file size $path] bytes"
+}
+
 set hidden {
   {Nets/Power false} {Nets/Ground false} {Nets/Signal false} {Nets/Clock false}
-  {Instances/Physical/Welltap false} {Instances/Physical/Endcap false}
+  {Instances/Physical/Welltap false} {Instances/Physical/Endcap false} {{Instances/Physical/Fill cell} false}
+}
+
+# placement with macros, regions and pins
+if {"placed" in $pictures} {
+  picture placed $hidden -area $die -resolution 0.25
+}
+
+# cell density
+if {"placed_density" in $pictures} {
+  gui::set_heatmap Placement rebuild
+  picture placed_density [concat $hidden {{{Heat Maps/Placement Density} true}}] -area $die -resolution 0.25
 }
 
 # routed layout, with the signal and clock wires over the cells
-if {[info exists ::env(PICTURES)] && $::env(PICTURES) eq "routed"} {
+if {"routed" in $pictures} {
+  # Display options stay set after a picture, so these name every one that an earlier picture changed.
   set options {
-    {Nets/Power false} {Nets/Ground false}
+    {Nets/Power false} {Nets/Ground false} {Nets/Signal true} {Nets/Clock true} {{Heat Maps/Placement Density} false}
     {Instances/Physical/Welltap false} {Instances/Physical/Endcap false} {{Instances/Physical/Fill cell} false}
   }
-  save_image -resolution 0.25 {*}[join [lmap option $options {list -display_option $option}]] \
-    $::env(IMAGES)/routed.png
-  mark_generated $::env(IMAGES)/routed.png
-} else {
-  # placement with macros, regions and pins
-  set options $hidden
-  save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
-    $::env(IMAGES)/placed.png
-  mark_generated $::env(IMAGES)/placed.png
+  picture routed $options -area $die -resolution 0.3
+}
 
-  # cell density
-  gui::set_heatmap Placement rebuild
-  set options $hidden
-  lappend options {{Heat Maps/Placement Density} true}
-  save_image -resolution 0.2 {*}[join [lmap option $options {list -display_option $option}]] \
-    $::env(IMAGES)/placed_density.png
-  mark_generated $::env(IMAGES)/placed_density.png
+# ECO change over the dimmed layout: new cells yellow, moved or resized cells magenta
+if {"eco_change" in $pictures} {
+  # Highlights are drawn only in the GUI mode, which offscreen needs no display.
+  # That mode draws the other pictures in other colours and keeps each
+  # picture's display options for the next, so it is kept to this one.
+  if {![gui::enabled]} { error "eco_change needs openroad -gui" }
+  if {[llength $pictures] > 1} { error "eco_change is drawn in a run of its own" }
+  set new_group 1
+  set changed_group 3
+  array set count {added 0 changed 0 removed 0}
+  set marks {}
+  set handle [open $::env(CHANGES)]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] name change unit master x y
+    if {$change eq "removed"} {
+      incr count(removed)
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "$name of $::env(CHANGES) is not in $::env(DEF)" }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs([ord::dbu_to_microns $inst_x] - $x) > 0.001 || abs([ord::dbu_to_microns $inst_y] - $y) > 0.001} {
+      error "$name is at another place in $::env(DEF) than in $::env(CHANGES)"
+    }
+    if {$change eq "added"} {
+      gui::highlight_inst $name $new_group
+      incr count(added)
+      set colour yellow
+    } else {
+      gui::highlight_inst $name $changed_group
+      incr count(changed)
+      set colour magenta
+    }
+    set box [$inst getBBox]
+    lappend marks [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $colour
+  }
+  close $handle
+
+  # Every wire is drawn in one dark grey, under the highlights.
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls Layers/[$layer getName] color "#404040"
+    }
+  }
+  set dimmed {
+    {Layers/* true} {Nets/* true} {Nets/Power false} {Nets/Ground false}
+    {Instances/Physical/* false} {Instances/StdCells/* false} {Misc/Instances/Names false}
+  }
+  lassign $die die_x0 die_y0 die_x1 die_y1
+  set legend_x [expr {$die_x0 + 2}]
+  set legend_y [expr {$die_y1 - 2}]
+  gui::add_label $legend_x $legend_y "new cells: $count(added)" "top left" yellow 14 legend_new
+  gui::add_label $legend_x [expr {$legend_y - 5}] "moved or resized: $count(changed)" "top left" magenta 14 legend_changed
+  gui::add_label $legend_x [expr {$legend_y - 10}] "removed, not drawn: $count(removed)" "top left" white 14 legend_removed
+
+  # The cells are a pixel or two at the die's scale, so a ring marks each.
+  set index 0
+  foreach {x y colour} $marks {
+    gui::add_label $x $y "\u25cb" center $colour 16 ring_[incr index]
+  }
+  picture eco_change $dimmed -area $die -resolution 0.25
+
+  # The close view is centred on the changed cell with the most changed
+  # cells around it, since an ECO's cells may lie far apart.
+  file delete $::env(IMAGES)/eco_change_zoom.png
+  if {$marks ne ""} {
+    gui::clear_labels
+    set half 12.5
+    set best -1
+    foreach {x y colour} $marks {
+      set around 0
+      foreach {other_x other_y other_colour} $marks {
+        if {abs($other_x - $x) <= $half && abs($other_y - $y) <= $half} { incr around }
+      }
+      if {$around > $best} {
+        set best $around
+        set centre_x $x
+        set centre_y $y
+      }
+    }
+    set centre_x [expr {min(max($centre_x, $die_x0 + $half), $die_x1 - $half)}]
+    set centre_y [expr {min(max($centre_y, $die_y0 + $half), $die_y1 - $half)}]
+    set zoom [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+                [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+    lassign $zoom zoom_x0 zoom_y0 zoom_x1 zoom_y1
+    set shown 0
+    foreach {x y colour} $marks {
+      if {$x >= $zoom_x0 && $x <= $zoom_x1 && $y >= $zoom_y0 && $y <= $zoom_y1} { incr shown }
+    }
+    set step [expr {$half / 15}]
+    gui::add_label [expr {$zoom_x0 + $step}] [expr {$zoom_y1 - $step}] "new cells" "top left" yellow 14 zoom_new
+    gui::add_label [expr {$zoom_x0 + $step}] [expr {$zoom_y1 - 2.5 * $step}] "moved or resized" "top left" magenta 14 zoom_changed
+    gui::add_label [expr {$zoom_x0 + $step}] [expr {$zoom_y1 - 4 * $step}] \
+      "$shown of [expr {[llength $marks] / 3}] changed cells in view" "top left" white 14 zoom_shown
+    picture eco_change_zoom [lreplace $dimmed end-1 end-1 {Instances/StdCells/* true}] -area $zoom -width 800
+  }
 }
