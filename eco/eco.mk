@@ -89,7 +89,8 @@ eco-eqcheck: $(ECO_PNR)/eco.odb $(ECO_SYNTH)/longridge_dptx.v
 
 # GDS, views and the project's own checks of the changed layout, by the rules
 # of the release, with the changed layout taken as built
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) CHECK_DIR=$(ECO_DIR)/checks -o $(ECO_PNR)/eco.odb
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) CHECK_DIR=$(ECO_DIR)/checks -o $(ECO_PNR)/eco.odb \
+  FLOORPLAN_DEF=$(RELEASED)/floorplan.def PNR_NETLIST=$(ECO_SYNTH)/longridge_dptx.v
 
 .PHONY: eco-gds eco-views eco-own-checks eco-check-lef eco-views-timing
 eco-gds: eco-layout

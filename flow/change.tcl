@@ -45,6 +45,19 @@ foreach inst [$block getInsts] {
 set locked [lock_placed_cells $fill_cells]
 take_netlist $::env(NETLIST)
 unlock_cells $locked
+
+# The update names new cells and nets of a unit with an escaped '/', where
+# the release's flat names keep it plain. The extraction's readers take the
+# escaped ones for other names, so they are given the release's form.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    $object rename [string map {"\\/" /} $name]
+    incr renamed
+  }
+}
+puts "change: $renamed names of new cells and nets given the release's form"
 restore_constraints
 set setup_taken [tcl::mathfunc::min {*}[worst_slack max]]
 set hold_taken [tcl::mathfunc::min {*}[worst_slack min]]

@@ -16,6 +16,7 @@ CLOCK_LAYOUT  = $(firstword $(wildcard $(FINAL_DEF) $(PNR_DIR)/cts.def))
 LATEST_LAYOUT = $(firstword $(wildcard $(FINAL_DEF) $(PNR_DIR)/cts.def $(PNR_DIR)/place.def))
 SCAN_NETLIST  = $(firstword $(wildcard $(FINAL_NETLIST) $(PNR_DIR)/place.v))
 CHECK_SPEF    = $(CHECK_DIR)/final.spef
+FLOORPLAN_DEF ?= $(PNR_DIR)/floorplan.def
 
 .PHONY: own-checks test-own-checks $(addprefix check-,$(OWN_CHECKS))
 
@@ -59,7 +60,7 @@ check-utilization:
 	@if [ -z "$(LATEST_LAYOUT)" ]; then echo "utilization: no layout in $(PNR_DIR)"; exit 1; fi
 	@mkdir -p $(CHECK_DIR)
 	@$(call openroad_check,utilization.tcl,$(CHECK_DIR)/utilization.log,$(CHECK_DIR)/utilization.rpt,\
-	  NETLIST=$(PNR_NETLIST) FLOORPLAN=$(PNR_DIR)/floorplan.def DEF=$(LATEST_LAYOUT))
+	  NETLIST=$(PNR_NETLIST) FLOORPLAN=$(FLOORPLAN_DEF) DEF=$(LATEST_LAYOUT))
 
 # clock slew against the constraints' clock-path limit, every mode at every corner
 check-clock-slew:
