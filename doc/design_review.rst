@@ -218,8 +218,8 @@ as in the testbench.
        and a fall counts only while ``STATUS`` bit 7 reads 1 (specification,
        Registers).
      - Bench runs ``linkloss`` and ``regs`` (PHY falls while running and
-       while held, levels low from reset on); gate-level timing simulation
-       of the reset run.
+       while held, levels low from reset on and at ``LINK_EN``); the ``regs``
+       run also in the timed simulation of the routed netlist at SS and FF.
    * - 20
      - Software clears ``ERR`` bit 4 in the same cycle as a new fall of
        another PHY status bit. If the clear won, that loss would go

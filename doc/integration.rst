@@ -10,12 +10,24 @@ east. These notes say what the SoC must provide and how to use the hand-off
 views. The ports and registers are specified in *longridge-dptx interface*,
 and the design in *longridge-dptx specification*.
 
-The block is signed off. Run signoff-2 built the layout of commit 5bb2c05
-from an empty build folder and passed every check of the sign-off command
-that applies to the block (SIGNOFF PASS, 28 checks). Every figure in these
-notes comes from that run, from the project's own checks that followed it,
-or from the views of the same layout, unless it names another run. What
-remains weak is listed under `Known weaknesses`_.
+Release 1.1 adds ``ERR`` bit 4 (PHY lost) and its enable, ``IRQ_EN`` bit 4,
+so that ``irq`` tells the firmware when the PHY drops its PLL lock or a lane
+while the line runs (*longridge-dptx interface*, Registers). It was made as
+an ECO on the routed layout of release 1.0: 32 cells were added in the
+register unit, no other cell moved, and the ports, pins, outline and clock
+tree are unchanged (``runs/eco.rst``). A top built on the views of release
+1.0 takes the new views without any change of floorplan or pin order.
+``make eco-views`` writes them into ``build/eco/pnr/views``, with the same
+files as below.
+
+Release 1.0 was signed off by run signoff-2, which built the layout of
+commit 5bb2c05 from an empty build folder and passed every check of the
+sign-off command that applies to the block (SIGNOFF PASS, 28 checks). The
+figures below come from that run, from the project's own checks that
+followed it, or from the views of the same layout, unless they name another
+run. The ECO moved no worst slack of sign-off, in any mode or corner, by
+more than 0.9 ps (``runs/eco.rst``). What remains weak is listed under
+`Known weaknesses`_.
 
 Hand-off views
 --------------
