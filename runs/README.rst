@@ -130,3 +130,34 @@ area without the SRAMs.
      - 0 router, 0 deck (60 windows), 0 V1 corner pairs
      - 8,612
      - release.rst
+   * - models-1
+     - eae90e6
+     - views of the release 1.0 layout, model comparison at SS, TT and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,612
+     - views.rst
+   * - eco-1
+     - 5699934
+     - ECO of ERR bit 4 on the release 1.0 layout; sign-off without the
+       bench and the decks
+     - +59.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router, 0 V1 corner pairs
+     - 8,617
+     - eco.rst
+   * - signoff-4
+     - a2e2ebf
+     - the same ECO with plain names; whole sign-off with ``--record``
+     - +59.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router, 0 deck (60 windows), 0 V1 corner pairs
+     - 8,617
+     - release.rst

@@ -1,5 +1,46 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``ERR`` bit 4 as an ECO on the layout of release 1.0
+(``runs/eco.rst``). Its figures were recorded by run signoff-4: in the
+working tree of commit a2e2ebf, whose release 1.0 layout is byte for byte
+that of signoff-3, ``signoff run signoff/longridge_dptx_eco.toml --record``
+on four threads took 73 minutes beside other runs and gave:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 221 s
+   PASS  slack        48 of 48 items passed, 1864 s
+   PASS  drc          3 of 3 items passed, 3360 s
+   PASS  mutants      2 of 2 items passed, 3569 s
+   PASS  gatesim      24 of 24 items passed, 3669 s
+   PASS  faults       10 of 10 items passed, 1625 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=46986 die_area_um2=28161 core_area_um2=27434
+     cell_area_um2=8616.5 wire_length_um=5.4896e+05 power_mw=98.466 period_ns=0.8
+     setup_slack_ns=0.059723 hold_slack_ns=0.006276 timed_endpoints=56036 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks of the same layout passed in that tree: the clock tree,
+SLVT share, hold buffers, utilization, clock slew, scan shift (3,450 bits
+through 16 chains), four-state reset and V1 corners, the timed simulation
+(six runs pass, 994 s) and the layout comparison. The abstract's check, the
+model comparison (2,900 checks of 1,490 ports at each corner, none
+optimistic by more than 1 ps) and the equivalence of the ECO's netlist ran
+on the layout of commit 5699934, which differs only in the names of 22 new
+cells and nets; the release run repeats them. A first pass of the own checks failed the clock-tree check on an
+extraction file that an interrupted run of the same check was writing; it
+passed when run again alone.
+
+RELEASE_RUN
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 1dbe2ee. In a clean clone of it, with an empty build
 folder and an empty HOME, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the

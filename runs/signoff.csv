@@ -16,3 +16,20 @@ longridge_dptx,setup_slack_ns,0.059564
 longridge_dptx,synth_cells,46923
 longridge_dptx,timed_endpoints,56008
 longridge_dptx,wire_length_um,547449
+longridge_dptx-eco,bench_lane_bits_per_lclk,16
+longridge_dptx-eco,bench_px_ready_low_cycles,0
+longridge_dptx-eco,bench_workload_from_ns,5299
+longridge_dptx-eco,bench_workload_to_ns,22454.6
+longridge_dptx-eco,cell_area_um2,8616.5
+longridge_dptx-eco,core_area_um2,27434.4
+longridge_dptx-eco,die_area_um2,28160.6
+longridge_dptx-eco,excepted_endpoints,147
+longridge_dptx-eco,exceptions,16
+longridge_dptx-eco,hold_slack_ns,0.006276
+longridge_dptx-eco,max_delays_ns,3.4
+longridge_dptx-eco,period_ns,0.8
+longridge_dptx-eco,power_mw,98.4662
+longridge_dptx-eco,setup_slack_ns,0.059723
+longridge_dptx-eco,synth_cells,46986
+longridge_dptx-eco,timed_endpoints,56036
+longridge_dptx-eco,wire_length_um,548956
