@@ -37,7 +37,11 @@ cells and nets; the release run repeats them. A first pass of the own checks fai
 extraction file that an interrupted run of the same check was writing; it
 passed when run again alone.
 
-RELEASE_RUN
+The release run, signoff-5, is ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of commit cdb939b with an empty build folder and an empty HOME.
+It rebuilt release 1.0 to its routed layout in 7 minutes, byte for byte the
+layout of signoff-3, applied the ECO and wrote the views. Its result is not
+recorded yet.
 
 Release 1.0
 -----------
