@@ -161,3 +161,13 @@ area without the SRAMs.
      - 0 router, 0 deck (60 windows), 0 V1 corner pairs
      - 8,617
      - release.rst
+   * - release 1.1 (signoff-5)
+     - cdb939b
+     - both releases from a clean clone, sign-off with ``--release``
+     - +59.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router, 0 deck (60 windows), 0 V1 corner pairs
+     - 8,617
+     - release.rst

@@ -40,8 +40,49 @@ passed when run again alone.
 The release run, signoff-5, is ``make signoff SIGNOFF_ARGS=--release`` in a
 clean clone of commit cdb939b with an empty build folder and an empty HOME.
 It rebuilt release 1.0 to its routed layout in 7 minutes, byte for byte the
-layout of signoff-3, applied the ECO and wrote the views. Its result is not
-recorded yet.
+layout of signoff-3, applied the ECO (byte for byte the layout of
+signoff-4), wrote the GDS and views, and ran the ``signoff`` command with
+its release bars (83 minutes of the sign-off command on four threads):
+
+::
+
+   PASS  frozen       7 of 7 items passed, 244 s
+   PASS  slack        48 of 48 items passed, 1869 s
+   PASS  drc          3 of 3 items passed, 3390 s
+   PASS  mutants      2 of 2 items passed, 3553 s
+   PASS  gatesim      24 of 24 items passed, 3598 s
+   PASS  faults       10 of 10 items passed, 1281 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=46986 die_area_um2=28161 core_area_um2=27434
+     cell_area_um2=8616.5 wire_length_um=5.4896e+05 power_mw=98.466 period_ns=0.8
+     setup_slack_ns=0.059723 hold_slack_ns=0.006276 timed_endpoints=56036 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``report.json`` of the run holds ``"release": true``. The own checks of the
+same clone and layout were started by hand beside the sign-off command, so
+that they would end within the session, in the order that ``make signoff``
+runs them afterwards; all passed:
+
+::
+
+   own checks passed
+   pass abstract build/eco/pnr/views/longridge_dptx.lef: 1497 signal pins, 70 M9 supply straps, 0 misses
+   pass SS: 2900 checks of 1490 ports, none optimistic by more than 1.0 ps
+   pass TT: 2900 checks of 1490 ports, none optimistic by more than 1.0 ps
+   pass FF: 2900 checks of 1490 ports, none optimistic by more than 1.0 ps
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   regs SS: PASS, 326 s        regs FF: PASS, 319 s
+   reset_lrst SS: PASS, 64 s   reset_lrst FF: PASS, 72 s
+   workload SS: PASS, 121 s    workload FF: PASS, 109 s
+   PASS: every change outside the local units is explained
+
+The second pass of those checks inside ``make signoff`` had not ended when
+the session closed, so this record rests on the first. ``make ci`` passed on
+a clean clone of commit 49b76cc, whose CI steps are those of cdb939b, in 24
+minutes beside two other runs (bench 1,175 s, against 794 s alone for
+release 1.0); it was not timed alone.
 
 Release 1.0
 -----------
