@@ -4,10 +4,15 @@
 // from its own register. Pointers and slot decisions come from the line control,
 // in two copies each: copy 0 steers the header, payload bits 63:0 and the lane
 // word, copy 1 payload bits 127:64.
+// An entry holds its value between writes, so each of its groups of 16 to 20
+// flops takes its clock from a gate that its write select opens: eight gates an
+// entry, each small enough to stand in for a leaf buffer of the clock tree
+// (plan, Power). scan_en opens every gate, so that shift clocks every flop.
 module dptx_pacefifo #(
   parameter PACE_DEPTH = 8
 ) (
   input  wire                    lclk,
+  input  wire                    scan_en,
 
   input  wire [2*PACE_DEPTH-1:0] write_sel,
   input  wire [131:0]            write_block,
@@ -20,7 +25,7 @@ module dptx_pacefifo #(
   output reg  [15:0]             word
 );
 
-  reg [131:0] entry [0:PACE_DEPTH-1];
+  wire [131:0] entry [0:PACE_DEPTH-1];
   reg [111:0] serial;
 
   reg [127:0] head_payload;
@@ -30,17 +35,37 @@ module dptx_pacefifo #(
   integer k;
 
   // entry writes
-  always @(posedge lclk) begin
-    for (i = 0; i < PACE_DEPTH; i = i + 1) begin
-      if (write_sel[i]) begin
-        entry[i][131:128] <= write_block[131:128];
-        entry[i][63:0]    <= write_block[63:0];
+  // Group 0 is the header with payload bits 15:0, groups 1 to 3 payload bits
+  // 63:16 (write select i), groups 4 to 7 payload bits 127:64 (write select
+  // PACE_DEPTH + i).
+  genvar e, g;
+  generate
+    for (e = 0; e < PACE_DEPTH; e = e + 1) begin : g_entry
+      wire [7:0]   gclk;
+      reg  [131:0] data;
+
+      for (g = 0; g < 8; g = g + 1) begin : g_group
+        dptx_clkgate u_gate (
+          .clk     (lclk),
+          .en      (write_sel[g < 4 ? e : PACE_DEPTH + e]),
+          .scan_en (scan_en),
+          .gclk    (gclk[g])
+        );
       end
-      if (write_sel[PACE_DEPTH + i]) begin
-        entry[i][127:64] <= write_block[127:64];
+
+      always @(posedge gclk[0]) begin
+        data[131:128] <= write_block[131:128];
+        data[15:0]    <= write_block[15:0];
       end
+      for (g = 1; g < 8; g = g + 1) begin : g_load
+        always @(posedge gclk[g]) begin
+          data[16*g +: 16] <= write_block[16*g +: 16];
+        end
+      end
+
+      assign entry[e] = data;
     end
-  end
+  endgenerate
 
   // head block and the headers of the next four
   always @(*) begin

@@ -5,6 +5,7 @@
 // side still holds, by forcing its free toggle against ingest's reset value.
 module dptx_segbuf (
   // pixel half
+  input  wire         scan_en,
   input  wire         pxclk,
   input  wire         px_rst_n,
   input  wire         wr_en,
@@ -50,6 +51,7 @@ module dptx_segbuf (
   wire rd_slot1 = rd_en & rd_slot;
 
   dptx_sram_seg u_seg0 (
+    .scan_en (scan_en),
     .wclk  (pxclk),
     .wen   (wr_slot0),
     .waddr (wr_row),
@@ -61,6 +63,7 @@ module dptx_segbuf (
   );
 
   dptx_sram_seg u_seg1 (
+    .scan_en (scan_en),
     .wclk  (pxclk),
     .wen   (wr_slot0),
     .waddr (wr_row),
@@ -72,6 +75,7 @@ module dptx_segbuf (
   );
 
   dptx_sram_seg u_seg2 (
+    .scan_en (scan_en),
     .wclk  (pxclk),
     .wen   (wr_slot1),
     .waddr (wr_row),
@@ -83,6 +87,7 @@ module dptx_segbuf (
   );
 
   dptx_sram_seg u_seg3 (
+    .scan_en (scan_en),
     .wclk  (pxclk),
     .wen   (wr_slot1),
     .waddr (wr_row),

@@ -5,6 +5,7 @@
 // ones. Decided slots become framer jobs, or are released here when they get none.
 module dptx_tracker (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         rst_n,
   input  wire         pxrst_n,
 
@@ -363,6 +364,7 @@ module dptx_tracker (
 
       dptx_sram_sig u_sig (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (sel_write | sel_read),
         .we    (sel_write),
         .addr  (sel_write ? s4_addr : s1_addr),

@@ -179,6 +179,7 @@ module longridge_dptx #(
   );
 
   dptx_segbuf u_segbuf (
+    .scan_en      (scan_en),
     .pxclk        (pxclk_g),
     .px_rst_n     (px_slot_rst_n),
     .wr_en        (seg_wr_en),
@@ -209,6 +210,7 @@ module longridge_dptx #(
   );
 
   dptx_tracker u_tracker (
+    .scan_en          (scan_en),
     .clk              (lclk_g),
     .rst_n            (l_rst_n),
     .pxrst_n          (l_pxrst_n),
@@ -345,6 +347,7 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo0 (
     .lclk          (lclk_g),
+    .scan_en       (scan_en),
     .write_sel     (pace_write_sel[2*PACE_DEPTH-1:0]),
     .write_block   (scrambled_block[131:0]),
     .head_sel      (pace_head_sel[2*PACE_DEPTH-1:0]),
@@ -382,6 +385,7 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo1 (
     .lclk          (lclk_g),
+    .scan_en       (scan_en),
     .write_sel     (pace_write_sel[4*PACE_DEPTH-1:2*PACE_DEPTH]),
     .write_block   (scrambled_block[263:132]),
     .head_sel      (pace_head_sel[4*PACE_DEPTH-1:2*PACE_DEPTH]),
@@ -419,6 +423,7 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo2 (
     .lclk          (lclk_g),
+    .scan_en       (scan_en),
     .write_sel     (pace_write_sel[6*PACE_DEPTH-1:4*PACE_DEPTH]),
     .write_block   (scrambled_block[395:264]),
     .head_sel      (pace_head_sel[6*PACE_DEPTH-1:4*PACE_DEPTH]),
@@ -456,6 +461,7 @@ module longridge_dptx #(
     .PACE_DEPTH (PACE_DEPTH)
   ) u_pacefifo3 (
     .lclk          (lclk_g),
+    .scan_en       (scan_en),
     .write_sel     (pace_write_sel[8*PACE_DEPTH-1:6*PACE_DEPTH]),
     .write_block   (scrambled_block[527:396]),
     .head_sel      (pace_head_sel[8*PACE_DEPTH-1:6*PACE_DEPTH]),
@@ -493,6 +499,7 @@ module longridge_dptx #(
   );
 
   dptx_sram_stage u_stage0 (
+    .scan_en (scan_en),
     .wclk  (lclk_g),
     .wen   (stage_wen_even),
     .waddr (stage_waddr),
@@ -504,6 +511,7 @@ module longridge_dptx #(
   );
 
   dptx_sram_stage u_stage1 (
+    .scan_en (scan_en),
     .wclk  (lclk_g),
     .wen   (stage_wen_odd),
     .waddr (stage_waddr),
