@@ -116,22 +116,13 @@ dict for {port names} $root_cells {
   }
 }
 
-# SRAM clock pins and forwarded clocks
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers, so their clock pins leave the nets here and are
-# hung on the register tree once it stands. The buffers of the forwarded
-# clocks go the same way, so that phy_hclk and s_axi_hclk leave the tree
-# about when the hclk registers are clocked.
+# forwarded clocks
+# The buffers of the forwarded clocks leave their nets here and are hung on
+# the register tree once it stands, so that phy_hclk and s_axi_hclk leave the
+# tree about when the hclk registers are clocked. Every SRAM clock pin and
+# pacing FIFO group now sits behind its clock gate, which the tree builder
+# takes as a sink of the tree above and balances with the flops.
 set tree_loads {}
-foreach master $macro_masters {
-  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_clock]} {
-        lappend tree_loads [sta::sta_to_db_pin $pin]
-      }
-    }
-  }
-}
 foreach name {u_clkrst/u_phy_hclk_buf/u_buf u_clkrst/u_axi_hclk_buf/u_buf} {
   lappend tree_loads [[$block findInst $name] findITerm A]
 }
@@ -140,7 +131,7 @@ foreach iterm $tree_loads {
   lappend load_nets $iterm [$iterm getNet]
   $iterm disconnect
 }
-puts "clock roots: [llength $tree_loads] SRAM clock pins and forwarded clock buffers taken off their nets"
+puts "clock roots: [llength $tree_loads] forwarded clock buffers taken off their nets"
 
 # trees
 set cts_root_buffer BUFx16f_ASAP7_75t_L
@@ -159,11 +150,9 @@ if {![info exists cts_tool_options]} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_tool_options
 report_cts -out_file $reports/cts.rpt
 
-# Each of these pins joins the tree beside the leaf buffer of its clock
-# that stands nearest: on that buffer's input net, a forwarded clock's own
-# buffer directly and an SRAM pin through a new buffer of the same cell.
-# Leaves are reached from the pin's old net through tree buffers alone, so
-# no pin lands behind a clock gate.
+# Each forwarded clock buffer joins the tree on the input net of the leaf
+# buffer of its clock that stands nearest. Leaves are reached from the old
+# net through tree buffers alone, so no buffer lands behind a clock gate.
 proc tree_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -209,10 +198,6 @@ foreach {iterm net} $load_nets {
     error "clock roots: no leaf buffer of the tree on [$net getName] for $name"
   }
   $iterm connect [[$nearest findITerm A] getNet]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_leaf
-  }
   puts [format "clock roots: %s beside %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 detailed_placement

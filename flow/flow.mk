@@ -16,7 +16,7 @@ PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
 PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
 
 FLOORPLAN_INPUTS = $(PNR_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC)
-PLACE_INPUTS = $(PNR_COMMON) flow/place.tcl $(PNR_SDC) $(PNR_SDC_SHIFT) $(PNR_DIR)/floorplan.odb
+PLACE_INPUTS = $(PNR_COMMON) flow/place.tcl flow/spares.tcl $(PNR_SDC) $(PNR_SDC_SHIFT) $(PNR_DIR)/floorplan.odb
 
 .PHONY: floorplan place pnr-pictures check-floorplan test-check-floorplan pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb

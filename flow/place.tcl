@@ -16,6 +16,7 @@ scan_stitch $::env(PNR_DIR)/chains.txt
 
 # placement
 global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
 # Every port gets a buffer of its own, so that no port meets logic directly.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -67,11 +67,3 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.hash
 	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_DEF) --lyt $(GDS_LYT) \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
 	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
-
-# picture of the routed layout
-.PHONY: route-picture
-route-picture: $(PNR_DIR)/eco.odb
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DEF) IMAGES=doc/images PICTURES=routed \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PNR_DIR)/route_picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/route_picture.log; exit 1; }

@@ -13,10 +13,11 @@ set clock_layers   M4-M7
 set power_layers   {M8 M9}
 
 # outline
-# Fixed at the RTL freeze (plan, Outline), so that a later netlist can't move
-# the outline that integration plans around.
-set core_width     188.514
-set core_height    145.530
+# Derived again for release 1.2 from the gated netlist with its spares (plan,
+# Outline): 52% at the floorplan, about 1.3:1. Fixed here so that a later
+# netlist can't move the outline that integration plans around.
+set core_width     182.790
+set core_height    141.210
 set core_margin    1.08
 
 # macros
@@ -74,6 +75,17 @@ set scan_out_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density  0.62
+
+# spare cells
+# An island of these cells (master without flavour, count) with a TIELO and a
+# TIEHI stands on each point of a spare_columns by spare_rows grid over the
+# core. Every kind must lie within spare_reach um of each point where a cell
+# of that kind can stand.
+set spare_columns  6
+set spare_rows     5
+set spare_island   {INVx1 4 NAND2x1 3 NOR2x1 2 AOI22x1 2 OAI22x1 2 BUFx2 1 XOR2x1 1 SDFHx1 1}
+set spare_vt       R
+set spare_reach    30
 
 # congestion estimate after placement
 set route_adjustment 0.25
