@@ -16,10 +16,10 @@
   "bench": {
     "top": "longridge_dptx_tb",
     "files": [
-      "tb/dptx_tb_pkg.sv",
-      "tb/dptx_line_rx.sv",
-      "tb/dptx_fab_check.sv",
-      "tb/longridge_dptx_tb.sv"
+      "build/src/tb/dptx_tb_pkg.sv",
+      "build/src/tb/dptx_line_rx.sv",
+      "build/src/tb/dptx_fab_check.sv",
+      "build/src/tb/longridge_dptx_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases/crc16.hex", "tests/cases/rs.hex", "tests/cases/scrambler.hex",

@@ -1,75 +1,76 @@
-# pictures of the released layout, and the comparison of two releases' layouts
+# pictures of the layout for the README and doc/
 
-# comparison of two layouts
-COMPARE_BEFORE    ?= $(BUILD)/pnr/eco.def
-COMPARE_AFTER     ?=
-COMPARE_LOCAL     ?= u_regs
-COMPARE_EXPLAINED ?= eco/layout_explained.txt
-COMPARE_DIR       ?= $(BUILD)/compare
-COMPARE_REPORT     = $(COMPARE_DIR)/layout.rpt
-COMPARE_CELLS      = $(COMPARE_DIR)/layout_cells.tsv
-LAYOUT_COMPARE     = $(PYTHON) scripts/layout_compare.py --jobs 2
+.PHONY: pictures picture-captions test-pictures
 
-.PHONY: layout-compare test-layout-compare pictures
-
-# Fails on any change outside the local units that the explained list does not name.
-layout-compare:
-	$(if $(COMPARE_AFTER),,$(error COMPARE_AFTER is not set: it names the layout (DEF) of the new release))
-	@mkdir -p $(COMPARE_DIR)
-	@rm -f $(COMPARE_CELLS)
-	$(LAYOUT_COMPARE) --before $(COMPARE_BEFORE) --after $(COMPARE_AFTER) $(addprefix --local ,$(COMPARE_LOCAL)) \
-	  --explained $(COMPARE_EXPLAINED) --out $(COMPARE_REPORT) --cells $(COMPARE_CELLS)
-
-# The pictures show the changes whether or not they are explained, so only a
-# comparison that wrote no list stops them.
-$(COMPARE_CELLS): $(COMPARE_BEFORE) $(COMPARE_AFTER) $(COMPARE_EXPLAINED) scripts/layout_compare.py
-	@$(MAKE) --no-print-directory layout-compare || [ -f $@ ]
-
-# The comparison must fail on a layout with one cell of another unit moved and
-# name that cell, pass once the move is explained, and refuse a layout cut short.
-COMPARE_TEST = $(COMPARE_DIR)/test
-
-test-layout-compare: $(COMPARE_BEFORE)
-	@mkdir -p $(COMPARE_TEST)
-	awk -f tests/cases/layout_moved_cell.awk $(COMPARE_BEFORE) > $(COMPARE_TEST)/moved_cell.def
-	@$(LAYOUT_COMPARE) --before $(COMPARE_BEFORE) --after $(COMPARE_TEST)/moved_cell.def --local u_regs \
-	  --out $(COMPARE_TEST)/moved_cell.rpt > $(COMPARE_TEST)/moved_cell.txt; status=$$?; \
-	 grep MISS $(COMPARE_TEST)/moved_cell.txt; \
-	 if [ $$status -ne 1 ]; then echo "layout comparison exited $$status on a moved cell, not 1"; exit 1; fi
-	@grep -q "^MISS u_pacefifo1 cell moved u_pacefifo1/" $(COMPARE_TEST)/moved_cell.txt \
-	 || { echo "no MISS line for the moved cell of u_pacefifo1"; exit 1; }
-	@$(LAYOUT_COMPARE) --before $(COMPARE_BEFORE) --after $(COMPARE_TEST)/moved_cell.def --local u_regs \
-	  --explained tests/cases/layout_moved_explained.txt --out $(COMPARE_TEST)/moved_explained.rpt \
-	  > $(COMPARE_TEST)/moved_explained.txt || { echo "layout comparison failed on an explained move"; exit 1; }
-	@head -c 5000000 $(COMPARE_BEFORE) > $(COMPARE_TEST)/cut_short.def
-	@$(LAYOUT_COMPARE) --before $(COMPARE_TEST)/cut_short.def --after $(COMPARE_BEFORE) --local u_regs \
-	  --out $(COMPARE_TEST)/cut_short.rpt; status=$$?; \
-	 if [ $$status -ne 2 ]; then echo "layout comparison exited $$status on a layout cut short, not 2"; exit 1; fi
-	@echo "layout comparison: fails on the moved cell, passes it explained, refuses a layout cut short"
-
-# pictures for the README and doc/
-PICTURE_DEF  ?= $(or $(LAYOUT_DEF),$(PNR_DIR)/eco.def)
-PICTURE_DIR  ?= doc/images
-PICTURE_LOGS ?= $(BUILD)/pictures
+PICTURE_DEF ?= $(PNR_DIR)/eco.def
+PICTURE_DIR     ?= doc/images
+PICTURE_LOGS    ?= $(BUILD)/pictures
+PICTURE_RUN     ?=
+PICTURE_COMMIT  ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+PICTURES        ?= placement clock_tree spares routed
+PICTURE_PYTHON  ?= $(or $(KLAYOUT_PYTHON),$(PYTHON))
+PICTURE_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 PICTURE_MAX_BYTES = 1000000
-PICTURE_RUN  = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PICTURE_DEF) IMAGES=$(PICTURE_DIR)
+LAYOUT_PICTURES  = placement clock_tree spares routed
+DRAW_PICTURES    = timeout 900 $(PICTURE_PYTHON) scripts/picture_layout.py --lef $(PICTURE_LEFS)
 
-# The ECO's pictures need the GUI mode for their highlights. It exits 0
-# whatever happens, so its log is read for the pictures and any failure, and
-# every run has a time limit.
-pictures: $(PICTURE_DEF) $(COMPARE_CELLS)
+# Each picture leaves a caption with @RUN@ and @COMMIT@ in the log folder, so
+# that the captions can be written again for another run name without a redraw.
+pictures: $(PICTURE_DEF)
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set: it names the run whose layout the pictures show))
 	@mkdir -p $(PICTURE_DIR) $(PICTURE_LOGS)
-	@echo "pictures of $(PICTURE_DEF), logs in $(PICTURE_LOGS)"
-	@$(PICTURE_RUN) PICTURES="placed placed_density routed" timeout 600 \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PICTURE_LOGS)/layout.log 2>&1 \
-	  || { tail -20 $(PICTURE_LOGS)/layout.log; exit 1; }
-	@$(PICTURE_RUN) PICTURES=eco_change CHANGES=$(COMPARE_CELLS) timeout 600 \
-	  $(OPENROAD) -gui -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PICTURE_LOGS)/eco_change.log 2>&1 \
-	  || { tail -20 $(PICTURE_LOGS)/eco_change.log; exit 1; }
-	@if grep '^picture failed' $(PICTURE_LOGS)/eco_change.log \
-	    || ! grep -q '^picture: $(PICTURE_DIR)/eco_change.png' $(PICTURE_LOGS)/eco_change.log; then \
-	  tail -5 $(PICTURE_LOGS)/eco_change.log; exit 1; fi
-	@grep -h '^picture:' $(PICTURE_LOGS)/layout.log $(PICTURE_LOGS)/eco_change.log
-	@large=$$(find $(addprefix $(PICTURE_DIR)/,placed.png placed_density.png routed.png eco_change.png eco_change_zoom.png) \
-	   -size +$(PICTURE_MAX_BYTES)c 2>/dev/null); \
+	@echo "pictures of $(PICTURE_DEF), log in $(PICTURE_LOGS)/layout.log"
+	@$(DRAW_PICTURES) --def $(PICTURE_DEF) --out $(PICTURE_DIR) --captions $(PICTURE_LOGS) \
+	  --pictures $(PICTURES) > $(PICTURE_LOGS)/layout.log 2>&1; status=$$?; \
+	 grep '^picture' $(PICTURE_LOGS)/layout.log; \
+	 if [ $$status -ne 0 ]; then grep -v '^picture\|^layout:' $(PICTURE_LOGS)/layout.log | tail -20; \
+	   echo "pictures: exit status $$status"; exit 1; fi
+	@large=$$(find $(addprefix $(PICTURE_DIR)/,$(PICTURES:=.png)) -size +$(PICTURE_MAX_BYTES)c); \
 	 if [ -n "$$large" ]; then echo "pictures over $(PICTURE_MAX_BYTES) bytes: $$large"; exit 1; fi
+	@$(MAKE) --no-print-directory picture-captions
+
+# A caption older than the layout belongs to another layout and stops the file.
+picture-captions:
+	$(if $(PICTURE_RUN),,$(error PICTURE_RUN is not set: it names the run whose layout the pictures show))
+	$(if $(PICTURE_COMMIT),,$(error PICTURE_COMMIT is not set: it names the commit of that run))
+	@for name in $(LAYOUT_PICTURES); do \
+	  caption=$(PICTURE_LOGS)/$$name.caption; \
+	  if [ ! -f $$caption ]; then echo "no caption for $$name.png in $(PICTURE_LOGS): draw it with make pictures"; exit 1; fi; \
+	  if [ $(PICTURE_DEF) -nt $$caption ]; then echo "the caption of $$name.png is older than $(PICTURE_DEF): draw it again"; exit 1; fi; \
+	done
+	@{ echo ".. Generated by make picture-captions (scripts/pictures.mk) from the captions that"; \
+	   echo "   scripts/picture_layout.py wrote with each picture. Do not edit."; \
+	   for name in $(LAYOUT_PICTURES); do \
+	     printf '\n.. |%s caption| replace:: ' $$name; \
+	     sed -e 's|@RUN@|$(PICTURE_RUN)|g' -e 's|@COMMIT@|$(PICTURE_COMMIT)|g' $(PICTURE_LOGS)/$$name.caption; \
+	   done; } > $(PICTURE_DIR)/captions.rst.part
+	@mv $(PICTURE_DIR)/captions.rst.part $(PICTURE_DIR)/captions.rst
+	@echo "captions: $(PICTURE_DIR)/captions.rst, run $(PICTURE_RUN), commit $(PICTURE_COMMIT)"
+
+# The pictures must refuse a layout without spare cells, an SRAM without a
+# short label and a layout cut short. The cases are cut from PICTURE_DEF.
+PICTURE_TEST = $(PICTURE_LOGS)/test
+
+test-pictures: $(PICTURE_DEF)
+	@mkdir -p $(PICTURE_TEST)
+	@sed 's/\bspare_/extra_/g' $(PICTURE_DEF) > $(PICTURE_TEST)/no_spares.def
+	@$(DRAW_PICTURES) --def $(PICTURE_TEST)/no_spares.def --out $(PICTURE_TEST) --captions $(PICTURE_TEST) \
+	  --pictures spares > $(PICTURE_TEST)/no_spares.log 2>&1; status=$$?; \
+	 grep '^picture failed' $(PICTURE_TEST)/no_spares.log; \
+	 if [ $$status -ne 1 ] || ! grep -q '^picture failed: spares: no spare cells' $(PICTURE_TEST)/no_spares.log; then \
+	   echo "spares picture: exit status $$status on a layout without spare cells, not 1 with its message"; exit 1; fi
+	@sed 's#u_stage1/u_sram\b#u_stage1/u_memory#g' $(PICTURE_DEF) > $(PICTURE_TEST)/renamed_sram.def
+	@$(DRAW_PICTURES) --def $(PICTURE_TEST)/renamed_sram.def --out $(PICTURE_TEST) --captions $(PICTURE_TEST) \
+	  --pictures placement > $(PICTURE_TEST)/renamed_sram.log 2>&1; status=$$?; \
+	 grep '^picture failed' $(PICTURE_TEST)/renamed_sram.log; \
+	 if [ $$status -ne 1 ] || ! grep -q 'u_stage1/u_memory has no short label' $(PICTURE_TEST)/renamed_sram.log; then \
+	   echo "placement picture: exit status $$status on an SRAM without a label, not 1 with its message"; exit 1; fi
+	@head -c 5000000 $(PICTURE_DEF) > $(PICTURE_TEST)/cut_short.def
+	@$(DRAW_PICTURES) --def $(PICTURE_TEST)/cut_short.def --out $(PICTURE_TEST) --captions $(PICTURE_TEST) \
+	  > $(PICTURE_TEST)/cut_short.log 2>&1; status=$$?; \
+	 grep '^picture failed' $(PICTURE_TEST)/cut_short.log; \
+	 if [ $$status -ne 2 ]; then echo "pictures: exit status $$status on a layout cut short, not 2"; exit 1; fi
+	@rm -f $(PICTURE_TEST)/*.def
+	@echo "pictures: refuse a layout without spares, an SRAM without a label and a layout cut short"

@@ -1,7 +1,8 @@
-# longridge_dptx sign-off configuration
+# longridge_dptx release 1.2, synthesized and laid out anew from rtl/
 include = "signoff/longridge_dptx.limits.toml"
 design = "design.json"
 
+# The flow ends with its timing ECO, whose DEF the GDS is drawn from.
 [files]
 synth = "build/synth/longridge_dptx.v"
 def = "build/pnr/eco.def"
@@ -75,3 +76,70 @@ scheme = "qualified"
 from = ["u_segbuf.desc_sof", "u_segbuf.desc_eof", "u_segbuf.desc_crc", "u_segbuf.desc_beats"]
 to = ["u_segbuf.full_sof", "u_segbuf.full_eof", "u_segbuf.full_crc", "u_segbuf.full_beats"]
 reason = "slot descriptors are written before the full toggle and held while the slot is full; lclk loads them on the synchronized toggle"
+
+# power target of the release, at the typical corner on the workload run
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+# The block is laid out anew while the SoC's routing to it stays, so the
+# ports and their order along each edge are those of release 1.1.
+[frozen]
+start = "build/release-1.1/build/pnr/floorplan.def"
+keep = ["ports", "pin_order"]
+reason = "the SoC's routing to the block keeps the pin order of release 1.1"
+
+# ERR bit 4 (PHY lost) broken in the register unit
+
+[[fault]]
+name = "phy_lost_stuck_0"
+build = '''sed -i "s/phy_lost = lvl_line & |(phy_status_last & ~phy_status)/phy_lost = 1'b0/" rtl/dptx_regs.v && grep -qF "phy_lost = 1'b0;" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_without_line"
+build = '''sed -i "s/phy_lost = lvl_line & |(/phy_lost = |(/" rtl/dptx_regs.v && grep -qF "phy_lost = |(phy_status_last & ~phy_status);" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_on_rise"
+build = '''sed -i "s/|(phy_status_last & ~phy_status)/|(~phy_status_last \& phy_status)/" rtl/dptx_regs.v && grep -qF "|(~phy_status_last & phy_status)" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_pll_only"
+build = '''sed -i "s/|(phy_status_last & ~phy_status)/(phy_status_last[0] \& ~phy_status[0])/" rtl/dptx_regs.v && grep -qF "(phy_status_last[0] & ~phy_status[0])" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_in_sendall_only"
+build = '''sed -i "s/phy_lost = lvl_line &/phy_lost = lvl_run \&/" rtl/dptx_regs.v && grep -qF "phy_lost = lvl_run &" rtl/dptx_regs.v'''
+fails = "bench"
+
+# A reset value of ones alone can't be seen at the ports, because STATUS bit 7 is 0
+# in the first cycle after reset. This fault also holds the last value while the
+# line is held, so levels low at reset release or at LINK_EN read as a fall.
+[[fault]]
+name = "phy_last_held_from_reset"
+build = '''sed -i -e "s/phy_status_last <= 5'd0;/phy_status_last <= 5'h1F;/" -e "s/      phy_status_last <= phy_status;/      phy_status_last <= lvl_line ? phy_status : phy_status_last;/" rtl/dptx_regs.v && grep -qF "phy_status_last <= 5'h1F;" rtl/dptx_regs.v && grep -qF "phy_status_last <= lvl_line ? phy_status : phy_status_last;" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "phy_lost_clear_wins"
+build = '''sed -i "s/err <= (err & ~err_clear) | {phy_lost, hand_err};/err <= ((err | {phy_lost, 4'd0}) \& ~err_clear) | {1'b0, hand_err};/" rtl/dptx_regs.v && grep -qF "err <= ((err | {phy_lost, 4'd0}) & ~err_clear) | {1'b0, hand_err};" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "err_4_cleared_by_bit_3"
+build = '''sed -i "s/(w_data\[4:0\] & {5{w_strb\[0\]}})/({w_data[3], w_data[3:0]} \& {5{w_strb[0]}})/" rtl/dptx_regs.v && grep -qF "({w_data[3], w_data[3:0]} & {5{w_strb[0]}})" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "irq_without_enable_4"
+build = '''sed -i "s/irq_q <= |(err & irq_en);/irq_q <= |(err[3:0] \& irq_en[3:0]);/" rtl/dptx_regs.v && grep -qF "irq_q <= |(err[3:0] & irq_en[3:0]);" rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "err_4_reads_0"
+build = '''sed -i "s/rd_value = {27'd0, err};/rd_value = {27'd0, 1'b0, err[3:0]};/" rtl/dptx_regs.v && grep -qF "rd_value = {27'd0, 1'b0, err[3:0]};" rtl/dptx_regs.v'''
+fails = "bench"

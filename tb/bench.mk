@@ -1,7 +1,7 @@
 # testbench runs
 
 BENCH_DIR   = $(BUILD)/bench
-BENCH_TB    = tb/dptx_tb_pkg.sv tb/dptx_line_rx.sv tb/dptx_fab_check.sv tb/longridge_dptx_tb.sv
+BENCH_TB    = $(addprefix $(BUILD)/src/tb/,dptx_tb_pkg.sv dptx_line_rx.sv dptx_fab_check.sv longridge_dptx_tb.sv)
 BENCH_RTL   = $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard rtl/*.v))
 BENCH_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 TEST ?= workload

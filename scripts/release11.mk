@@ -1,0 +1,32 @@
+# floorplan of release 1.1, rebuilt from its commit
+
+RELEASE11_COMMIT = cdb939b
+RELEASE11_DIR    = $(BUILD)/release-1.1
+RELEASE11_SRC    = $(RELEASE11_DIR)/src
+RELEASE11_BUILD  = $(RELEASE11_DIR)/build
+
+.PHONY: release-1.1-src release-1.1-floorplan
+
+# tree of the commit, taken again only if missing or of another commit
+release-1.1-src:
+	@commit=$$(git rev-parse --verify -q "$(RELEASE11_COMMIT)^{commit}") \
+	   || { echo "release-1.1: commit $(RELEASE11_COMMIT) is not in this clone's history"; exit 1; }; \
+	 if [ -d $(RELEASE11_SRC) ] && [ "$$(cat $(RELEASE11_DIR)/commit 2>/dev/null)" = "$$commit" ]; then exit 0; fi; \
+	 rm -rf $(RELEASE11_SRC) $(RELEASE11_DIR)/commit && mkdir -p $(RELEASE11_SRC) && \
+	 git archive --format=tar -o $(RELEASE11_DIR)/src.tar $$commit && tar -xf $(RELEASE11_DIR)/src.tar -C $(RELEASE11_SRC) && \
+	 rm $(RELEASE11_DIR)/src.tar && echo $$commit > $(RELEASE11_DIR)/commit && \
+	 echo "release-1.1: tree of $$commit in $(RELEASE11_SRC)" \
+	 || { rm -rf $(RELEASE11_SRC) $(RELEASE11_DIR)/src.tar; exit 1; }
+
+# The tree's own make runs its synthesis of the 1.0 RTL and its floorplan.
+# Release 1.1 kept the floorplan of 1.0, because its ECO changed no pin.
+# Variables given on this command line (PNR_DIR, say) reach a sub-make both
+# in MAKEFLAGS and in the environment, so both are cleared for the old tree.
+RELEASE11_UNSET = $(strip $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),-u $(name))))
+
+release-1.1-floorplan: MAKEOVERRIDES =
+release-1.1-floorplan: release-1.1-src
+	env $(RELEASE11_UNSET) $(MAKE) --no-print-directory -C $(RELEASE11_SRC) \
+	  BUILD=$(abspath $(RELEASE11_BUILD)) THREADS=$(THREADS) floorplan
+	@test -s $(RELEASE11_BUILD)/pnr/floorplan.def \
+	  || { echo "release-1.1: no $(RELEASE11_BUILD)/pnr/floorplan.def"; exit 1; }
