@@ -4,7 +4,7 @@
 CHECK_DIR     = $(BUILD)/checks
 CHECK_CORNERS = SS TT FF
 CHECK_MODES   = func shift
-OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew scan-shift xprop v1-corners
+OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew gate-enables scan-shift xprop v1-corners
 
 # Clock figures need a clock tree, so they come from the routed layout with
 # extracted parasitics, or until it exists from the clock tree's layout with
@@ -71,6 +71,15 @@ check-clock-slew:
 	    CORNER=$$corner SDC=constraints/$$mode.sdc DEF=$(CLOCK_LAYOUT) SPEF=$(CHECK_SPEF)) \
 	  || failed=1; done; done; exit $$failed
 
+# setup slack of the clock gates' enables at SS, both modes
+check-gate-enables:
+	@if [ -z "$(CLOCK_LAYOUT)" ]; then echo "gate enables: no $(FINAL_DEF) or $(PNR_DIR)/cts.def"; exit 1; fi
+	@mkdir -p $(CHECK_DIR)/gates
+	@failed=0; for mode in $(CHECK_MODES); do \
+	  $(call openroad_check,gate_enables.tcl,$(CHECK_DIR)/gates/$$mode.log,$(CHECK_DIR)/gates/$$mode.rpt,\
+	    CORNER=SS SDC=constraints/$$mode.sdc DEF=$(CLOCK_LAYOUT) SPEF=$(CHECK_SPEF)) \
+	  || failed=1; done; exit $$failed
+
 # Run-time copies of the kit's cell models for the simulator, one a
 # threshold voltage. Each flop output gets 10 ps, so that a flop behind more
 # clock buffers than its neighbour cannot take the neighbour's new value in
@@ -136,6 +145,10 @@ test-own-checks: $(CELL_MODELS)
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/clock.rpt CASE=tests/cases/clock_late_gate.tcl \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(CASE_DIR)/clock.log 2>&1; \
 	 $(call expect_failure,clock tree,$(CASE_DIR)/clock.log,^MISS $$(sed -n 's/^clock case: .* on \([a-z]*\) made.*/\1/p' $(CASE_DIR)/clock.log) skew)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS SDC=tests/cases/gate_enables_fast.sdc DEF=$(CLOCK_LAYOUT) \
+	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/gates.rpt \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/gate_enables.tcl > $(CASE_DIR)/gates.log 2>&1; \
+	 $(call expect_failure,gate enables,$(CASE_DIR)/gates.rpt,^fail worst enable slack)
 	@sed -f tests/cases/slvt_swap.sed $(LATEST_LAYOUT) > $(CASE_DIR)/slvt.def
 	@tclsh scripts/slvt_share.tcl $(CASE_DIR)/slvt.def > $(CASE_DIR)/slvt.log 2>&1; \
 	 $(call expect_failure,slvt share,$(CASE_DIR)/slvt.log,^MISS SLVT)
