@@ -10,8 +10,10 @@ the specification. Row 16 was found while writing the bench, and rows 17
 and 18 while answering the bench's mutant survivors. Rows 19 and 20 come from working cases through
 the change of release 1.1, which adds ``ERR`` bit 4 (PHY lost) at the
 request of the SoC's firmware, which otherwise has to poll ``STATUS`` to
-learn that the PHY dropped its PLL lock or a lane. The bench runs are named
-as in the testbench.
+learn that the PHY dropped its PLL lock or a lane. Rows 21 to 25 come from a
+review of the plan of release 1.2 (clock gating for power, a new
+implementation and spare cells). The bench runs are named as in the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,63 @@ as in the testbench.
      - A set wins over a clear in the same cycle, as for bits 0 to 3
        (specification, Requests that meet).
      - Bench run ``linkloss``: a clear written in the cycle of a fall.
+   * - 21
+     - The power was split as 20 mW of SRAMs and 78 mW of cells. The SRAM
+       views charge their clock pins on every edge, enabled or not, so the
+       ten macros draw most of the block's power, and gating flops alone
+       could not reach 85 mW while the store's idle clock pins stay ungated.
+     - serious
+     - The power is taken apart by component, unit, domain and SRAM first,
+       and every SRAM clock is gated by its access enable in its wrapper
+       (specification, Clock gating). How much of the saving rests on the
+       views' clock-pin energy is stated. The power target is a goal of the
+       release's sign-off configuration.
+     - ``runs/power.rst``, before and after, by SRAM; sign-off's power
+       figure against its goal of 85 mW.
+   * - 22
+     - lclk had 44.7 ps left under its 350-ps insertion limit, and a gate
+       takes 54 to 89 ps at SS, so a gate above the tree would push every
+       lclk sink past the limit and break the clock transition on gates of
+       ten flops.
+     - serious
+     - Gates stand at the level of the leaf buffers and are sized for their
+       load, and the insertion is budgeted level by level on a trial tree
+       before the plan is fixed (specification, Clock gating). Skew and
+       insertion are measured at register and SRAM clock pins, and the
+       transition at every pin of the tree, gate pins included.
+     - The trial trees in ``runs/power.rst`` and the project's clock tree and
+       clock slew checks on the final layout.
+   * - 23
+     - The gates remove about 6,300 feedback multiplexers, so in the outline
+       of release 1.1 the utilization would start at about 49%, under the
+       floorplan's 52 +- 1.5%, and the cell count falls well under the
+       planned 50,000.
+     - serious
+     - The outline is derived again from the gated netlist with its spares
+       at 52% and about 1.3 to 1, keeping the pin order of release 1.1
+       (specification, Outline). The planned size is corrected to about
+       35,000 cells, with ``PACE_DEPTH`` at 12 and no padding.
+     - The floorplan check; sign-off's frozen check of ports and pin order
+       against release 1.1's floorplan; ``runs/synthesis.rst``.
+   * - 24
+     - A spare flop with a tied clock is an unclocked register, and its data
+       pin an unconstrained endpoint, which the constraint check rejects
+       from the first placement on.
+     - serious
+     - Each spare flop's clock is on the lclk net before the tree is built,
+       with its data and scan enable tied and its output open, off the
+       chains (specification, Spare cells).
+     - CI's early check and sign-off's constraint check on the layout with
+       spares; ``make check-spares``.
+   * - 25
+     - In release 1.1 the own checks ran one after another after the
+       sign-off command, so the release record rested on a separate run of
+       them started by hand.
+     - serious
+     - The own checks, views, equivalence and timed simulation depend only on
+       the layout, and ``make signoff`` runs them as parts beside the sign-off
+       command under ``make -j``.
+     - The release run of 1.2 from a clean checkout (``runs/release.rst``).
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261

@@ -117,3 +117,32 @@ Checks on this netlist
 
 Not checked yet: everything after synthesis, including the cell count after
 scan insertion, timing with a real clock tree and wires, and hold.
+
+Release 1.2: the gated netlist
+------------------------------
+
+Release 1.2 gates the SRAM clocks and the pacing FIFO entries (specification,
+Clock gating). The same synthesis script at ``PACE_DEPTH`` 12 now gives
+34,972 standard cells and ten SRAMs (``scripts/unit_cells.tcl`` on commit
+aa3d179's netlist), against 46,986 in release 1.1. The registers stay at
+13,141, plus 403 clock gates. Synthesis estimates the clock met with 0 ps to
+spare (12 ps in release 1.1), and proved each of its own steps.
+
+====================== ============= =============
+Unit                   Release 1.1   Release 1.2
+====================== ============= =============
+Pacing FIFO (4 lanes)  23,840        11,324
+Framer and line ctl    6,757         7,119
+Tracker                3,266         3,408
+Scramblers             4,528         4,710
+Fabric pass-through    3,277         3,277
+Other units            5,092         5,134
+Total                  46,760        34,972
+====================== ============= =============
+
+The pacing FIFO loses a feedback multiplexer on each of its 6,336 entry
+flops and the buffering of ``write_block`` that fed them. The other units
+move by a few per cent, as any new build does. Depth 12 is the top of the
+accepted range, so the count can't be raised by the one sizing parameter.
+The planned size is now about 35,000 cells (specification, Pipeline), and
+the design is neither padded nor cut.
