@@ -658,8 +658,13 @@ def check_scan(report, design, cells, settings, chains_path):
         on_chains |= set(traced)
         report.check(not faults, f"chain {index} on {chain['domain']}",
                      f"{len(traced)} flops" + (f"; {'; '.join(faults[:3])}" if faults else ""))
-    loose = scan_flops - on_chains
-    report.check(not loose, "every scan flop on a chain", f"{len(loose)} off the chains")
+    # Spare flops stay off the chains by name (specification, Spare cells).
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    loose = scan_flops - on_chains - spares
+    report.check(not loose, "every scan flop on a chain", f"{len(loose)} off the chains"
+                 + (f", besides {len(spares)} spare flops" if spares else ""))
+    report.check(not (spares & on_chains), "no spare flop on a chain",
+                 f"{len(spares & on_chains)} on the chains")
     dividers = {root[1] for roots in memo.values() for root in roots if isinstance(root, tuple)}
     report.check(dividers and not dividers & on_chains, "clock divider off the chains",
                  " ".join(sorted(dividers)) or "no divider found")
