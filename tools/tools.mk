@@ -88,3 +88,9 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD)/pnr/place.def) $(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/longridge_dptx.toml --early $(EARLY_INPUT) --out $(BUILD)/early -j $(THREADS)
+
+# one run of the bench with tests/power_monitor.sv as a second top, and the
+# design's activity (SAIF) from a time in ps: $(call SIM_POWER,file list,SAIF,from ps)
+SIM_POWER = $(SIM_CMD) -f $(1) --top longridge_dptx_tb --top power_monitor --timescale 1ns/1ps --seed 1 \
+  +vcd_arrays --activity $(2) --activity-scope longridge_dptx_tb.dut --activity-from $(3) \
+  --threads $(THREADS) --build-threads $(THREADS)
