@@ -171,3 +171,57 @@ area without the SRAMs.
      - 0 router, 0 deck (60 windows), 0 V1 corner pairs
      - 8,617
      - release.rst
+   * - synth-1.2
+     - aa3d179
+     - synthesis of the gated RTL, ``PACE_DEPTH`` 12, 34,972 cells
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 13,227 (synthesis)
+     - synthesis.rst
+   * - tree-trial-1
+     - aa3d179 with flow edits
+     - clock tree with the gates hung on the leaves' input nets after the
+       tree, gates sized up to ICGx5; lclk 204 to 351 ps, skew 147 ps
+     - +4.7
+     - 0
+     - +2.8
+     -
+     -
+     - 8,015
+     - power.rst
+   * - tree-trial-2
+     - aa3d179 with flow edits
+     - as trial 1, late gates lifted a level a round; lclk up to 591 ps,
+       stopped
+     - -61.9
+     - -227
+     - -334.9
+     -
+     -
+     - 8,348
+     - power.rst
+   * - layout-1.2a
+     - ddda0ba
+     - routed and ECO, gates as sinks of the tree builder; lclk 244 to
+       291 ps, skew 47 ps (SS, extracted)
+     - +10.4 (flow)
+     - 0
+     - +1.5 (flow, shift FF)
+     - 0 (placement: 1,005 edges, all with free tracks)
+     - 0 router
+     - 7,838
+     - power.rst
+   * - so-try (layout-1.2a)
+     - 4913827
+     - sign-off's timing and layout groups only: 14 checks pass, power
+       57.39 mW, IR 1.43%
+     - +19.6
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router
+     - 7,838
+     - power.rst
