@@ -17,11 +17,13 @@ SIM_BENCH = $(SIM_CMD) -f $(BENCH_DIR)/files.f --top longridge_dptx_tb --timesca
 # one run of a testbench of the own checks: $(call SIM_CHECK,top module,file list)
 SIM_CHECK = $(SIM_CMD) -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS)
 
-# one timed run of the testbench on a netlist, annotated with SDF at its
-# minimum or maximum delays, with every timing-check violation in a table:
-# $(call SIM_TIMED,file list,min or max,SDF,violation table,seed)
-SIM_TIMED = $(SIM_CMD) -f $(1) --top longridge_dptx_tb --timescale 1ns/1ps --seed $(5) \
-  -sdf $(2):longridge_dptx_tb.dut=$(3) -neg_tchk -tchk_report $(4) --threads $(THREADS) --build-threads $(THREADS)
+# one timed run of a testbench on a netlist, annotated with SDF at its
+# minimum or maximum delays, with every timing-check violation in a table.
+# The bench's top (longridge_dptx_tb unless given) holds the netlist as dut:
+# $(call SIM_TIMED,file list,min or max,SDF,violation table,seed[,top module])
+SIM_TIMED = $(SIM_CMD) -f $(1) --top $(or $(6),longridge_dptx_tb) --timescale 1ns/1ps --seed $(5) \
+  -sdf $(2):$(or $(6),longridge_dptx_tb).dut=$(3) -neg_tchk -tchk_report $(4) \
+  --threads $(THREADS) --build-threads $(THREADS)
 
 # What the verdict of a timed run reads in the simulator's output: its own
 # lines, the SDF summary with every cell, path, check and macro annotated,
