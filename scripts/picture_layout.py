@@ -675,11 +675,15 @@ def picture_spares(layout, macros, path, source, prefix, pitch):
 
     canvas.legend(SPARE_COLOUR, f"spare gates {count(len(spares) - len(flops))}")
     canvas.legend(SPARE_FLOP_COLOUR, f"spare flops {count(len(flops))}")
-    canvas.legend(ISLAND_COLOUR, f"islands {count(islands.count())}", BLACK)
+    # Islands are counted by name; one that wraps round an SRAM shows as
+    # several plates.
+    named = len({"_".join(spare.name.split("_")[:3]) for spare in spares})
+    canvas.legend(ISLAND_COLOUR, f"islands {count(named)}", BLACK)
     canvas.legend(GRID_COLOUR, f"{pitch:g} um grid")
     canvas.legend(FAINT, "other cells")
     canvas.save(path, source)
-    return (f"{count(len(spares))} spare cells ({count(len(flops))} flops) in {count(islands.count())} islands, "
+    return (f"{count(len(spares))} spare cells ({count(len(flops))} flops) in {count(named)} islands "
+            f"({count(islands.count())} plates), "
             f"over a {pitch:g} um grid from the core origin")
 
 
