@@ -284,14 +284,26 @@ and the cells' timing checks are on. A violation is recorded and judged,
 but it doesn't make the flop's output unknown, so a real fault shows as
 violations at one flop and not as unknown values spreading from it.
 
-Each corner runs ``regs`` (seed 11), ``reset_lrst`` (seed 2) and the whole
-``workload`` (seed 1), which has no plusarg that would shorten it. A run
-must pass as on the RTL: the simulator exits cleanly, no ``BENCH FAIL`` is
-printed and the bench's last line is ``BENCH PASS``. The verdicts go into
-``gls.rpt`` in the build folder, with the time of each run and its
-violations by kind. The inputs are make variables (``GLS_NETLIST``,
-``GLS_SPEF_SS``, ``GLS_SPEF_FF`` and ``GLS_BENCH_FILES``), so the same
-check runs on a later netlist and bench.
+Each corner runs ``regs`` (seed 11), ``reset_lrst`` (seed 2), ``linkloss``
+(seed 8) and the whole ``workload`` (seed 1), which has no plusarg that
+would shorten it. A run must pass as on the RTL: the simulator exits
+cleanly, no ``BENCH FAIL`` is printed and the bench's last line is
+``BENCH PASS``. Each corner also runs the scan flush of ``tests/scan_tb.sv``
+in ``shift``, with ``scan_en`` and ``test_mode`` high and sclk at 10 ns, so
+that every clock gate stands open in the shift path, and every bit must
+come out of its chain. The verdicts go into ``gls.rpt`` in the build folder,
+with the time of each run and its violations by kind. The inputs are make
+variables (``GLS_NETLIST``, ``GLS_SPEF_SS``, ``GLS_SPEF_FF`` and
+``GLS_BENCH_FILES``), so the same check runs on a later netlist and bench.
+
+Every run carries a monitor, generated from the netlist, on the output of
+every clock gate and on every SRAM clock pin. A high or low pulse shorter
+than 130 ps after the first 4 ns fails the run. That bound is a third of
+lclk's 400-ps high phase, and it sits well above the flops' own minimum
+pulse width (about 60 ps), which would let a clipped gated clock through.
+In the scan flush every watched pin must also toggle. A timing-check
+violation at a clock gate or an SRAM is never excused, and the allowed list
+may not name one.
 
 The kit's RVT cell models are copied for each threshold voltage, with their
 time step cut from 10 ps to 1 ps so that no annotated delay is rounded.

@@ -465,9 +465,9 @@ def saif_key(scope, flop):
     name = re.sub(r"\$_\w+$", "", flop)
     parts = name.split("/")
     path = []
-    for part in parts[:-1]:
+    for part in parts:
         path.extend(part.split("."))
-    return tuple(scope) + tuple(path) + (parts[-1],)
+    return tuple(scope) + tuple(path)
 
 
 # activity of the RTL run on the layout's instances
