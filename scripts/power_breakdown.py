@@ -506,6 +506,11 @@ def annotate(args):
             continue
         path = saif_key((), instance)
         pins = {}
+        if cell.sequential and not cell.clock_gate and not cell.memory and instance.startswith("spare_"):
+            # A spare flop is in no RTL; its inputs are tied, so the timer's
+            # propagation gives its output no activity.
+            counts["spare flops"] += 1
+            continue
         if cell.sequential and not cell.clock_gate and not cell.memory:
             bit = by_instance.get(path[:-1], {}).get(path[-1])
             if bit is None:
@@ -565,15 +570,17 @@ def place_unit(instance, master, source, in_clock_network):
         return "clock tree"
     if "/" in instance:
         return instance.split("/", 1)[0]
+    if instance.startswith("spare_"):
+        return "spare cells"
     if PORT_BUFFER.match(instance):
         return "port buffers"
-    if TOP_LEVEL.match(instance):
+    if TOP_LEVEL.match(instance) or source == "TIMING":
         return "top level"
     return None
 
 
 def unit_order(name):
-    fixed = {"clock tree": 1, "top level": 2, "port buffers": 3, "physical": 4}
+    fixed = {"clock tree": 1, "top level": 2, "port buffers": 3, "spare cells": 4, "physical": 5}
     return (fixed.get(name, 0), name)
 
 
@@ -667,7 +674,10 @@ def breakdown(args):
     unmatched = []
     for flop in flops:
         key = saif_key(scope, flop)
-        if key in toggles:
+        if flop.startswith("spare_"):
+            # spare flops: inputs tied, so they never load a new value
+            flop_toggles[flop] = 0
+        elif key in toggles:
             flop_toggles[flop] = toggles[key][2]
         else:
             unmatched.append(flop)
