@@ -83,7 +83,7 @@ set place_density  0.62
 # of that kind can stand.
 set spare_columns  6
 set spare_rows     5
-set spare_island   {INVx1 4 NAND2x1 3 NOR2x1 2 AOI22x1 2 OAI22x1 2 BUFx2 1 XOR2x1 1 SDFHx1 1}
+set spare_island   {INVx1 3 NAND2x1 2 NOR2x1 2 AOI22x1 2 OAI22x1 2 BUFx2 1 XOR2x1 1 SDFHx1 1}
 set spare_vt       R
 set spare_reach    30
 
