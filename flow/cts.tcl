@@ -200,6 +200,31 @@ foreach {iterm net} $load_nets {
   $iterm connect [[$nearest findITerm A] getNet]
   puts [format "clock roots: %s beside %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
+
+# forwarded clock duty
+# At SS every buffer of the tree delays a falling edge a little more than a
+# rising one, so the forwarded clocks leave with a high phase 10 to 15 ps
+# longer than their low phase, more than the 1% of lclk's period that the
+# bench allows. Each forwarded clock's buffer takes the cell, of these, that
+# leaves the least of it at its port.
+set forward_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+estimate_parasitics -placement
+foreach {name port} {u_clkrst/u_phy_hclk_buf/u_buf phy_hclk u_clkrst/u_axi_hclk_buf/u_buf s_axi_hclk} {
+  set inst [$block findInst $name]
+  set port_driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  set pin [get_pins [[$port_driver getInst] getName]/[[$port_driver getMTerm] getName]]
+  set best ""
+  foreach cell $forward_cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set stretch [expr {abs([get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise] - 800.0)}]
+    if {$best eq "" || $stretch < $best_stretch} {
+      set best $cell
+      set best_stretch $stretch
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts [format "forwarded clock %s: %s, high phase %.1f ps off at SS" $port $best $best_stretch]
+}
 detailed_placement
 
 # lclk trunk

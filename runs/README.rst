@@ -225,3 +225,27 @@ area without the SRAMs.
      - 0 router
      - 7,838
      - power.rst
+   * - signoff-6 (layout-1.2a)
+     - 4913827
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks, power
+       57.39 mW; the spare check then failed its share (540 spares, 1.25%)
+     - +19.6
+     - 0
+     - +5.1 (FF, shift)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,838
+     - power.rst
+   * - gls-1.2a
+     - 4913827
+     - timed simulation: FF and the scan shift pass; ``regs``,
+       ``reset_lrst``, ``workload`` and ``linkloss`` fail at SS on the
+       forwarded clocks' high phase (0.808 and 0.810 ns, 1% allowed); no
+       glitch, no violation at a gate or SRAM
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
