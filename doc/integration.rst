@@ -1,8 +1,8 @@
 longridge-dptx integration notes
 ================================
 
-longridge-dptx is a flat hard block, ``longridge_dptx``, of 190.674 by
-147.690 um in ASAP7. The SoC carries two instances, one per USB-C port, and
+longridge-dptx is a flat hard block, ``longridge_dptx``, of 184.950 by
+143.370 um in ASAP7. The SoC carries two instances, one per USB-C port, and
 they share nothing: each has its own PHY, its own ``lclk``, its own register
 port and its own fabric bus. Pixels come in at the north edge, the PHY is on
 the south edge, and the fabric bus of another block crosses from west to
@@ -10,31 +10,32 @@ east. These notes say what the SoC must provide and how to use the hand-off
 views. The ports and registers are specified in *longridge-dptx interface*,
 and the design in *longridge-dptx specification*.
 
-Release 1.1 adds ``ERR`` bit 4 (PHY lost) and its enable, ``IRQ_EN`` bit 4,
-so that ``irq`` tells the firmware when the PHY drops its PLL lock or a lane
-while the line runs (*longridge-dptx interface*, Registers). It was made as
-an ECO on the routed layout of release 1.0: 32 cells were added in the
-register unit, no other cell moved, and the ports, pins, outline and clock
-tree are unchanged (``runs/eco.rst``). A top built on the views of release
-1.0 takes the new views without any change of floorplan or pin order.
-``make eco-views`` writes them into ``build/eco/pnr/views``, with the same
-files as below.
+Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
+included, and gates the clocks of the ten SRAMs and of the pacing FIFO's
+entries for power: 57.4 mW at TT on the bench's workload, against 98.5 mW in
+release 1.1. It was synthesized and laid out anew on a smaller outline, so a
+top built on the views of release 1.1 must take the new die size and
+abstract. Every port keeps its edge and its place in the order along the
+edge (sign-off's frozen check against release 1.1's floorplan), so the
+SoC's routing to the block keeps its order, but the pin positions move with
+the shorter edges (``doc/pin_order.rst``). The block also carries 480 spare
+cells in 30 islands (``doc/spares.txt``) for a later change in metal alone.
 
-Release 1.0 was signed off by run signoff-2, which built the layout of
-commit 5bb2c05 from an empty build folder and passed every check of the
-sign-off command that applies to the block (SIGNOFF PASS, 28 checks). The
-figures below come from that run, from the project's own checks that
-followed it, or from the views of the same layout, unless they name another
-run. The ECO moved no worst slack of sign-off, in any mode or corner, by
-more than 0.9 ps (``runs/eco.rst``). What remains weak is listed under
-`Known weaknesses`_.
+Release 1.2 was signed off by run RUN12, which built the layout of commit
+COMMIT12 from an empty build folder and passed every check of the sign-off
+command that applies to the block. The figures below come from that run,
+from the project's own checks that followed it, or from the views of the
+same layout, unless they name another run. The sections that name run
+signoff-2 give the measurements of release 1.0, whose clock and grid
+structure release 1.2 keeps; they were not measured again, and the table
+under `Corners and sign-off figures`_ and ``runs/`` hold release 1.2's own. What
+remains weak is listed under `Known weaknesses`_.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database into
-``build/pnr/views``. Run signoff-2 built them from the ECO database of commit
-5bb2c05, the released layout:
+``build/pnr/views``, from the layout of the release:
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ The models are extracted at SS, TT and FF with the block's own 5% derates
 therefore give the block instances a cell derate of 1.0 and add its own
 uncertainty. Read one corner a session: with several loaded, the fast model
 can take the slow corner's arcs. The model's area is the die's,
-28,160.6 um2. `Timing with the models`_ says how the arcs are made and what
+26,516.3 um2. `Timing with the models`_ says how the arcs are made and what
 they assume of the top.
 
 Outline and pins
