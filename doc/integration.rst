@@ -12,7 +12,7 @@ and the design in *longridge-dptx specification*.
 
 Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
 included, and gates the clocks of the ten SRAMs and of the pacing FIFO's
-entries for power: 57.4 mW at TT on the bench's workload, against 98.5 mW in
+entries for power: 58.0 mW at TT on the bench's workload, against 98.5 mW in
 release 1.1. It was synthesized and laid out anew on a smaller outline, so a
 top built on the views of release 1.1 must take the new die size and
 abstract. Every port keeps its edge and its place in the order along the
@@ -21,8 +21,8 @@ SoC's routing to the block keeps its order, but the pin positions move with
 the shorter edges (``doc/pin_order.rst``). The block also carries 480 spare
 cells in 30 islands (``doc/spares.txt``) for a later change in metal alone.
 
-Release 1.2 was signed off by run RUN12, which built the layout of commit
-COMMIT12 from an empty build folder and passed every check of the sign-off
+Release 1.2 was signed off by run signoff-8, which built the layout of commit
+aa70a8a from an empty build folder and passed every check of the sign-off
 command that applies to the block. The figures below come from that run,
 from the project's own checks that followed it, or from the views of the
 same layout, unless they name another run. The sections that name run

@@ -249,3 +249,16 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - signoff-8 (layout-1.2c)
+     - aa70a8a
+     - whole sign-off with ``--record`` on the layout with 16-cell spare
+       islands and the forwarded clock buffers chosen for duty: SIGNOFF PASS,
+       30 checks, power 57.98 mW; own checks, views, both equivalence runs
+       and the timed simulation (10 of 10) pass on the same layout
+     - +51.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,945
+     - release.rst

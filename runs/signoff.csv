@@ -3,19 +3,19 @@ longridge_dptx,bench_lane_bits_per_lclk,16
 longridge_dptx,bench_px_ready_low_cycles,0
 longridge_dptx,bench_workload_from_ns,5299
 longridge_dptx,bench_workload_to_ns,22454.6
-longridge_dptx,cell_area_um2,7838.19
+longridge_dptx,cell_area_um2,7945.37
 longridge_dptx,core_area_um2,25811.8
 longridge_dptx,die_area_um2,26516.3
 longridge_dptx,excepted_endpoints,147
 longridge_dptx,exceptions,16
-longridge_dptx,hold_slack_ns,0.005071
+longridge_dptx,hold_slack_ns,0.009393
 longridge_dptx,max_delays_ns,3.4
 longridge_dptx,period_ns,0.8
-longridge_dptx,power_mw,57.3928
-longridge_dptx,setup_slack_ns,0.019609
+longridge_dptx,power_mw,57.9789
+longridge_dptx,setup_slack_ns,0.051139
 longridge_dptx,synth_cells,34972
 longridge_dptx,timed_endpoints,56836
-longridge_dptx,wire_length_um,481176
+longridge_dptx,wire_length_um,500599
 longridge_dptx-eco,bench_lane_bits_per_lclk,16
 longridge_dptx-eco,bench_px_ready_low_cycles,0
 longridge_dptx-eco,bench_workload_from_ns,5299
