@@ -262,8 +262,8 @@ Release 1.2
 Release 1.2 gates every SRAM clock with its access enable and every pacing
 FIFO entry group with its write select (specification, Clock gating), and
 was laid out anew with 540 spare cells. The figures come from the sign-off
-power check of run signoff-6 (layout of commit 4913827), taken apart by
-``make power-record POWER_REV=4913827``, whose sums again equal sign-off's
+power check of run signoff-8 (layout of commit aa70a8a), taken apart by
+``make power-record POWER_REV=aa70a8a``, whose sums again equal sign-off's
 figures to the microwatt. The shares come from the simulator's run of that
 commit's RTL over the same window as for release 1.1.
 
@@ -277,16 +277,16 @@ SRAM clock pins                     43.4         12.5         -30.9
 SRAM other internal, switching,     1.4          1.4          0.0
 leakage
 SRAM allowance (10 x 2 mW)          20.0         20.0         0.0
-sequential                          20.1         12.0         -8.2
-clock network                       6.5          4.8          -1.7
-combinational                       7.0          6.7          -0.3
-total (``power_mw``)                98.5         57.4         -41.1
+sequential                          20.1         11.9         -8.2
+clock network                       6.5          5.0          -1.5
+combinational                       7.0          7.1          +0.1
+total (``power_mw``)                98.5         58.0         -40.5
 ==================================  ===========  ===========  ========
 
 By domain, the lclk flops fall from 16.8 to 8.7 mW and the lclk tree from
-5.6 to 3.9 mW, and the SRAM clock pins on lclk from 33.6 to 6.3 mW and on
+5.6 to 4.1 mW, and the SRAM clock pins on lclk from 33.6 to 6.3 mW and on
 pxclk from 6.5 to 2.9 mW. hclk and fclk are unchanged. By unit, each pacing
-FIFO lane falls from about 2.5 to 0.63 mW, the tracker (the signature
+FIFO lane falls from about 2.5 to 0.61 mW, the tracker (the signature
 store) from 23.2 to 9.8 mW and the segment buffer from 28.6 to 14.6 mW. The
 staging SRAMs change least, because their reads are enabled on every hclk
 edge and their writes on every other lclk edge.
@@ -302,18 +302,18 @@ edge that reaches them) falls by this estimate from about 68 to about
 25 mW.
 
 Most of this rests on the SRAM views, which charge 1.345 pJ on each clock
-edge whether or not the SRAM is enabled: 30.9 mW of the 41.1 mW saved is
+edge whether or not the SRAM is enabled: 30.9 mW of the 40.5 mW saved is
 SRAM clock-pin energy on edges that the gates now block. A compiled memory
 draws little on a disabled cycle, so on silicon that part of the saving
 would be small, and the release 1.1 figure would itself have been lower.
-The 8.2 mW saved on the flops and the 1.7 mW on the tree rest on the
+The 8.2 mW saved on the flops and the 1.5 mW on the tree rest on the
 characterized standard-cell views.
 
-The gates cost 117.6 um2 of cell area (403 gates, the fabric's three
-included) and 5.5 uW of leakage, and draw 0.32 mW in all. The feedback
+The gates cost 116.0 um2 of cell area (403 gates, the fabric's three
+included) and 6.0 uW of leakage, and draw 0.30 mW in all. The feedback
 multiplexers that they replace were 6,336 cells and their buffering. The
-spares cost 56.9 um2 and 0.05 uW of leakage, and draw 0.045 mW, all in the
-30 spare flops' clock pins. The next saving is limited by the staging SRAMs
+480 spares cost 52.9 um2 and 0.05 uW of leakage, and draw 0.045 mW, all in
+the 30 spare flops' clock pins. The next saving is limited by the staging SRAMs
 (11.1 mW with their allowance, enabled on nearly every edge), the fixed
 allowance of 20 mW, the fabric pass-through (4.1 mW, loaded on 37% of fclk
 edges) and the framer (3.5 mW).
@@ -336,23 +336,29 @@ Gates as sinks of the tree builder        272 to 297        25 ps         +16.5 
 (layout-1.2a, kept)
 =======================================  ================  ============  =============
 
-On the routed layout with extracted wires the own clock check gives lclk
-244.5 to 291.2 ps at SS (skew 46.7 ps, the latest sink an SRAM read clock),
-hclk 276.5 to 294.7 ps, and every clock pin, gate pins included, within the
-80-ps transition limit. ``make check-gate-enables`` gives the worst enable
-slack at SS: 154.1 ps in ``func`` (the store gate ``g_sig[0]``) and 5.8 ns in
-``shift``, where ``scan_en`` holds every gate open.
+The release's layout (run signoff-8) keeps that plan, with 16-cell spare
+islands and the forwarded clock buffers chosen for duty (specification,
+Clock transition). On it, with extracted wires, the own clock check gives
+lclk 290.4 to 321.0 ps at SS (skew 30.5 ps, the latest sink an SRAM read
+clock), hclk 294.4 to 312.7 ps, and every clock pin, gate pins included,
+within the 80-ps transition limit (60.7 ps at worst). ``make
+check-gate-enables`` gives the worst enable slack at SS: 173.0 ps in
+``func`` (the store gate ``g_sig[1]``) and 5.9 ns in ``shift``, where
+``scan_en`` holds every gate open.
 
 Held frames on release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make power-still`` on the 1.2 layout gives 59.15 mW for the whole
-``collision`` run and 57.78 mW for its last two held frames (from
-12,389.6 ns), against 64.01 mW for the workload by the same script, which
-reads 11.5% above sign-off's 57.39 mW on this layout (6.4% on release 1.1).
-A held frame now saves about 6 mW, since the store and segment buffer SRAMs
-and the pacing FIFO see fewer enabled edges, while the line, the staging
-SRAMs and the tree still run at full rate.
+``make power-still`` on the layout of run signoff-8 gives 59.85 mW for the
+whole ``collision`` run and 58.49 mW for its last two held frames (from
+12,389.6 ns, ``POWER_RUN_FROM_PS=12389600``), against 64.72 mW for the
+workload by the same script, which reads 11.6% above sign-off's 57.98 mW on
+this layout (6.4% on release 1.1). A held frame now draws about 6 mW less
+than the workload, against about 2 mW less on release 1.1, since the store
+and segment buffer SRAMs and the pacing FIFO see fewer enabled edges, while
+the line, the staging SRAMs and the tree still run at full rate. The held
+window is shorter than 20,000 lclk cycles, and the script's offset from
+sign-off was measured on the workload only.
 
 Tables of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -364,12 +370,12 @@ Power by component (mW):
 =============  ======  ========  =========  =======  ======  ======
 component      cells   internal  switching  leakage  fixed   total
 =============  ======  ========  =========  =======  ======  ======
-SRAM           10      12.575    0.069      1.289    20.000  33.933
-clock network  812     1.531     3.280      0.008    0.000   4.818
-sequential     13171   10.896    1.085      0.005    0.000   11.986
-combinational  29162   1.633     5.014      0.008    0.000   6.655
-physical       264974  0.000     0.000      0.000    0.000   0.000
-total          308129  26.635    9.448      1.310    20.000  57.393
+SRAM           10      12.575    0.071      1.289    20.000  33.935
+clock network  1010    1.673     3.321      0.009    0.000   5.003
+sequential     13171   10.902    1.023      0.006    0.000   11.930
+combinational  30023   1.804     5.291      0.015    0.000   7.110
+physical       261524  0.000     0.000      0.000    0.000   0.000
+total          305738  26.954    9.706      1.319    20.000  57.979
 =============  ======  ========  =========  =======  ======  ======
 
 Power by unit (mW), with the share of flops loading a new value per clock edge:
@@ -377,35 +383,35 @@ Power by unit (mW), with the share of flops loading a new value per clock edge:
 ============  ======  ========  =========  =======  =====  ======  =====  ==========  =========
 unit          cells   internal  switching  leakage  fixed  total   flops  flop power  loads (%)
 ============  ======  ========  =========  =======  =====  ======  =====  ==========  =========
-u_clkrst      113     0.038     0.033      0.000    0.000  0.071   15     0.023       8.68
-u_fabpipe     3300    2.353     1.732      0.002    0.000  4.087   1635   2.709       37.32
-u_framer      6471    2.770     0.712      0.002    0.000  3.484   1592   2.690       10.49
-u_gearbox     423     0.175     0.052      0.000    0.000  0.227   136    0.169       48.54
-u_ingest      1026    0.233     0.228      0.000    0.000  0.460   149    0.214       41.48
-u_linectl     838     0.445     0.065      0.000    0.000  0.510   270    0.444       5.64
-u_pacefifo0   2833    0.510     0.102      0.001    0.000  0.614   1712   0.436       2.85
-u_pacefifo1   2828    0.517     0.123      0.002    0.000  0.642   1712   0.442       2.85
-u_pacefifo2   2831    0.518     0.118      0.002    0.000  0.638   1712   0.445       2.84
-u_pacefifo3   2829    0.523     0.100      0.002    0.000  0.625   1712   0.437       2.85
-u_regs        1469    0.256     0.009      0.001    0.000  0.266   296    0.254       0.01
+u_clkrst      118     0.042     0.033      0.000    0.000  0.075   15     0.023       8.68
+u_fabpipe     3392    2.403     1.707      0.004    0.000  4.114   1635   2.649       37.32
+u_framer      6480    2.768     0.714      0.002    0.000  3.484   1592   2.687       10.49
+u_gearbox     428     0.175     0.052      0.000    0.000  0.227   136    0.170       48.54
+u_ingest      1048    0.234     0.230      0.000    0.000  0.464   149    0.213       41.48
+u_linectl     834     0.445     0.069      0.001    0.000  0.514   270    0.443       5.64
+u_pacefifo0   2835    0.509     0.101      0.002    0.000  0.611   1712   0.436       2.85
+u_pacefifo1   2831    0.511     0.121      0.002    0.000  0.634   1712   0.443       2.85
+u_pacefifo2   2832    0.514     0.118      0.002    0.000  0.634   1712   0.445       2.84
+u_pacefifo3   2834    0.514     0.098      0.002    0.000  0.614   1712   0.437       2.85
+u_regs        1511    0.255     0.013      0.000    0.000  0.268   296    0.253       0.01
 u_rsenc0      458     0.259     0.120      0.000    0.000  0.379   80     0.208       49.74
-u_rsenc1      452     0.256     0.118      0.000    0.000  0.374   80     0.207       49.70
-u_rsenc2      454     0.258     0.134      0.000    0.000  0.392   80     0.209       49.69
-u_rsenc3      456     0.258     0.150      0.000    0.000  0.407   80     0.215       49.65
-u_scrambler0  1194    0.379     0.121      0.000    0.000  0.501   224    0.362       9.08
-u_scrambler1  1169    0.382     0.125      0.000    0.000  0.508   224    0.363       9.11
-u_scrambler2  1196    0.381     0.130      0.000    0.000  0.511   224    0.363       9.09
-u_scrambler3  1183    0.387     0.139      0.000    0.000  0.527   224    0.371       9.08
-u_segbuf      876     5.959     0.103      0.516    8.000  14.578  100    0.098       0.15
-u_stage0      140     3.373     0.126      0.129    2.000  5.628   0      0.000       n/a
-u_stage1      74      3.363     0.019      0.129    2.000  5.511   0      0.000       n/a
-u_stagectl    58      0.023     0.012      0.000    0.000  0.035   10     0.022       30.00
-u_tracker     4240    1.285     0.005      0.517    8.000  9.807   874    1.260       0.05
-clock tree    402     1.236     3.238      0.002    0.000  4.476   0      0.000       n/a
-top level     3819    0.159     0.612      0.001    0.000  0.772   0      0.000       n/a
-port buffers  1483    0.294     1.024      0.001    0.000  1.319   0      0.000       n/a
-spare cells   540     0.045     0.000      0.000    0.000  0.045   30     0.045       0.00
-physical      264974  0.000     0.000      0.000    0.000  0.000   0      0.000       n/a
+u_rsenc1      453     0.257     0.118      0.000    0.000  0.375   80     0.207       49.70
+u_rsenc2      455     0.259     0.135      0.000    0.000  0.394   80     0.209       49.69
+u_rsenc3      469     0.260     0.163      0.000    0.000  0.423   80     0.214       49.65
+u_scrambler0  1200    0.380     0.122      0.000    0.000  0.502   224    0.362       9.08
+u_scrambler1  1187    0.384     0.125      0.000    0.000  0.509   224    0.363       9.11
+u_scrambler2  1206    0.385     0.134      0.000    0.000  0.519   224    0.364       9.09
+u_scrambler3  1216    0.389     0.143      0.001    0.000  0.533   224    0.369       9.08
+u_segbuf      849     5.956     0.093      0.516    8.000  14.565  100    0.098       0.15
+u_stage0      133     3.371     0.113      0.129    2.000  5.613   0      0.000       n/a
+u_stage1      76      3.363     0.020      0.129    2.000  5.512   0      0.000       n/a
+u_stagectl    56      0.023     0.011      0.000    0.000  0.035   10     0.023       30.00
+u_tracker     4233    1.295     0.005      0.520    8.000  9.820   874    1.270       0.05
+clock tree    600     1.400     3.288      0.003    0.000  4.691   0      0.000       n/a
+top level     4517    0.252     0.845      0.002    0.000  1.099   0      0.000       n/a
+port buffers  1483    0.308     1.015      0.002    0.000  1.325   0      0.000       n/a
+spare cells   480     0.045     0.000      0.000    0.000  0.045   30     0.045       0.00
+physical      261524  0.000     0.000      0.000    0.000  0.000   0      0.000       n/a
 ============  ======  ========  =========  =======  =====  ======  =====  ==========  =========
 
 Power by clock domain (mW): flops, clock network and SRAM clock pins:
@@ -413,10 +419,10 @@ Power by clock domain (mW): flops, clock network and SRAM clock pins:
 =====  =====  ==========  =============  ===============  ===========  =========
 clock  flops  flop power  clock network  SRAM clock pins  edges (MHz)  loads (%)
 =====  =====  ==========  =============  ===============  ===========  =========
-lclk   10926  8.652       3.902          6.276            1250         5.70
-hclk   395    0.364       0.202          3.362            625          16.72
-pxclk  213    0.258       0.107          2.851            600          29.06
-fclk   1637   2.712       0.607          0.000            1000         37.28
+lclk   10926  8.657       4.071          6.276            1250         5.70
+hclk   395    0.365       0.221          3.362            625          16.72
+pxclk  213    0.257       0.107          2.851            600          29.06
+fclk   1637   2.651       0.605          0.000            1000         37.28
 =====  =====  ==========  =============  ===============  ===========  =========
 
 Power by SRAM (mW):
@@ -424,12 +430,12 @@ Power by SRAM (mW):
 ==============================  ==================  ========  =========  =======  ==============  =====  ==========  ==============
 instance                        cell                internal  switching  leakage  fixed (limits)  total  clock pins  clock pins (%)
 ==============================  ==================  ========  =========  =======  ==============  =====  ==========  ==============
-u_segbuf/u_seg0/u_ram           fakeregfile_128x64  1.458     0.017      0.129    2.000           3.604  1.425       40
-u_segbuf/u_seg1/u_ram           fakeregfile_128x64  1.458     0.015      0.129    2.000           3.602  1.425       40
+u_segbuf/u_seg0/u_ram           fakeregfile_128x64  1.458     0.018      0.129    2.000           3.605  1.425       40
+u_segbuf/u_seg1/u_ram           fakeregfile_128x64  1.458     0.015      0.129    2.000           3.603  1.425       40
 u_segbuf/u_seg2/u_ram           fakeregfile_128x64  1.458     0.005      0.129    2.000           3.592  1.445       40
 u_segbuf/u_seg3/u_ram           fakeregfile_128x64  1.458     0.003      0.129    2.000           3.590  1.445       40
 u_stage0/u_sram                 fakeregfile_64x64   3.359     0.015      0.129    2.000           5.503  3.362       61
-u_stage1/u_sram                 fakeregfile_64x64   3.359     0.015      0.129    2.000           5.503  3.362       61
+u_stage1/u_sram                 fakeregfile_64x64   3.359     0.014      0.129    2.000           5.503  3.362       61
 u_tracker/g_sig[0].u_sig/u_ram  fakeram_256x128     0.023     0.000      0.129    2.000           2.152  0.023       1
 u_tracker/g_sig[1].u_sig/u_ram  fakeram_256x128     0.000     0.000      0.129    2.000           2.129  0.000       0
 u_tracker/g_sig[2].u_sig/u_ram  fakeram_256x128     0.000     0.000      0.129    2.000           2.129  0.000       0
@@ -464,12 +470,12 @@ Against the sign-off figures (mW):
 ======================  ========  =========  ==========
 figure                  sign-off  breakdown  difference
 ======================  ========  =========  ==========
-power_mw                57.393    57.393     0.000
-internal_power_mw       26.635    26.635     0.000
-switching_power_mw      9.448     9.448      0.000
-leakage_power_mw        1.310     1.310      0.000
-clock_power_mw          4.818     4.818      0.000
-sequential_power_mw     11.986    11.986     0.000
-combinational_power_mw  6.655     6.655      0.000
-macro_power_mw          33.933    33.933     0.000
+power_mw                57.979    57.979     0.000
+internal_power_mw       26.954    26.954     0.000
+switching_power_mw      9.706     9.706      0.000
+leakage_power_mw        1.319     1.319      0.000
+clock_power_mw          5.003     5.003      0.000
+sequential_power_mw     11.930    11.930     0.000
+combinational_power_mw  7.110     7.110      0.000
+macro_power_mw          33.935    33.935     0.000
 ======================  ========  =========  ==========

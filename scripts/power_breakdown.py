@@ -372,7 +372,12 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise PowerError(f"{path}: line {number} has a field that is not a number") from None
-            if any(math.isnan(value) or value < 0 for value in values):
+            # Liberty's internal power tables may hold small negative
+            # energies, so only switching, leakage and the total must be
+            # positive.
+            internal, switching, leakage, total = values
+            if any(math.isnan(value) or math.isinf(value) for value in values) or \
+                    min(switching, leakage, total) < 0:
                 raise PowerError(f"{path}: line {number} has a negative or undefined power")
             internal, switching, leakage, total = values
             if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
