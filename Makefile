@@ -79,8 +79,9 @@ SIGNOFF_CHECKS    = own-checks check-lef views-timing eqcheck-synth eqcheck-rout
 SIGNOFF_PARTS_DIR = $(BUILD)/signoff_parts
 
 .PHONY: signoff signoff-command eqcheck-synth eqcheck-routed $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
+SIGNOFF_PARTS = $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
 
-signoff: signoff-command $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
+signoff: signoff-command $(SIGNOFF_PARTS)
 	@failed=""; for part in command $(SIGNOFF_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_PARTS_DIR)/$$part.status 2>/dev/null || echo missing); \
 	  echo "$$part: $$status"; [ "$$status" = 0 ] || failed="$$failed $$part"; done; \
@@ -93,7 +94,8 @@ signoff-command: gds views bench-src release-1.1-floorplan
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_PARTS_DIR)/command.log 2>&1; \
 	 echo $$? > $(SIGNOFF_PARTS_DIR)/command.status; tail -n 3 $(SIGNOFF_PARTS_DIR)/command.log
 
-signoff-part-%: gds views bench-src
+# A static pattern, since make looks for no implicit rule of a phony target.
+$(SIGNOFF_PARTS): signoff-part-%: gds views bench-src
 	@mkdir -p $(SIGNOFF_PARTS_DIR)
 	@echo "$*: $(SIGNOFF_PARTS_DIR)/$*.log"
 	@$(MAKE) --no-print-directory $* > $(SIGNOFF_PARTS_DIR)/$*.log 2>&1; \
