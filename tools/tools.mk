@@ -46,9 +46,9 @@ synth: $(SYNTH_NETLIST)
 
 synth-inputs:
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo "PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $(SYNTH_DIR)/inputs.new
-	@if cmp -s $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; then rm $(SYNTH_DIR)/inputs.new; \
-	 else mv $(SYNTH_DIR)/inputs.new $(SYNTH_DIR)/inputs.sha256; fi
+	@new=$(SYNTH_DIR)/inputs.new.$$$$; \
+	 { sha256sum $(SYNTH_INPUTS); echo "PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $$new; \
+	 if cmp -s $$new $(SYNTH_DIR)/inputs.sha256; then rm $$new; else mv $$new $(SYNTH_DIR)/inputs.sha256; fi
 
 $(SYNTH_DIR)/inputs.sha256: synth-inputs ;
 
