@@ -23,11 +23,12 @@ floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 
 # A stage reruns when the hash of its inputs changes, whatever the dates.
-# Each stamp is rewritten only when its content differs.
+# Each stamp is rewritten only when its content differs, through a file of
+# the shell's own, since the sign-off parts' makes check the stamps at once.
 define pnr_stamp
 	@mkdir -p $(PNR_DIR)
-	@{ sha256sum $(2) && echo '$(PNR_SETTINGS)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2) && echo '$(PNR_SETTINGS)'; } > $$new; \
+	 if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 # The router's command line comes from tools/tools.mk: it runs the script
