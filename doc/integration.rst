@@ -609,29 +609,29 @@ through them is an estimate. The views exist at the same three corners.
    :widths: 34 66
 
    * - Figure
-     - Run signoff-2, layout of commit 5bb2c05
+     - Run signoff-8, layout of commit aa70a8a (release 1.2)
    * - Setup slack
-     - +59.6 ps, ``func`` at SS
+     - +51.1 ps, ``func`` at SS
    * - Hold slack
-     - +6.3 ps, ``func`` at FF, the worst over modes and corners
+     - +9.4 ps at FF, the worst over modes and corners
    * - Power
-     - 98.5 mW at TT on the bench's workload
+     - 58.0 mW at TT on the bench's workload (98.5 mW in release 1.1)
    * - Standard-cell area
-     - 8,611.9 um2, with 7,209.7 um2 of SRAMs beside it
+     - 7,945.4 um2, with 7,209.7 um2 of SRAMs beside it
    * - Utilization
-     - 57.7% routed, 52.0% at the floorplan
+     - 59.3% routed, 51.8% at the floorplan (52.0% with the spares)
    * - Die
-     - 190.674 by 147.690 um, 28,160.6 um2
+     - 184.950 by 143.370 um, 26,516.3 um2
    * - Hold buffers
-     - 1,389 cells, 101.14 um2, 1.17% of the standard-cell area (``lclk`` 500
-       and 30.18 um2, hclk 106 and 7.64, ``pxclk`` 235 and 15.48, ``fclk``
-       548 and 47.84)
+     - 3,521 cells, 235.55 um2, 2.96% of the standard-cell area (``lclk``
+       1,986 and 117.60 um2, hclk 224 and 15.24, ``pxclk`` 248 and 16.96,
+       ``fclk`` 1,063 and 85.76)
    * - Clock transition
-     - 69.5 ps at SS, against 80 ps
+     - 60.7 ps at SS, against 80 ps, clock gate pins included
    * - Static IR drop
-     - 1.92% on ``VDD``, 1.83% on ``VSS``, against 3%
+     - 1.59% at worst, against 3%
    * - DRC
-     - no marker in a judged rule, on 60 of the die's 300 windows; no V1
+     - no marker in a judged rule, on 57 of the die's 285 windows; no V1
        corner pair under 30 nm over the whole die
 
 Known weaknesses
@@ -656,7 +656,7 @@ Known weaknesses
        forwarded clocks with ``BUFx2_ASAP7_75t_R`` and 15 fF
      - keep 2 ps of margin
    * - Hold slack of the block
-     - +6.3 ps at FF, the worst over modes and corners
+     - +9.4 ps at FF, the worst over modes and corners
      - met, small; time the block flat at FF in the SoC
    * - Surviving mutant
      - ``ring_ready inverted`` survives the bench (29 of 30 caught). A

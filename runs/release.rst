@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gates the SRAM and pacing FIFO clocks, and was synthesized and
+laid out anew with spare cells (``runs/power.rst``). Its figures were
+recorded by run signoff-8: ``signoff run signoff/longridge_dptx.toml
+--record`` on eight threads, on the layout of commit aa70a8a, took 45
+minutes and gave:
+
+::
+
+   PASS  frozen       2 of 2 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  power        5 of 5 items passed
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 914 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=34972 die_area_um2=26516 core_area_um2=25812
+     cell_area_um2=7945.4 wire_length_um=5.006e+05 power_mw=57.979 period_ns=0.8
+     setup_slack_ns=0.051139 hold_slack_ns=0.009393 timed_endpoints=56836 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+A make of the timed simulation, started beside the run, found the layout stamps changed
+(the layout had been built with an absolute build path) and rebuilt the
+layout while the run read it. The rebuilt netlist and extraction are byte for
+byte those of the first build, every one of the run's 38 input files hashes
+as recorded, and no check failed, but some of its reads fell in that window.
+The release run below rebuilds the same layout (its DEF hashes equal) from a
+clean checkout.
+
+Two layouts came before it. Run signoff-6 (commit 4913827) passed sign-off
+with 540 spare cells, which the spare check then found to be 1.25% of the
+smaller netlist, and the timed runs at SS failed on that layout, because
+the forwarded clocks left with a high phase 8 to 10 ps longer than their low
+phase, more than the bench's 1% (``runs/README.rst``). Commits 7bc4869 and
+aa70a8a cut the islands to 16 cells and chose the forwarded clocks' buffer
+cell for duty.
+
+RELEASE-RUN-PENDING
+
 Release 1.1
 -----------
 
