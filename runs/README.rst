@@ -262,3 +262,14 @@ area without the SRAMs.
      - 0 router, deck and LVS clean
      - 7,945
      - release.rst
+   * - release 1.2 (release-1.2)
+     - ce4962e
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS
+       with the release bars (31 checks) and every own check passing, 57 min
+     - +51.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean, 0 V1 corner pairs
+     - 7,945
+     - release.rst

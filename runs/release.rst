@@ -41,7 +41,56 @@ phase, more than the bench's 1% (``runs/README.rst``). Commits 7bc4869 and
 aa70a8a cut the islands to 16 cells and chose the forwarded clocks' buffer
 cell for duty.
 
-RELEASE-RUN-PENDING
+The release run, release-1.2, is ``make -j 8 signoff SIGNOFF_ARGS=--release
+THREADS=6`` in a clean clone of commit ce4962e with an empty build folder
+and an empty HOME. It synthesized the RTL, rebuilt release 1.1's floorplan
+from commit cdb939b, laid the block out (its DEF hashes equal those of run
+signoff-8), wrote the GDS and views, and ran the ``signoff`` command with
+its release bars beside every own check of the same layout, in 57 minutes
+in all. The closing lines of that make run:
+
+::
+
+   PASS  frozen       2 of 2 items passed, 149 s
+   PASS  slack        48 of 48 items passed, 317 s
+   PASS  drc          3 of 3 items passed, 2056 s
+   PASS  gatesim      24 of 24 items passed, 2236 s
+   PASS  mutants      2 of 2 items passed, 2269 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 872 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=34972 die_area_um2=26516 core_area_um2=25812
+     cell_area_um2=7945.4 wire_length_um=5.006e+05 power_mw=57.979 period_ns=0.8
+     setup_slack_ns=0.051139 hold_slack_ns=0.009393 timed_endpoints=56836 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx: 31 passed; not applicable: antenna, rebuilt, levels
+   command: 0
+   own-checks: 0
+   check-lef: 0
+   views-timing: 0
+   eqcheck-synth: 0
+   eqcheck-routed: 0
+   gls: 0
+   check-spares: 0
+   every part passed
+
+``report.json`` of the run holds ``"release": true``. The parts' logs give:
+own checks passed (clock tree, SLVT 3.8%, hold buffers 2.96%, utilization,
+clock slew 60.7 ps at worst, gate enables 173.0 ps, scan shift of 3,450
+bits, four-state reset, V1 corners); the abstract's check with 0 misses;
+2,900 model checks of 1,490 ports at each corner, none optimistic by more
+than 1 ps; both netlists EQUIVALENT; ten timed runs passing; and the spare
+check passing at 1.09%.
+
+Two earlier release runs did not count. The first (commit 552038d) ran the
+sign-off command alone, because the parts matched only a pattern rule,
+which make skips for phony targets. The second (commit 2813ed4) failed
+three parts when their makes wrote the same stamp file at once. Commits
+2813ed4, 4540f6d and ce4962e fix both, and the counted run above is the
+third.
+
+CI-PENDING
 
 Release 1.1
 -----------
