@@ -273,3 +273,14 @@ area without the SRAMs.
      - 0 router, deck and LVS clean, 0 V1 corner pairs
      - 7,945
      - release.rst
+   * - ci-1.2
+     - 225a2c2
+     - ``make ci`` alone on a clean clone: 7 of 7 steps pass, 23 min 52 s
+       (bench step 20 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

@@ -90,7 +90,25 @@ three parts when their makes wrote the same stamp file at once. Commits
 2813ed4, 4540f6d and ce4962e fix both, and the counted run above is the
 third.
 
-CI-PENDING
+``make ci`` (through ``.ci/run``) ran alone on a clean clone of commit
+225a2c2, whose CI steps are those of ce4962e, with an empty HOME, after the
+release run had ended. It passed all seven steps in 23 minutes 52 seconds,
+against a target of about 20:
+
+::
+
+   PASS model-ref (1 s)
+   PASS bench (1203 s)
+   PASS synth (16 s)
+   PASS place (27 s)
+   PASS eqcheck (11 s)
+   PASS early (166 s)
+   PASS floorplan (9 s)
+   ci: 7 passed, 0 failed
+
+The bench step (the sign-off command's bench, coverage and mutant checks on
+four threads) takes 20 of those minutes. Running that step on more threads
+would likely bring CI under 20 minutes, but it was not tried.
 
 Release 1.1
 -----------
