@@ -21,15 +21,23 @@ SoC's routing to the block keeps its order, but the pin positions move with
 the shorter edges (``doc/pin_order.rst``). The block also carries 480 spare
 cells in 30 islands (``doc/spares.txt``) for a later change in metal alone.
 
+Release 1.3 is that change. It adds ``CTRL`` bit 2, ``FULL_UPDATE``
+(*longridge-dptx interface*, Registers), in metal alone on the spare cells of
+release 1.2. It adds no port, and the die and the base layers are those of
+release 1.2.
+
 Release 1.2 was signed off by run signoff-8, which built the layout of commit
 aa70a8a from an empty build folder and passed every check of the sign-off
 command that applies to the block. The figures below come from that run,
 from the project's own checks that followed it, or from the views of the
-same layout, unless they name another run. The sections that name run
-signoff-2 give the measurements of release 1.0, whose clock and grid
-structure release 1.2 keeps; they were not measured again, and the table
-under `Corners and sign-off figures`_ and ``runs/`` hold release 1.2's own. What
-remains weak is listed under `Known weaknesses`_.
+same layout, unless they name another run or release. None of them was
+measured on the layout of release 1.3. Some sections also give figures of
+release 1.0's layout, from run signoff-2 (commit 5bb2c05) or from the views
+of release 1.0, which were not measured again on release 1.2. Each such
+figure is marked as release 1.0's where it is given, and it shows the size
+of the figure, not release 1.2's value. Release 1.2's own figures are in the
+table under `Corners and sign-off figures`_ and in the run record
+*Releases*. What remains weak is listed under `Known weaknesses`_.
 
 Hand-off views
 --------------
@@ -134,7 +142,7 @@ for the bumps and their connection to the straps.
 We chose this because signals use M2 to M7 up to the edge of the block and
 the parasitics and models hold no metal above them. A wire of the top on M8
 over the block would couple to M7 signals that the block's timing has never
-seen. At 190 by 148 um the block costs little to route around, and the
+seen. At 185 by 143 um the block costs little to route around, and the
 fabric bus, the one wide bus that passes the block, goes through it.
 
 Supplies and IR drop
@@ -155,14 +163,17 @@ rails along their edges keep their stacks.
 The drops of the levels add. The block's share of the chip's budget is a
 static drop of at most 3% on each rail (21 mV at TT, 0.7 V), measured with
 the straps fed over their whole length, so the SoC's grid and bumps must hold
-their own drop to the chip's total less that. Run signoff-2 measured:
+their own drop to the chip's total less that. Sign-off measured 1.59% at
+worst on release 1.2's layout (run signoff-8), and its worst places are not
+recorded in these notes. The table gives release 1.0's figures from run
+signoff-2, with places on that release's larger die:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst static drop
-     - At
+     - Worst static drop, release 1.0 (run signoff-2)
+     - At, on release 1.0's layout
      - Share of the block's 3%
    * - ``VDD``
      - 13.4 mV, 1.92%
@@ -224,12 +235,16 @@ so register access needs the PHY PLL running.
 
 The forwarded clocks leave the block some time after the ``lclk`` edge that
 makes them. The models carry this delay as an arc from ``lclk`` to each
-forwarded clock pin, measured on the routed block of run signoff-2:
+forwarded clock pin, measured on the routed block of each release. Release
+1.2 drives each forwarded clock through another buffer cell
+(*longridge-dptx specification*, Clock transition), so its arcs differ from
+release 1.0's below, which were measured in run signoff-2. Its models carry
+its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Rising edge at the pin, from ``lclk`` (ps)
+   * - Rising edge at the pin, from ``lclk`` (ps), release 1.0
      - SS
      - TT
      - FF
@@ -242,15 +257,15 @@ forwarded clock pin, measured on the routed block of run signoff-2:
      - 221 and 255
      - 180 and 207
 
-Inside the block the trees reach their registers within these spans (ps,
-``func``, the project's clock tree check on the extracted layout of run
-signoff-2). The crossing row holds the lclk and hclk registers that exchange
-data:
+Inside the block of release 1.0 the trees reached their registers within
+these spans (ps, ``func``, the project's clock tree check on the extracted
+layout of run signoff-2). The crossing row holds the lclk and hclk
+registers that exchange data:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock, release 1.0
      - SS
      - TT
      - FF
@@ -281,20 +296,30 @@ data:
      - 171.2 to 189.0
      - 15.1
 
+Release 1.2 adds clock gates at the level of the leaf buffers. On its layout
+(run signoff-8) the same check gives ``lclk`` at 290.4 to 321.0 ps at SS,
+the latest sink being an SRAM read clock, and hclk at 294.4 to 312.7 ps. Its
+skews at SS are 30.5 ps on ``lclk``, 18.3 ps on hclk, 6.0 ps on ``pxclk``,
+7.6 ps on ``fclk`` and 17.9 ps at the crossing (run record *Power*, and
+the results in *longridge-dptx*).
+
 Every clock path is held to an 80-ps transition in both modes
-(``set_max_transition -clock_path``). The worst pin is the input of an hclk
-trunk buffer, at 69.5 ps at SS. The forwarded clocks leave their pins with
-39.2 ps (``phy_hclk``) and 39.0 ps (``s_axi_hclk``) at SS into the 10-fF
-load.
+(``set_max_transition -clock_path``). On release 1.2 the worst pin is at
+60.7 ps at SS, clock gate pins included (run signoff-8). On release 1.0 (run
+signoff-2) the worst pin was the input of an hclk trunk buffer, at 69.5 ps
+at SS, and the forwarded clocks left their pins with 39.2 ps (``phy_hclk``)
+and 39.0 ps (``s_axi_hclk``) at SS into the 10-fF load.
 
 The pixel, fabric, PHY status and test port budgets below count from the mean
-clock arrival at the registers on those ports, which sign-off measured in
-run signoff-2 (ps):
+clock arrival at the registers on those ports. Sign-off measured these means
+on release 1.0's layout in run signoff-2 (ps). Release 1.2's trees and
+registers moved with its new layout, and its means are not recorded in
+these notes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port registers
+   * - Port registers, release 1.0
      - Mode
      - SS
      - TT
@@ -323,11 +348,12 @@ run signoff-2 (ps):
 Sign-off extracts the layout itself, while the project's check reads its own
 extraction and takes the middle of each register's early and late arrival,
 so a mean here can lie a few ps outside the span above. The top must
-balance the registers that talk to those ports to these means. A top that
-clocks them at the block's pin time instead loses the whole insertion delay.
-Timed against the clocks at the pins at SS, the routed block misses setup on
-the fabric outputs by 138.2 ps, and hold on the fabric and pixel inputs by
-159.7 and 81.2 ps (run record *Hand-off views*, views of run signoff-2).
+balance the registers that talk to those ports to the means of the release
+that it uses. A top that clocks them at the block's pin time instead loses
+the whole insertion delay. Timed against the clocks at the pins at SS, the
+routed block of release 1.0 missed setup on the fabric outputs by 138.2 ps,
+and hold on the fabric and pixel inputs by 159.7 and 81.2 ps (run record
+*Hand-off views*, views of run signoff-2).
 
 Resets
 ------
@@ -457,12 +483,12 @@ of these ports. It lowers the setup and hold checks of the AXI and PHY
 status inputs, and it lowers the late arcs and raises the early arcs of the
 AXI and PHY data outputs. The credit is the block's own under the budgets of
 ``longridge_dptx_model.sdc``, taken with the sharpest ``lclk`` edge where it
-is smallest:
+is smallest. On the layout of release 1.0 it was:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Ports, release 1.0
      - SS (ps)
      - TT (ps)
      - FF (ps)
@@ -498,14 +524,17 @@ the fabric input).
 ``make views-timing`` times every port of the routed block flat and through
 each model, under ``longridge_dptx_model.sdc``, and fails if a model's slack
 is larger than the block's by more than 1 ps at any port, corner and check.
-On the release 1.0 layout (commit 1dbe2ee) every corner passes. The model's
-slack minus the block's, in ps (a negative figure means that the model is
-pessimistic):
+In release 1.2's release run it passed 2,900 checks of 1,490 ports at each
+corner (run record *Releases*). The spread below, and the figures that
+follow it in this section, were measured on the release 1.0 layout (commit
+1dbe2ee, run record *Hand-off views*), where every corner passed too. The
+model's slack minus the block's, in ps (a negative figure means that the
+model is pessimistic):
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Corner, release 1.0
      - Outputs, setup
      - Outputs, hold
      - Inputs, setup
@@ -538,8 +567,8 @@ pessimism.
 
 The comparison holds for the drivers and loads of the port budgets. With a
 ``BUFx2_ASAP7_75t_R`` on every input and 15 fF on every output, we found the
-model up to 1.2 ps optimistic on the fabric ports and 1.5 ps late on the
-forwarded clocks' late arrival at SS. A top with weaker drivers than the
+release 1.0 model up to 1.2 ps optimistic on the fabric ports and 1.5 ps late
+on the forwarded clocks' late arrival at SS. A top with weaker drivers than the
 budgets should keep 2 ps of margin on those paths or time them flat. For the
 final check of the SoC, timing flat with the netlist and the SPEF
 (``read_spef -path`` for each instance) remains the reference.
@@ -555,22 +584,25 @@ no back-pressure and no ECC check. The west pins of the bus lie in a band of
 35.8 um on M4 and M6, and the east pins in a band of 71.8 um on M6, in the
 same bit order, so the SoC can run the bus straight through. Inside, stage C
 drives about 90 um of M6 across the signature store to the east pins. The
-1,091 stage registers at the ports are clocked within 7.0 ps of their mean
-at SS (sign-off, run signoff-2).
+1,091 stage registers at the ports were clocked within 7.0 ps of their mean
+at SS on release 1.0's layout (sign-off, run signoff-2).
 
 Scan
 ----
 
 There are 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, each inside one
 clock domain and shifted by ``sclk`` with ``test_mode`` and ``scan_en`` high.
-In mission mode both must be tied or held low.
+In mission mode both must be tied or held low. The lengths below are those
+of release 1.0's netlist (run signoff-2). Release 1.1 added seven flops to
+chain 12, which then held 393. Release 1.2 stitched its chains anew by the
+same rules, and its lengths are not recorded in these notes.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Domain
-     - Length (flops)
+     - Length in release 1.0 (flops)
    * - 0 to 11
      - ``lclk``
      - 907 or 908
@@ -584,17 +616,18 @@ In mission mode both must be tied or held low.
      - ``fclk``
      - 817 or 818
 
-A load takes 908 ``sclk`` cycles, 9.1 us at 100 MHz. In run signoff-2 the
-project's scan check shifted 3,457 bits through the 16 chains of the final
-netlist and lost none.
+A load of release 1.0 took 908 ``sclk`` cycles, 9.1 us at 100 MHz. In run
+signoff-2 the project's scan check shifted 3,457 bits through the 16 chains
+of release 1.0's final netlist and lost none, and in release 1.2's release
+run it shifted 3,450 bits through the chains of release 1.2 and passed.
 
 In ``shift`` the clock muxes pass ``sclk`` into all four trees. Each mux has
 a branch of its own from the buffer at the ``sclk`` pin, and the branches of
 the shorter trees carry delay buffers, so that every tree ends close to the
 ``sclk`` mean that the test port budgets count from. At SS the ``sclk``
-registers lie between 356.7 and 397.7 ps. The block is signed off in
-``func`` and ``shift``. Capture at ``sclk`` isn't timed as a mode of its own,
-so the SoC's test plan must allow for that.
+registers of release 1.0 lay between 356.7 and 397.7 ps (run signoff-2). The
+block is signed off in ``func`` and ``shift``. Capture at ``sclk`` isn't
+timed as a mode of its own, so the SoC's test plan must allow for that.
 
 Corners and sign-off figures
 ----------------------------
@@ -650,10 +683,12 @@ Known weaknesses
      - a rule for the top
    * - Models pessimistic at the AXI and PHY outputs
      - up to 8.6 ps at ``phy_tx_data[116]``, where the credited arcs cross
+       (release 1.0's models)
      - flat timing recovers it
    * - Models with weaker drivers than the budgets
      - up to 1.2 ps optimistic on the fabric ports and 1.5 ps on the
-       forwarded clocks with ``BUFx2_ASAP7_75t_R`` and 15 fF
+       forwarded clocks with ``BUFx2_ASAP7_75t_R`` and 15 fF (release 1.0's
+       models)
      - keep 2 ps of margin
    * - Hold slack of the block
      - +9.4 ps at FF, the worst over modes and corners
@@ -674,8 +709,9 @@ Known weaknesses
        views and a 2-mW allowance
      - estimate
    * - DRC coverage
-     - the sign-off deck ran on 60 of the die's 300 windows; the project's
-       own search covers the V1 corner rule over the whole die
+     - the sign-off deck ran on 57 of the die's 285 windows in run
+       signoff-8 (release 1.2); the project's own search covers the V1
+       corner rule over the whole die
      - sampled
    * - Scan capture
      - not timed at ``sclk``

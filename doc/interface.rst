@@ -314,9 +314,11 @@ Writes
    same cycle. The block holds whichever comes first until the other arrives.
    The write then takes effect at the edge where ``s_axi_bvalid`` rises, at
    least one cycle after the later of the two handshakes, and
-   ``s_axi_bvalid`` stays high until ``s_axi_bready``. ``s_axi_awready`` and
-   ``s_axi_wready`` stay low from their own handshake until the B handshake,
-   so one write is open at a time.
+   ``s_axi_bvalid`` stays high until ``s_axi_bready``. ``CTRL`` bit 2 alone
+   changes half a cycle later, at the falling edge that follows, which reads
+   can't see, because they sample at rising edges. ``s_axi_awready`` and
+   ``s_axi_wready`` stay low from their own handshake until the B
+   handshake, so one write is open at a time.
 
 Reads
    ``s_axi_arready`` is high while no read response is waiting. The block
@@ -361,7 +363,8 @@ Registers
      - RW
      - 0x00000000
      - bit 0 ``LINK_EN``, bit 1 ``SENDALL`` (write 1 requests a send-all
-       frame, reads 0)
+       frame, reads 0), bit 2 ``FULL_UPDATE`` (1 makes every frame a
+       send-all frame, added in release 1.3)
    * - 0x008
      - ``STATUS``
      - RO
@@ -416,8 +419,11 @@ Bits not listed read 0 and ignore writes. The reset values hold after
 ``lrst_n``, and no other reset touches the registers.
 
 ``STATUS`` bits 0 to 4 show the PHY inputs registered on hclk. Send-all is
-armed after reset and while the line is held, so bit 5 reads 1 until the first
-complete send-all frame. Bit 7 is set while the line runs after ``LINK_EN``.
+armed after reset, and it stays armed while the line is held, while a PHY
+input is low and while ``CTRL`` bit 2 is set. Bit 5 reads 1 while send-all
+is armed, which after reset lasts until the first complete send-all frame,
+and bit 6 reads 1 while a send-all frame runs. Bit 7 is set while the line
+runs after ``LINK_EN``.
 
 ``ERR`` bits are set by their events and cleared by writing 1. ``irq`` is the
 OR of ``ERR & IRQ_EN``, registered on hclk, so it follows a change of either
@@ -434,6 +440,78 @@ from some cycle n on, ``ERR`` bit 4 reads 1 from cycle n+1 and ``irq`` rises
 in cycle n+2 if ``IRQ_EN`` bit 4 is set. A fall while the line is held sets
 nothing, and neither do levels that are already low when ``lrst_n`` is
 released or when ``LINK_EN`` is written. Bit 4 was added in release 1.1.
+
+``CTRL`` bit 2, ``FULL_UPDATE``, holds send-all armed for as long as it is
+set, as a low PHY input does. Every frame that starts while it is set is a
+send-all frame: each segment goes out as its SU header, with the send-all
+flag, and its 30 data rows, each signature is written, and none is skipped.
+A frame that was already running when the bit was set goes on as it began.
+After the bit is cleared, the last frame that ran while it was set still
+ends with send-all armed, so the next frame is a send-all frame too, and
+selective updates resume with the frame after that. The bit sets no ``ERR`` bit, and
+``ERR`` bit 4 and ``STATUS`` bits 0 to 4 still follow the PHY inputs alone.
+Refresh, the high-water mark and the counters keep their rules.
+
+For example, with no other cause of send-all, and bit 2 written 1 during
+frame n and 0 during frame n+2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 32 20
+
+   * - Frame
+     - ``CTRL`` bit 2
+     - Kind
+     - Segments
+     - ``STATUS`` bit 5
+   * - n-1
+     - 0
+     - selective
+     - changed, refresh and new segments sent, the rest skipped
+     - 0
+   * - n
+     - 0, then 1
+     - selective, as it began
+     - as in frame n-1, also after the write
+     - 0, then 1 (below)
+   * - n+1
+     - 1
+     - send-all
+     - every segment sent
+     - 1
+   * - n+2
+     - 1, then 0
+     - send-all
+     - every segment sent
+     - 1
+   * - n+3
+     - 0
+     - send-all
+     - every segment sent
+     - 1, and 0 once the frame ends
+   * - n+4
+     - 0
+     - selective
+     - as in frame n-1
+     - 0
+
+``SEG_SKIP`` doesn't count in frames n+1 to n+3, and ``STATUS`` bit 6 reads 1
+while each of them runs. If bit 2 is written between two frames instead, the
+send-all frames move with it: a write of 1 before frame n starts makes frame n
+a send-all frame, and after a write of 0 between frames n+1 and n+2, frame n+2
+is the last send-all frame. For a write within eight hclk cycles of a frame
+start, the frame that it first applies to is free, as for ``REFRESH``.
+
+Bit 2 is loaded while ``s_axi_bvalid`` is high and changes at the falling
+edge of ``s_axi_hclk`` that follows the edge where ``s_axi_bvalid`` rises.
+Reads sample at rising edges, so a read accepted at the edge where
+``s_axi_bvalid`` rises, or earlier, returns the old bits 0 and 2, and a read
+accepted one edge later returns both new, as for any other register. The
+tracker arms send-all at that next rising edge. After a write of 1 that
+arms send-all, ``STATUS`` bit 5 reads 1 for a read accepted two edges after
+``s_axi_bvalid`` rises, or later. A write of ``CTRL`` with strobe bit 0
+writes bits 0 and 2 together, so software that writes ``LINK_EN`` or
+``SENDALL`` writes bit 2 with the value that it wants kept.
 
 The counters add one per event and wrap from 0xFFFFFFFF to 0. A dropped slot
 counts neither as sent nor as skipped. Every event reaches its counter, its
@@ -520,7 +598,8 @@ Requests that meet
    * - An AXI read and a write of one register in the same cycle (the AR
        handshake at the edge where the write takes effect)
      - The read returns the value from before the write. A read accepted at
-       any later edge returns the written value
+       any later edge returns the written value. This holds for ``CTRL``
+       bit 2 as well, although it changes half a cycle later
    * - A write to a counter in the cycle it counts
      - The written value is stored and that event is lost. Because the edge
        of an event isn't visible at the ports, for each event within eight
@@ -548,8 +627,17 @@ Requests that meet
    * - ``LINK_EN`` set while the line is held
      - The line starts at FEC frame 0 with fill, and segments are sent from
        the next ``px_sof`` on. Writing 1 while the line runs changes nothing
-   * - ``LINK_EN`` and ``SENDALL`` in one write
-     - Both take effect
+   * - ``LINK_EN``, ``SENDALL`` and ``FULL_UPDATE`` set in one write
+     - Each takes effect, ``FULL_UPDATE`` half a cycle after the others.
+       While ``FULL_UPDATE`` is set, a ``SENDALL`` request adds nothing,
+       because send-all is held armed
+   * - ``FULL_UPDATE`` written during a frame
+     - The frame goes on as it began. After a write of 1 the next frame is a
+       send-all frame, and after a write of 0 the next frame is still one
+       (the example under `Registers`_)
+   * - ``FULL_UPDATE`` set and a PHY input low at the same time
+     - Send-all stays armed while either one lasts, and clears at the end of
+       the first frame that runs whole after both have gone
    * - Two segments that share a signature row (successive s with equal
        ``s[12:3]``)
      - Each is compared with its own signature from the last frame, and both
