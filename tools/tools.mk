@@ -40,7 +40,8 @@ SIM_TIMED_READ = --tool-line '^\[(sdf|tchk)\] ' \
 # so a fresh checkout or a touched file does not start a new run.
 SYNTH_DIR     = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/longridge_dptx.v
-SYNTH_INPUTS  = $(sort $(wildcard rtl/*.v)) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+SYNTH_RTL     = rtl
+SYNTH_INPUTS  = $(sort $(wildcard $(SYNTH_RTL)/*.v)) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 
 synth: $(SYNTH_NETLIST)
 
@@ -54,7 +55,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-inputs ;
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of longridge_dptx, PACE_DEPTH=$(PACE_DEPTH), log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH_CMD) out=$(SYNTH_DIR) depth=$(PACE_DEPTH) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH_CMD) out=$(SYNTH_DIR) rtl=$(SYNTH_RTL) depth=$(PACE_DEPTH) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
