@@ -153,7 +153,8 @@ def read_def(path):
         words = statement.split()
         if len(words) < 2 or words[0] != "-":
             continue
-        members = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # A routed net's wires follow its pins after the first "+".
+        members = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, maxsplit=1)[0])
         nets[unescape(words[1])] = [(unescape(a), unescape(b)) for a, b in members]
     design["nets"] = nets
 
@@ -586,6 +587,22 @@ def through_buffers(netlist, net, forward):
     return seen
 
 
+def spare_used(netlist, instance):
+    """A spare flop is used once an input other than its clock is off the
+    tie cells, or once its output reaches another cell."""
+    for pin in netlist.inputs(instance):
+        if pin in ("CLK", "CLKN"):
+            continue
+        net = netlist.net_of.get((instance, pin))
+        driver = netlist.driver.get(net) if net else None
+        if net and (driver is None or driver[0] == "PIN"
+                    or "TIE" not in netlist.cells[netlist.master(driver[0])]["class"]):
+            return True
+    outputs = [p for p, info in netlist.cells[netlist.master(instance)]["pins"].items()
+               if info["direction"] == "OUTPUT"]
+    return any(netlist.loads.get(netlist.net_of.get((instance, pin))) for pin in outputs)
+
+
 def read_chains(path):
     chains = []
     with open(path) as handle:
@@ -658,13 +675,18 @@ def check_scan(report, design, cells, settings, chains_path):
         on_chains |= set(traced)
         report.check(not faults, f"chain {index} on {chain['domain']}",
                      f"{len(traced)} flops" + (f"; {'; '.join(faults[:3])}" if faults else ""))
-    # Spare flops stay off the chains by name (specification, Spare cells).
+    # Spare flops stay off the chains by name (specification, Spare cells),
+    # until a metal-only change uses one. From then on it is a design flop.
     spares = {name for name in scan_flops if name.startswith("spare_")}
+    used = {name for name in spares if spare_used(netlist, name)}
+    spares -= used
     loose = scan_flops - on_chains - spares
     report.check(not loose, "every scan flop on a chain", f"{len(loose)} off the chains"
-                 + (f", besides {len(spares)} spare flops" if spares else ""))
+                 + (f", such as {sorted(loose)[0]}" if loose else "")
+                 + (f", besides {len(spares)} spare flops" if spares else "")
+                 + (f"; {len(used)} used spare flops counted as design flops" if used else ""))
     report.check(not (spares & on_chains), "no spare flop on a chain",
-                 f"{len(spares & on_chains)} on the chains")
+                 f"{len(spares & on_chains)} on the chains" + (f", besides {len(used)} used" if used else ""))
     dividers = {root[1] for roots in memo.values() for root in roots if isinstance(root, tuple)}
     report.check(dividers and not dividers & on_chains, "clock divider off the chains",
                  " ".join(sorted(dividers)) or "no divider found")

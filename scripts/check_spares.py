@@ -217,12 +217,70 @@ def sample_points(design, spans, row_height, width):
     return numpy.array(points)
 
 
+def driver_classes(design, cells, net):
+    classes = []
+    for instance, pin in design["nets"].get(net, []):
+        if instance == "PIN":
+            classes.append("PIN")
+            continue
+        master = design["components"].get(instance, {}).get("master")
+        if master and cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            classes.append(cells[master]["class"])
+    return classes
+
+
+def clocks_registers(design, cells, net):
+    for instance, pin in design["nets"].get(net, []) if net else []:
+        if instance == "PIN" or instance.startswith("spare_") or instance not in design["components"]:
+            continue
+        master = design["components"][instance]["master"]
+        if is_register(cells, master) and cells[master]["pins"].get(pin, {}).get("use") == "CLOCK":
+            return True
+    return False
+
+
+def used_spares(design, cells, spares, pin_net):
+    """Used spares with their island and the nets that make them so.
+
+    A spare is used once a pin other than a flop's clock is on a net besides
+    its island's tie nets, or once it drives a net with loads. A tie cell is
+    used once its net reaches a cell outside its island."""
+    used = {}
+    for (column, row), found in sorted(spares.items()):
+        island = f"spare_c{column}_r{row}"
+        ties = set()
+        for kind in ("tielo", "tiehi"):
+            for name in found.get(kind, []):
+                for pin, info in cells[design["components"][name]["master"]]["pins"].items():
+                    if info["direction"] == "OUTPUT" and (name, pin) in pin_net:
+                        ties.add(pin_net[(name, pin)])
+        for names in found.values():
+            for name in names:
+                nets = []
+                for pin, info in cells[design["components"][name]["master"]]["pins"].items():
+                    net = pin_net.get((name, pin))
+                    if net is None or info["use"] in ("POWER", "GROUND", "CLOCK"):
+                        continue
+                    others = [i for i, _ in design["nets"][net] if i != name]
+                    if net not in ties:
+                        if info["direction"] != "OUTPUT" or others:
+                            nets.append(net)
+                    elif info["direction"] == "OUTPUT" and any(not i.startswith(island + "_") for i in others):
+                        nets.append(net)
+                if nets:
+                    used[name] = (island, sorted(set(nets)))
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--settings", required=True, help="flow/settings.tcl")
-    parser.add_argument("--chains", required=True, help="scan chains written at placement")
+    parser.add_argument("--chains", required=True, help="scan chains of the layout")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="the layout carries a metal-only change, so spares may be used; "
+                             "the rules then hold for the spares left")
     args = parser.parse_args()
 
     settings = read_settings(args.settings, ["spare_columns", "spare_rows", "spare_island", "spare_vt",
@@ -289,18 +347,38 @@ def main():
             if unplaced:
                 faults.append(f"{len(unplaced)} unplaced")
             report.check(not faults, f"island spare_c{column}_r{row}", "; ".join(faults))
-    for kind, (master, count) in wanted.items():
-        total = sum(len(found.get(kind, [])) for found in spares.values())
-        report.check(total > 0, f"kind {kind}", f"{total} cells of {master}")
 
-    # reach
+    # used spares
+    used = used_spares(design, cells, spares, pin_net)
+    total = sum(len(names) for found in spares.values() for names in found.values())
+    for name, (where, nets) in sorted(used.items()):
+        master = design["components"][name]["master"]
+        outputs = [pin_net[(name, p)] for p, info in cells[master]["pins"].items()
+                   if info["direction"] == "OUTPUT" and (name, p) in pin_net]
+        print(f"used {name} of island {where}, driving {', '.join(outputs) or 'no net'}")
+    if args.allow_used:
+        print(f"     {len(used)} spares used in {len({where for where, _ in used.values()})} islands, "
+              f"{total - len(used)} left")
+    else:
+        report.check(not used, "no spare used", f"{len(used)} used, such as {', '.join(sorted(used)[:3])}"
+                     if used else "")
+    left = {}
+    for found in spares.values():
+        for kind, names in found.items():
+            left.setdefault(kind, []).extend(n for n in names if n not in used)
+    for kind, (master, count) in wanted.items():
+        cells_of_kind = sum(len(found.get(kind, [])) for found in spares.values())
+        taken = cells_of_kind - len(left.get(kind, []))
+        report.check(len(left.get(kind, [])) > 0, f"kind {kind}", f"{cells_of_kind} cells of {master}"
+                     + (f", {taken} used" if taken else ""))
+
+    # reach of the spares left
     # A point of the core counts for a kind where a cell of that kind could
     # stand: on a row, outside placement blockages and macro halos, in a free
     # span at least as wide as the cell.
     spans, row_height = free_spans(design, halo)
     for kind, (master, _) in wanted.items():
-        places = [cell_centre(design["components"][n], cells)
-                  for found in spares.values() for n in found.get(kind, [])
+        places = [cell_centre(design["components"][n], cells) for n in left.get(kind, [])
                   if design["components"][n]["status"] is not None]
         points = sample_points(design, spans, row_height, cells[master]["size"][0])
         if not places or len(points) == 0:
@@ -316,43 +394,32 @@ def main():
                      f"{len(points)} points, farthest {nearest[worst]:.1f} um at "
                      f"({points[worst][0]:.1f}, {points[worst][1]:.1f}), {far} beyond {reach:g} um")
 
-    # connections
-    def driver_classes(net):
-        classes = []
-        for instance, pin in design["nets"].get(net, []):
-            if instance == "PIN":
-                classes.append("PIN")
-                continue
-            master = design["components"].get(instance, {}).get("master")
-            if master and cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
-                classes.append(cells[master]["class"])
-        return classes
-
+    # connections of the spares left
     def tied(instance, pin):
         net = pin_net.get((instance, pin))
-        classes = driver_classes(net) if net else []
+        classes = driver_classes(design, cells, net) if net else []
         return bool(classes) and all(c in ("CORE TIEHIGH", "CORE TIELOW") for c in classes)
 
     loose = []
     driven = []
-    for found in spares.values():
-        for kind, names in found.items():
-            if kind in ("tielo", "tiehi", "sdfh"):
-                continue
-            for name in names:
-                pins = cells[design["components"][name]["master"]]["pins"]
-                for pin, info in pins.items():
-                    if info["use"] in ("POWER", "GROUND"):
-                        continue
-                    if info["direction"] == "INPUT" and not tied(name, pin):
-                        loose.append(f"{name}/{pin}")
-                    elif info["direction"] == "OUTPUT" and (name, pin) in pin_net:
-                        driven.append(f"{name}/{pin}")
+    for kind, names in left.items():
+        if kind in ("tielo", "tiehi", "sdfh"):
+            continue
+        for name in names:
+            pins = cells[design["components"][name]["master"]]["pins"]
+            for pin, info in pins.items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                if info["direction"] == "INPUT" and not tied(name, pin):
+                    loose.append(f"{name}/{pin}")
+                elif info["direction"] == "OUTPUT" and (name, pin) in pin_net:
+                    driven.append(f"{name}/{pin}")
     report.check(not loose, "gate inputs tied", f"{len(loose)} not on a tie net, such as {', '.join(loose[:3])}"
                  if loose else "")
     report.check(not driven, "gate outputs open", f"{len(driven)} connected, such as {', '.join(driven[:3])}"
                  if driven else "")
 
+    # A used flop is a design register from then on, so it must be on a chain.
     flops = [n for found in spares.values() for n in found.get("sdfh", [])]
     faults = []
     for name in flops:
@@ -362,31 +429,33 @@ def main():
                 continue
             net = pin_net.get((name, pin))
             if info["use"] == "CLOCK":
-                members = design["nets"].get(net, []) if net else []
-                registers = [i for i, p in members if i != "PIN" and not i.startswith("spare_")
-                             and i in design["components"]
-                             and is_register(cells, design["components"][i]["master"])
-                             and cells[design["components"][i]["master"]]["pins"].get(p, {}).get("use") == "CLOCK"]
-                if not registers or tied(name, pin):
+                if not clocks_registers(design, cells, net) or tied(name, pin):
                     faults.append(f"{name}/{pin} on {net or 'no net'}, which clocks no design register")
+            elif name in used:
+                continue
             elif info["direction"] == "INPUT" and not tied(name, pin):
                 faults.append(f"{name}/{pin} not tied")
             elif info["direction"] == "OUTPUT" and net:
                 faults.append(f"{name}/{pin} drives {net}")
-        if name in chained:
+        if name in used and name not in chained:
+            faults.append(f"{name} is used but on no scan chain")
+        elif name not in used and name in chained:
             faults.append(f"{name} is on a scan chain")
-    report.check(bool(flops) and not faults, "spare flops", f"{len(flops)} flops, clocked beside design registers, "
-                 f"inputs tied, outputs open, off the chains" if not faults else "; ".join(faults[:4]))
+    spare_flops = left.get("sdfh", [])
+    detail = f"{len(spare_flops)} flops, clocked beside design registers, inputs tied, outputs open, off the chains"
+    if len(flops) > len(spare_flops):
+        detail += f"; {len(flops) - len(spare_flops)} used, clocked beside design registers, on a chain"
+    report.check(bool(spare_flops) and not faults, "spare flops", "; ".join(faults[:4]) if faults else detail)
 
     # share
     counted = [c for c in design["components"].values()
                if cells[c["master"]]["class"].startswith("CORE")
                and cells[c["master"]]["class"] not in ("CORE WELLTAP", "CORE SPACER")]
-    total = sum(len(names) for found in spares.values() for names in found.values())
-    share = 100.0 * total / max(1, len(counted))
+    spare_count = total - len(used)
+    share = 100.0 * spare_count / max(1, len(counted))
     report.check(SHARE_RANGE[0] <= share <= SHARE_RANGE[1], "share of the cells",
-                 f"{total} spares of {len(counted)} standard cells (taps, fill and decap left out), {share:.2f}% "
-                 f"(want {SHARE_RANGE[0]} to {SHARE_RANGE[1]}%)")
+                 f"{spare_count} spares{' left' if used else ''} of {len(counted)} standard cells "
+                 f"(taps, fill and decap left out), {share:.2f}% (want {SHARE_RANGE[0]} to {SHARE_RANGE[1]}%)")
 
     if report.misses:
         print(f"spares: {report.misses} checks missed")
