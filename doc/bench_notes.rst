@@ -76,7 +76,9 @@ each with its own seed.
      - A changed segment with an unchanged CRC reaches the line by refresh.
    * - ``sendall``
      - Send-all at start, on request, during a send-all frame and over
-       stale signatures, with the high-water mark (``+hwm=1``).
+       stale signatures, with the high-water mark (``+hwm=1``). From
+       release 1.3 also ``FULL_UPDATE`` set and cleared in mid-frame, and
+       set when ``lrst_n`` falls.
    * - ``linkloss``
      - PLL and lane-ready loss in mid-frame and across frames, each status
        input alone. From release 1.1 also ``ERR`` bit 4 and ``irq`` at the
@@ -92,7 +94,9 @@ each with its own seed.
      - Register access, and a read and a write that meet on one register.
        From release 1.1 also PHY inputs low from reset release, falls
        while the line is held, a lane down at ``LINK_EN``, and the clear of
-       ``ERR`` bit 4.
+       ``ERR`` bit 4. From release 1.3 also ``CTRL`` bit 2 under each
+       strobe, reads of ``CTRL`` in the cycle of its write, and
+       ``FULL_UPDATE`` written with ``LINK_EN`` after a link reset.
    * - ``fabric``
      - The fabric pass-through in its four traffic patterns, with resets.
 
@@ -190,6 +194,152 @@ each a change to the patched ``dptx_regs`` that the bench must catch.
    * - ``err_4_reads_0``
      - ``ERR`` bit 4 reads 0
      - ``linkloss``, ``regs``
+
+Full update
+-----------
+
+Release 1.3 adds ``CTRL`` bit 2, ``FULL_UPDATE``. While it is set the
+register unit shows the tracker the link as down, so send-all stays armed
+and every frame is sent whole. The release 1.3 bench is the release 1.2
+bench with ``eco/tb13.patch`` applied after ``eco/tb.patch``. Its cases sit
+in ``regs`` and ``sendall``, so the list of runs is unchanged, and
+``workload`` is untouched. Its waveforms at the block's ports are the same
+with either bench.
+
+The scoreboard treats the bit as a held cause of send-all, like a PHY
+input that is low. The cause runs from the start of the write that sets
+the bit to 30 ns after the start of the write that clears it, or to the
+fall of ``lrst_n``. Both ends come from the start of the write, because
+the bit changes half an hclk period after ``s_axi_bvalid`` rises, before
+the master sees the response. The bench's usual rule then gives the
+release's behaviour: a frame is a send-all frame if the bit was set at
+some time between the start of the frame before it and its own
+``px_sof``. So the frame that runs at the clear ends dirty, the next one
+is still a send-all frame, and the one after that is selective again.
+The read of ``CTRL`` that follows the link reset at the start of every
+run, and each ``lrst_n`` pulse with accesses after it, now covers bits 2
+to 0.
+
+``sendall`` places each write between beats 220 and 400 of a frame of 512
+beats, 367 to 667 ns after its ``px_sof``. The frame start reaches the line
+about 270 ns after ``px_sof``, and the bench checks that it has before it
+writes, so the tracker has taken that frame. The next ``px_sof`` is at
+least 180 ns away. Both distances are far more than the model's margins of
+10 and 30 ns, so the prediction of every frame is exact, never "either".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Frame
+     - ``FULL_UPDATE``
+     - Expected
+   * - n
+     - Set at beat 300
+     - Selective
+   * - n+1, n+2
+     - Set
+     - Send-all
+   * - n+3
+     - Cleared at beat 300
+     - Send-all
+   * - n+4
+     - Clear, four segments with new content
+     - Send-all
+   * - n+5
+     - Clear
+     - Selective, the new segments skipped
+   * - m
+     - Set at beat 220, cleared at beat 400
+     - Selective
+   * - m+1
+     - Clear
+     - Send-all
+   * - m+2
+     - Clear
+     - Selective
+
+For each frame the bench checks that the prediction made at its start is
+the one in the table, that a send-all frame sends every segment with the
+send-all flag, and that a selective frame sends only the segments whose
+CRC changed or whose refresh is due. Frame n+5 skipping the new content of
+frame n+4 shows that the send-all frame wrote their signatures. ``STATUS``
+is read in mid-frame and between frames: bit 5 (armed) must read 1 from
+the set to the end of the last send-all frame and 0 after it, bit 6
+(running) must follow the frame in flight, and bits 4 to 0 must show the
+PHY inputs. ``ERR`` bit 4 must stay 0. Over the whole sequence ``FRAMES``,
+``SEG_SENT`` and ``SEG_SKIP`` must grow by exactly the frame starts, sent
+segments and skipped segments seen on the line. Earlier in the run the bit
+is set when ``lrst_n`` falls, and must read 0 after release, with the
+second frame after the reset selective.
+
+``regs`` writes bit 2 under strobes 0xF, 0xE and 0x1. Under 0xE the bit
+keeps its value whatever the data, and bit 0 stays set. A write of 0x7
+sets the bit and requests send-all, and ``CTRL`` reads 0x5, so bit 1 still
+reads 0. Every read of ``CTRL`` compares all 32 bits. A read then meets a
+write of bit 2, in both directions, with its AR handshake at each edge from
+the one before ``s_axi_bvalid`` rises to two after. It must return the old
+value up to the edge where ``s_axi_bvalid`` rises, and the new one from the
+next edge on. The bench measures the edge of ``s_axi_bvalid`` as in the
+``ERR`` bit 4 cases.
+
+At the end of ``regs`` the bit is set when ``lrst_n`` falls, twice. After
+release, the first write sets ``LINK_EN`` and ``FULL_UPDATE`` together,
+with a read of ``CTRL`` at the edge where ``s_axi_bvalid`` rises (0x0) or
+at the next (0x5), since ``LINK_EN`` changes at that edge. Of the four
+frames that follow, the first is a send-all frame after the reset, the
+second because of the bit, and the third because the bit was cleared
+after the second. The fourth is selective.
+
+The new cases add less than a second to the twelve runs in Verilator.
+
+The sign-off configuration of release 1.3 lists faults in the new logic,
+each a change to the patched ``dptx_regs`` that the bench must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``full_update_reset_1``
+     - The bit resets to 1
+     - Every run
+   * - ``full_update_without_reset``
+     - The reset term of the bit is dropped
+     - ``regs``, ``sendall``
+   * - ``full_update_without_strobe``
+     - Strobe bit 0 is ignored
+     - ``regs``
+   * - ``full_update_without_bvalid``
+     - The bit loads while the write is held, before ``s_axi_bvalid``
+       rises
+     - ``regs``
+   * - ``full_update_reads_0``
+     - ``CTRL`` bit 2 reads 0
+     - ``regs``, ``sendall``
+   * - ``full_update_link_up_ungated``
+     - The tracker's ``link_up`` ignores the bit
+     - ``regs``, ``sendall``
+   * - ``full_update_in_status``
+     - ``STATUS`` bits 4 to 0 read 0 while the bit is set
+     - ``sendall``
+
+The simulator starts the flop unknown, so without its reset term every run
+fails there. Verilator starts it at 0, and only the link resets with the
+bit set show the fault.
+
+A bit that loads at the lclk edge that is a rising hclk edge (``hclk_phase``
+inverted) can't be seen. It changes half an hclk period later, at the
+rising edge after ``s_axi_bvalid`` rises, where the hclk flops of a
+zero-delay simulation take its new value, as with ``ring_ready`` below. A
+read accepted at that edge then returns the new value in both designs. The
+tracker sees the change one lclk cycle later, which its rules absorb,
+because a cause one cycle later arms the same frames. Only a one-slot
+frame taken in exactly that cycle would differ, and the bench can't place
+a slot to the cycle. All twelve runs pass with this change in both
+simulators, so it is not in the list.
 
 The fast pixel clock
 --------------------

@@ -91,4 +91,46 @@ keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.3 is a metal-only change of release 1.2: the base layers, the clock tree, the ports and the masks from V5 up, the supply grid on M8 and M9 among them, are reused"
 
-# faults planted in the FULL_UPDATE logic
+# FULL_UPDATE (CTRL bit 2) broken in the patched register unit
+
+[[fault]]
+name = "full_update_reset_1"
+build = '''sed -i "s/full_update <= l_rst_n & (full_load/full_update <= ~l_rst_n | (full_load/" build/eco13/src/rtl/dptx_regs.v && grep -qF "full_update <= ~l_rst_n | (full_load ? w_data[2] : full_update);" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+# Verilator starts the flop at 0, so only a link reset while the bit is set shows this one.
+[[fault]]
+name = "full_update_without_reset"
+build = '''sed -i "s/full_update <= l_rst_n & (full_load/full_update <= (full_load/" build/eco13/src/rtl/dptx_regs.v && grep -qF "full_update <= (full_load ? w_data[2] : full_update);" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "full_update_without_strobe"
+build = '''sed -i "s/full_load = hclk_phase & b_valid & (aw_word == ADDR_CTRL) & w_strb\[0\];/full_load = hclk_phase \& b_valid \& (aw_word == ADDR_CTRL);/" build/eco13/src/rtl/dptx_regs.v && grep -qF "full_load = hclk_phase & b_valid & (aw_word == ADDR_CTRL);" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+# loaded as soon as the address and data are held, one hclk cycle before BVALID rises
+[[fault]]
+name = "full_update_without_bvalid"
+build = '''sed -i "s/full_load = hclk_phase & b_valid & /full_load = hclk_phase \& /" build/eco13/src/rtl/dptx_regs.v && grep -qF "full_load = hclk_phase & (aw_word == ADDR_CTRL) & w_strb[0];" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "full_update_reads_0"
+build = '''sed -i "s/rd_value = {29'd0, full_update, 1'b0, link_en};/rd_value = {31'd0, link_en};/" build/eco13/src/rtl/dptx_regs.v && grep -qF "ADDR_CTRL:      rd_value = {31'd0, link_en};" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "full_update_link_up_ungated"
+build = '''sed -i "s/assign link_up        = link_up_q & ~full_update;/assign link_up        = link_up_q;/" build/eco13/src/rtl/dptx_regs.v && grep -qF "assign link_up        = link_up_q;" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+[[fault]]
+name = "full_update_in_status"
+build = '''sed -i "s/rd_value = {24'd0, lvl_line, lvl_run, lvl_armed, phy_status};/rd_value = {24'd0, lvl_line, lvl_run, lvl_armed, phy_status \& {5{~full_update}}};/" build/eco13/src/rtl/dptx_regs.v && grep -qF "rd_value = {24'd0, lvl_line, lvl_run, lvl_armed, phy_status & {5{~full_update}}};" build/eco13/src/rtl/dptx_regs.v'''
+fails = "bench"
+
+# Loading at the lclk edge that is a rising hclk edge (hclk_phase inverted) is
+# not listed. In a zero-delay simulation the hclk flops take the new value at
+# that edge, and the tracker absorbs a cause one lclk cycle late, so all twelve
+# runs pass with it in both simulators.
