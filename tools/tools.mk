@@ -68,6 +68,9 @@ EQ_DIR     ?= $(BUILD)/eqcheck
 EQ_RTL     ?= rtl
 EQ_SYNTH   ?= $(SYNTH_NETLIST)
 EQ_STAGES  ?= $(dir $(EQ_SYNTH))stages
+# cells of the netlist that take another name in the copy that is compared,
+# as 'old new' lines (a spare that an ECO made a register of the RTL)
+EQ_RENAME  ?=
 EQ_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ AO INVBUF OA SIMPLE, \
                $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
              $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64, \
@@ -81,6 +84,7 @@ eqcheck: $(EQ_NETLIST) $(EQ_SYNTH)
 	   --remove-port scan_out --findings $$dir/in/ref.found -o $$dir/in/ref.v $(sort $(wildcard $(EQ_RTL)/*.v)) \
 	   > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
 	 tclsh tools/drop_port.tcl longridge_dptx scan_out $(EQ_NETLIST) $$dir/in/net.v; \
+	 $(if $(EQ_RENAME),$(PYTHON) scripts/rename_cells.py $$dir/in/net.v $(EQ_RENAME);) \
 	 cp -r $(EQ_STAGES) $$dir/in/stages; \
 	 cp tools/eqcheck.yaml $$dir/job.yaml; \
 	 cd $$dir && $(EQ_CMD) job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
