@@ -411,6 +411,51 @@ gearbox's ``ring_ready`` input, as a placed flop would have, the
 it. The fault is therefore real, and only the zero-delay simulation hides
 it. It is listed in *Design review*.
 
+A timed run of the routed netlist does see it (``make test-ring-ready``).
+The mutant that sign-off draws inverts the register's output at both of its
+readers, the hold path of its own multiplexer and the gearbox's ``rd_run``
+set term. In release 1.2's routed netlist the flop has only QN, and an
+inverter makes ``ring_ready`` for exactly those two pins.
+``scripts/ring_ready_mutant.py`` moves the two pins to QN and changes
+nothing else. It stops without writing if the netlist has another shape,
+and it checks that two lines changed. Every cell keeps its name and type,
+so the layout's SDF fits as it is, and the test holds the mutant's
+annotation line to the routed netlist's (43,747 of 43,747 cells matched at
+both corners). The target then runs ``workload`` (seed 1) at SS maximum and
+FF minimum delays on both netlists, side by side, in about two and a half
+minutes.
+
+=========  ========  =======  =================================================
+Corner     Netlist   Verdict  First failure
+=========  ========  =======  =================================================
+SS max     routed    pass
+SS max     mutant    FAIL     22,946.0 ns: ``ERR`` shows a staging overrun or
+                              underrun
+FF min     routed    pass
+FF min     mutant    FAIL     22,945.9 ns: the same, the run's only failure
+=========  ========  =======  =================================================
+
+The test passes only when the routed netlist passes and every failure of
+the mutant's run is on ``ERR`` bit 1. The clock tree brings hclk to
+``rd_run``'s flop at the same time as lclk to ``ring_ready``'s (4 ps apart at
+SS), and the mutant's new value reaches the gearbox 127 ps (SS) and 55 ps
+(FF) after that edge, so the gearbox samples the value from before the edge,
+as silicon would. These arrival times come from a probe run once and not
+kept. The check fails as it should when the routed netlist is given as the
+mutant (the mutant survived) and with ``reset_lrst`` as the run, which stops
+on line errors first (caught but not for its reason). The check of the SDF
+annotation line was not seen failing.
+
+Its limits: the mutant is planted by hand, and its path to the readers is
+one inverter shorter than a layout of it would be (47 ps at SS, 19 ps at FF),
+with the moved pins keeping their old wire delays, both well inside the
+55 ps margin. A proof by the equivalence checker that the edited netlist
+equals the RTL with the mutant gave no answer in three tries (exit 2), so
+the argument that it is the mutant rests on the routed netlist's proof
+against the RTL and the structure that the script checks. Sign-off runs the
+bench without delays, so its mutant list still shows ``ring_ready inverted``
+as a survivor.
+
 A reset value of ones for the last ``STATUS`` value of bit 4's fall
 detect can't be seen either. A fall counts only while ``STATUS`` bit 7 is
 1, and that bit is 0 in the first hclk cycle after ``h_rst_n``, the only

@@ -12,8 +12,9 @@ the change of release 1.1, which adds ``ERR`` bit 4 (PHY lost) at the
 request of the SoC's firmware, which otherwise has to poll ``STATUS`` to
 learn that the PHY dropped its PLL lock or a lane. Rows 21 to 25 come from a
 review of the plan of release 1.2 (clock gating for power, a new
-implementation and spare cells). The bench runs are named as in the
-testbench.
+implementation and spare cells), and rows 26 to 29 from a review of the plan
+of release 1.3 (``CTRL`` bit 2, ``FULL_UPDATE``, made in metal alone on the
+spare cells of release 1.2). The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +196,10 @@ testbench.
        the block's behaviour is not specified. An assertion on
        ``ring_ready`` itself would catch it, but the bench stays at the
        ports, as sign-off's bench rules ask.
-     - Not covered by the bench. A simulation shows it as ``ERR`` bit 1 only
-       when ``ring_ready`` reaches the gearbox late, as from a placed flop
-       (testbench, What the bench can't see).
+     - Not covered by the bench. ``make test-ring-ready`` plants the mutant
+       in the routed netlist and runs ``workload`` with the layout's SDF: it
+       fails on ``ERR`` bit 1 at SS and FF and passes without the mutant
+       (testbench, What the bench can't see; row 29).
    * - 18
      - Two slots that close within one lclk cycle reach the link side of
        the handshake at the same edge, and a fault in the slot order then
@@ -287,6 +289,54 @@ testbench.
        the layout, and ``make signoff`` runs them as parts beside the sign-off
        command under ``make -j``.
      - The release run of 1.2 from a clean checkout (``runs/release.rst``).
+   * - 26
+     - The plan patched the new bench checks into ``build/src/tb``, the copy
+       that ``design.json``, release 1.2's sign-off configuration, CI's bench
+       step and the timed simulation read. Release 1.2's configuration would
+       then run the new checks on ``rtl/``, which has no bit 2, and fail, and
+       the copy would follow whichever build ran last.
+     - serious
+     - Release 1.3 has its own design description (``eco/design.json``) and
+       its own patched copies of the RTL and the bench, side by side under
+       ``build/eco13/src``. ``design.json`` and ``build/src/tb`` stay release
+       1.2's.
+     - From one checkout, ``--only design,bench`` of release 1.2's
+       configuration passes on ``rtl/``, and release 1.3's runs the new checks
+       (``runs/eco13.rst``).
+   * - 27
+     - The plan loaded the new lclk flop at lclk edges that are rising hclk
+       edges, while the read data register on hclk reads it. In zero-delay
+       simulation hclk comes from the divider flop, so a read accepted at the
+       write's edge would return the new bit 2 in the bench and the gate
+       simulation and the old one in silicon.
+     - serious
+     - The flop changes only at an lclk edge that is a falling hclk edge, and
+       is loaded while the write response is pending, when the write's
+       address, data and strobe are held (specification, Register interface
+       to the lclk units).
+     - ``regs``: a read of ``CTRL`` at each edge from one before to two after
+       the edge where ``s_axi_bvalid`` rises, in the RTL bench, sign-off's
+       gate simulation and the timed simulation of the ECO netlist.
+   * - 28
+     - The spare flop nearest the register unit (island c5_r4) is the only
+       flop in the north-east corner. Using it leaves that corner about 34 um
+       from any spare flop, past the 30 um that ``make check-spares`` holds.
+     - serious
+     - Spares are chosen for reach as well as distance: the flop of c5_r3,
+       which stands beside that of c5_r2, and no kind's last cell in a corner.
+       ``make check-spares13`` lists the used spares and judges those left.
+     - ``make check-spares13`` on the ECO layout inside the release run (worst
+       reach 28.0 um), and its bad case ``make test-check-spares13``.
+   * - 29
+     - A timed simulation of a netlist synthesized from the mutated RTL
+       can't catch ``ring_ready inverted``: it has no tree and no
+       parasitics, and without a tree hclk reaches every sink after lclk,
+       which is the very race that hides the mutant.
+     - serious
+     - The test plants the mutant as an edit of the routed netlist around
+       ``ring_ready``'s flop and reuses that layout's SDF.
+     - ``make test-ring-ready``: the mutant fails and the design passes, at SS
+       and FF (testbench, What the bench can't see).
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261
