@@ -142,10 +142,10 @@ $(SIGNOFF12_PARTS): signoff12-part-%: gds views bench-src
 # synthesis of the patched RTL and the patched bench.
 SIGNOFF13_CONFIG    = signoff/longridge_dptx_13.toml
 SIGNOFF13_CHECKS    = check-release12 eqcheck13-synth eqcheck13-routed own-checks13 check-lef13 views-timing13 \
-                      gls13 check-spares13
+                      gls13 check-spares13 check-floorplan13 test-ring-ready13
 SIGNOFF13_PARTS_DIR = $(BUILD)/eco13/signoff_parts
 SIGNOFF13_PARTS     = $(addprefix signoff13-part-,$(SIGNOFF13_CHECKS))
-SIGNOFF13_INPUTS    = $(ECO13_PNR_DIR)/eco13.gds synth13 eco13-src
+SIGNOFF13_INPUTS    = $(ECO13_PNR_DIR)/eco13.gds synth13 eco13-src views13
 
 .PHONY: signoff13-command $(SIGNOFF13_PARTS)
 
@@ -157,6 +157,9 @@ signoff13-command: $(SIGNOFF13_INPUTS)
 
 $(SIGNOFF13_PARTS): signoff13-part-%: $(SIGNOFF13_INPUTS)
 	$(call signoff_part,$(SIGNOFF13_PARTS_DIR),$*)
+
+# The mutant's timed runs share the timed simulation's folder.
+signoff13-part-test-ring-ready13: signoff13-part-gls13
 
 # equivalence of the RTL with the synthesized and with the routed netlist
 eqcheck-synth: $(SYNTH_NETLIST)

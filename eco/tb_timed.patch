@@ -29,16 +29,18 @@
          pulse_error("phy_hclk rises away from an lclk rising edge");
        if (phy_fall > 0 && $realtime - phy_fall < 0.99 * lclk_period)
          pulse_error($sformatf("phy_hclk low for %0.3f ns", $realtime - phy_fall));
-@@ -498,6 +498,8 @@
+@@ -510,6 +510,10 @@
    int px_run_left = 0;
    bit px_checks = 0;
    int lrst_low_px = 0;
 +  // the constraints give the reset paths 0.8 ns to reach the outputs
 +  wire #0.8 pxrst_settled_n = pxrst_n;
++  // lrst_n may reach the first flop of px_lrst_n's synchronizer just after a pxclk edge
++  wire #0.8 lrst_settled_n = lrst_n;
    bit px_measure = 0;
    int unsigned px_low_cycles = 0;
    int unsigned px_measured_cycles = 0;
-@@ -571,7 +573,7 @@
+@@ -583,14 +587,14 @@
  
    always @(posedge pxclk) begin
      if (px_checks) begin
@@ -47,7 +49,15 @@
          fail($sformatf("px_ready is %b while pxrst_n is low", px_ready));
        else if (lrst_low_px >= 2 && px_ready !== 1'b0)
          fail($sformatf("px_ready is %b while lrst_n is low", px_ready));
-@@ -1410,9 +1412,11 @@
+       else if (px_ready !== 1'b0 && px_ready !== 1'b1)
+         fail("px_ready is unknown");
+     end
+-    lrst_low_px = lrst_n ? 0 : lrst_low_px + 1;
++    lrst_low_px = lrst_settled_n ? 0 : lrst_low_px + 1;
+     if (px_measure && px_valid) begin
+       px_measured_cycles++;
+       if (px_ready !== 1'b1)
+@@ -1428,9 +1432,11 @@
      drop_counts = link_enable_time != NEVER;
      if (cause_pxrst < 0)
        cause_pxrst = cause_open(0);
@@ -61,7 +71,7 @@
    endtask
  
    task automatic pxrst_release();
-@@ -1439,10 +1443,10 @@
+@@ -1457,10 +1463,10 @@
    task automatic frst_pulse(input real width);
      fclk_apart();
      frst_n = 0;

@@ -4,8 +4,14 @@
 VIEW_THREADS := 4
 VIEW_CORNERS := SS TT FF
 
-VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(PNR_DIR)/eco.odb
-VIEWS_DIR    = $(PNR_DIR)/views
+# Another release's views come from a sub-make that sets these. The views
+# session reads eco.odb in the folder of its stamp and logs.
+VIEWS_RUN_DIR ?= $(PNR_DIR)
+VIEWS_DIR     ?= $(PNR_DIR)/views
+VIEWS_DEF     ?= $(LAYOUT_DEF)
+VIEWS_GDS     ?= $(PNR_DIR)/final.gds
+
+VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(VIEWS_RUN_DIR)/eco.odb
 VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/longridge_dptx_$(corner).lib)
 VIEW_SPEFS   = $(VIEW_MODELS:.lib=.spef)
 VIEW_LAYOUT  = $(VIEWS_DIR)/longridge_dptx.lef $(VIEWS_DIR)/longridge_dptx.v \
@@ -16,32 +22,32 @@ VIEW_FILES   = $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_LAYOUT) $(VIEWS_DIR)/longridg
 .PHONY: views views-timing test-views-timing check-lef test-check-lef pin-order
 views: $(VIEW_FILES)
 
-$(PNR_DIR)/views.hash $(VIEW_FILES): private THREADS = $(VIEW_THREADS)
+$(VIEWS_RUN_DIR)/views.hash $(VIEW_FILES): private THREADS = $(VIEW_THREADS)
 
-$(PNR_DIR)/views.hash: pnr-force $(PNR_DIR)/eco.odb
+$(VIEWS_RUN_DIR)/views.hash: pnr-force $(VIEWS_RUN_DIR)/eco.odb
 	$(call pnr_stamp,$@,$(VIEWS_INPUTS))
 
 # The timing models take the constraints and the port budgets without the
 # input drivers, which the model would count into every arc; each corner has
 # a session of its own.
-$(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/longridge_dptx_%.spef: $(PNR_DIR)/views.hash
+$(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/longridge_dptx_%.spef: $(VIEWS_RUN_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/longridge_dptx_$*.lib $(VIEWS_DIR)/longridge_dptx_$*.spef
 	@grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEWS_DIR)/model_$*.sdc
 	@grep -v '^set_driving_cell' scripts/model_ports.sdc > $(VIEWS_DIR)/model_ports_$*.sdc
-	@echo "views: $(PNR_DIR)/views_$*.log"
+	@echo "views: $(VIEWS_RUN_DIR)/views_$*.log"
 	@$(PNR_ENV) CORNER=$* SDC=$(VIEWS_DIR)/model_$*.sdc SIGNOFF_SDC=$(PNR_SDC) PORT_SDC=$(VIEWS_DIR)/model_ports_$*.sdc VIEW=model \
-	  VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
-	  || { tail -40 $(PNR_DIR)/views_$*.log; exit 1; }
+	  VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(VIEWS_RUN_DIR) $(PNR_RUN) flow/views.tcl > $(VIEWS_RUN_DIR)/views_$*.log 2>&1 \
+	  || { tail -40 $(VIEWS_RUN_DIR)/views_$*.log; exit 1; }
 
-$(VIEW_LAYOUT) &: $(PNR_DIR)/views.hash
+$(VIEW_LAYOUT) &: $(VIEWS_RUN_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEW_LAYOUT)
-	@echo "views: $(PNR_DIR)/views.log"
-	@$(PNR_ENV) VIEW=layout VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views.log 2>&1 \
-	  || { tail -40 $(PNR_DIR)/views.log; exit 1; }
+	@echo "views: $(VIEWS_RUN_DIR)/views.log"
+	@$(PNR_ENV) VIEW=layout VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(VIEWS_RUN_DIR) $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS_RUN_DIR)/views.log 2>&1 || { tail -40 $(VIEWS_RUN_DIR)/views.log; exit 1; }
 
-$(VIEWS_DIR)/longridge_dptx.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/longridge_dptx.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -53,18 +59,18 @@ $(VIEWS_DIR)/longridge_dptx_model.sdc: scripts/model_ports.sdc
 # edge pin order from the final DEF, named by the commit of its layout
 VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-$(VIEWS_DIR)/pin_order.rst: scripts/pin_order.py $(PNR_DIR)/eco.odb
+$(VIEWS_DIR)/pin_order.rst: scripts/pin_order.py $(VIEWS_RUN_DIR)/eco.odb
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/pin_order.py --def $(LAYOUT_DEF) --commit $(VIEWS_COMMIT) --out $@
+	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --commit $(VIEWS_COMMIT) --out $@
 
 # The committed table; the LEF check holds it against the DEF.
 pin-order: $(VIEWS_DIR)/pin_order.rst
 	cp $< doc/pin_order.rst
 
 # hold buffers by domain, from the final layout
-$(VIEWS_DIR)/hold_buffers.rpt: scripts/hold_buffers.tcl $(PNR_DIR)/eco.odb
+$(VIEWS_DIR)/hold_buffers.rpt: scripts/hold_buffers.tcl $(VIEWS_RUN_DIR)/eco.odb
 	@mkdir -p $(VIEWS_DIR)
-	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DEF=$(LAYOUT_DEF) REPORT=$@.new \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS DEF=$(VIEWS_DEF) REPORT=$@.new \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl \
 	  > $(VIEWS_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	 if [ -f $@.new ]; then cat $@.new; else tail -n 5 $(VIEWS_DIR)/hold_buffers.log; fi; \
@@ -127,7 +133,7 @@ test-views-timing: $(VIEWS_DIR)/longridge_dptx_SS.lib $(VIEWS_DIR)/flat_timing_S
 	@grep 'no passing report of SS' $(TEST_VIEWS)/corner.log
 
 # the abstract against the final DEF, and the committed pin order against both
-CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(LAYOUT_DEF) --table doc/pin_order.rst
+CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table doc/pin_order.rst
 
 check-lef: $(VIEWS_DIR)/longridge_dptx.lef
 	$(CHECK_LEF) --lef $<

@@ -49,9 +49,12 @@ eqcheck13-synth: synth13
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO13_SYNTH_NETLIST) EQ_SYNTH=$(ECO13_SYNTH_NETLIST) \
 	  EQ_RTL=$(ECO13_RTL) EQ_DIR=$(ECO13_DIR)/eqcheck_synth
 
+# The spare flop that holds FULL_UPDATE is compared under the synthesized
+# register's name (eco/names13.txt): under its own it pairs with nothing,
+# and the check finds no relation between the registers.
 eqcheck13-routed: synth13 $(ECO13_PNR_DIR)/eco13.odb
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ECO13_PNR_DIR)/eco13.v EQ_SYNTH=$(ECO13_SYNTH_NETLIST) \
-	  EQ_RTL=$(ECO13_RTL) EQ_DIR=$(ECO13_DIR)/eqcheck_routed
+	  EQ_RTL=$(ECO13_RTL) EQ_DIR=$(ECO13_DIR)/eqcheck_routed EQ_RENAME=eco/names13.txt
 
 # Release 1.2's own checks on the ECO's layout, netlist and scan chains,
 # with the four-state reset run on the patched RTL. The floorplan is
@@ -90,10 +93,69 @@ test-check-release12: $(PNR_DIR)/eco.odb
 	@cat $(RELEASE12_CASES)/missing.txt
 	@grep -q "^MISS $(RELEASE12_CASES)/missing.def: no such file" $(RELEASE12_CASES)/missing.txt
 
-# Parts of release 1.3's sign-off that have no recipe yet. Each fails, so
-# that the sign-off can't pass without them.
-ECO13_UNWRITTEN = check-lef13 views-timing13 gls13
+# hand-off views of the ECO's layout, by release 1.2's recipe
+ECO13_VIEWS_DIR = $(ECO13_PNR_DIR)/views
+ECO13_VIEWS_RUN = $(ECO13_DIR)/views_run
+ECO13_VIEWS     = VIEWS_RUN_DIR=$(ECO13_VIEWS_RUN) VIEWS_DIR=$(ECO13_VIEWS_DIR) \
+                  VIEWS_DEF=$(ECO13_PNR_DIR)/eco13.def VIEWS_GDS=$(ECO13_PNR_DIR)/eco13.gds
 
-.PHONY: $(ECO13_UNWRITTEN)
-$(ECO13_UNWRITTEN):
-	@echo "$@: release 1.3 has no recipe for this check yet"; exit 1
+.PHONY: views13 check-lef13 test-check-lef13 views-timing13 gls13 test-ring-ready13
+
+views13: $(ECO13_VIEWS_RUN)/eco.odb
+	@$(MAKE) --no-print-directory views $(ECO13_VIEWS)
+
+# The views session reads the layout as eco.odb in the folder of its logs.
+$(ECO13_VIEWS_RUN)/eco.odb: $(ECO13_PNR_DIR)/eco13.odb
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $<) $@
+
+# The abstract against the ECO's DEF and the committed pin order, and its
+# pins against release 1.2's abstract, which the ECO must keep
+RELEASE12_LEF  = $(PNR_DIR)/views/longridge_dptx.lef
+CHECK_LEF_PINS = $(PYTHON) scripts/check_lef_pins.py --reference $(RELEASE12_LEF)
+
+check-lef13: views13 $(RELEASE12_LEF)
+	@status=0; \
+	 $(MAKE) --no-print-directory check-lef $(ECO13_VIEWS) || status=1; \
+	 $(CHECK_LEF_PINS) --lef $(ECO13_VIEWS_DIR)/longridge_dptx.lef || status=1; \
+	 exit $$status
+
+# The pin comparison must fail on a copy of the abstract with one pin moved
+# along its edge, and for that reason.
+LEF13_CASES = $(ECO13_DIR)/cases
+
+test-check-lef13: views13 $(RELEASE12_LEF)
+	@mkdir -p $(LEF13_CASES)
+	@awk '/^  PIN fab_out_data\[7\]$$/ { moved = 1 } moved && /^ *RECT / { $$3 += 0.128; $$5 += 0.128; moved = 0 } { print }' \
+	  $(ECO13_VIEWS_DIR)/longridge_dptx.lef > $(LEF13_CASES)/moved_pin.lef
+	@if cmp -s $(ECO13_VIEWS_DIR)/longridge_dptx.lef $(LEF13_CASES)/moved_pin.lef; then \
+	  echo "test-check-lef13: no pin moved"; exit 1; fi
+	@if $(CHECK_LEF_PINS) --lef $(LEF13_CASES)/moved_pin.lef > $(LEF13_CASES)/moved_pin.txt 2>&1; then \
+	  echo "check_lef_pins passed an abstract with a moved pin"; exit 1; fi
+	@cat $(LEF13_CASES)/moved_pin.txt
+	@grep -q "^MISS pin fab_out_data\[7\]: shapes differ" $(LEF13_CASES)/moved_pin.txt
+	@[ "$$(grep -c '^MISS pin ' $(LEF13_CASES)/moved_pin.txt)" -eq 1 ] \
+	  || { echo "test-check-lef13: more than the moved pin differs"; exit 1; }
+
+# the timing models against the routed block at each corner
+views-timing13: views13
+	@$(MAKE) --no-print-directory views-timing $(ECO13_VIEWS)
+
+# Timed runs of the ECO's netlist on the patched bench. Besides release
+# 1.2's runs, sendall takes the bench's new FULL_UPDATE frames, and regs
+# its new CTRL accesses. The used spare flop hangs on the ungated lclk tree,
+# so the glitch monitor, which watches clock gate outputs and SRAM clock
+# pins, needs no pin of its own.
+ECO13_GLS_RUNS = regs:11 reset_lrst:2 workload:1 linkloss:8 sendall:7
+ECO13_GLS = GLS_DIR=$(ECO13_DIR)/gls GLS_NETLIST=$(ECO13_PNR_DIR)/eco13.v GLS_CHAINS=$(ECO13_PNR_DIR)/chains.txt \
+  GLS_SPEF_SS=$(ECO13_VIEWS_DIR)/longridge_dptx_SS.spef GLS_SPEF_FF=$(ECO13_VIEWS_DIR)/longridge_dptx_FF.spef \
+  GLS_BENCH_FILES="$(addprefix $(ECO13_TB)/,$(notdir $(BENCH_SRC_FILES)))" GLS_DESIGN=eco/design.json \
+  GLS_RUNS="$(ECO13_GLS_RUNS)"
+
+gls13: eco13-src views13
+	@$(MAKE) --no-print-directory gls $(ECO13_GLS)
+
+# The mutant ring_ready inverted planted in the ECO's routed netlist, timed
+# with its SDF. It shares the timed runs' folder, so it runs after them.
+test-ring-ready13: eco13-src views13
+	@$(MAKE) --no-print-directory test-ring-ready $(ECO13_GLS) RING_DIR=$(ECO13_DIR)/ring_ready

@@ -14,6 +14,8 @@ GLS_PATCH     ?= eco/tb_timed.patch
 GLS_ALLOWED   ?= tests/cases/gls_allowed.txt
 GLS_CORNERS   ?= SS FF
 GLS_RUNS      ?= regs:11 reset_lrst:2 workload:1 linkloss:8
+# the design description that gives each run its other plusargs
+GLS_DESIGN    ?= design.json
 GLS_SCAN_RUNS ?= scan_shift:1
 # seconds before a run is stopped and fails
 GLS_TIMEOUT   ?= 3600
@@ -112,7 +114,7 @@ endef
 # A run of the bench takes its other plusargs from the design description,
 # as in the RTL runs: $(call gls_bench,corner,test:seed,SDF,folder)
 define gls_bench
-extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(2)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" design.json); \
+extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(2)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" $(GLS_DESIGN)); \
  $(call gls_run,$(1),$(call gls_test,$(2)),$(call gls_seed,$(2)),$(3),$(4),$(GLS_DIR)/files.f,longridge_dptx_tb,\
    +test=$(call gls_test,$(2)) +seed=$(call gls_seed,$(2)) $$extra +period_ns=0.8,BENCH PASS)
 endef
