@@ -44,12 +44,16 @@ $(RING_DIR)/mutant/%/check.status: $(RING_DIR)/mutant/files.f $(GLS_DIR)/longrid
 
 RING_STATUS = $(foreach corner,$(RING_CORNERS),$(RING_DIR)/routed/$(corner)/check.status $(RING_DIR)/mutant/$(corner)/check.status)
 
+# One thread for each run. The setting is private, since a THREADS that
+# reached the layout's stamps would build the layout again.
+$(RING_STATUS): private THREADS = 1
+
 # The simulator gains little from more threads on this netlist, so the runs
 # go side by side with one thread each. The mutant run must fail on the
 # bench's staging error alone, with the SDF annotated exactly as on the
 # routed netlist.
 test-ring-ready:
-	@$(MAKE) --no-print-directory -j $(THREADS) THREADS=1 $(RING_STATUS)
+	@$(MAKE) --no-print-directory -j $(THREADS) $(RING_STATUS)
 	@failed=0; \
 	 for corner in $(RING_CORNERS); do \
 	   routed=$(RING_DIR)/routed/$$corner; mutant=$(RING_DIR)/mutant/$$corner; \
