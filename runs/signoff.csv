@@ -33,3 +33,20 @@ longridge_dptx-eco,setup_slack_ns,0.059723
 longridge_dptx-eco,synth_cells,46986
 longridge_dptx-eco,timed_endpoints,56036
 longridge_dptx-eco,wire_length_um,548956
+longridge_dptx_13,bench_lane_bits_per_lclk,16
+longridge_dptx_13,bench_px_ready_low_cycles,0
+longridge_dptx_13,bench_workload_from_ns,5299
+longridge_dptx_13,bench_workload_to_ns,22454.6
+longridge_dptx_13,cell_area_um2,7945.37
+longridge_dptx_13,core_area_um2,25811.8
+longridge_dptx_13,die_area_um2,26516.3
+longridge_dptx_13,excepted_endpoints,147
+longridge_dptx_13,exceptions,16
+longridge_dptx_13,hold_slack_ns,0.009393
+longridge_dptx_13,max_delays_ns,3.4
+longridge_dptx_13,period_ns,0.8
+longridge_dptx_13,power_mw,57.9811
+longridge_dptx_13,setup_slack_ns,0.051148
+longridge_dptx_13,synth_cells,35006
+longridge_dptx_13,timed_endpoints,56840
+longridge_dptx_13,wire_length_um,501021
