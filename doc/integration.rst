@@ -24,14 +24,20 @@ cells in 30 islands (``doc/spares.txt``) for a later change in metal alone.
 Release 1.3 is that change. It adds ``CTRL`` bit 2, ``FULL_UPDATE``
 (*longridge-dptx interface*, Registers), in metal alone on the spare cells of
 release 1.2. It adds no port, and the die and the base layers are those of
-release 1.2.
+release 1.2. Its abstract's pins equal release 1.2's, its clock tree and
+clock wires are unchanged, and run signoff-9 measured the same setup and
+hold slack, power and IR drop on it as run signoff-8 on release 1.2, so the
+figures below hold for it too. ``make views13`` builds its views into
+``build/eco13/pnr/views``, and its timing models pass the same comparison
+with the routed block (none optimistic by more than 1 ps). A top that was
+built on release 1.2's views takes release 1.3's GDS, netlist and SPEF.
 
 Release 1.2 was signed off by run signoff-8, which built the layout of commit
 aa70a8a from an empty build folder and passed every check of the sign-off
 command that applies to the block. The figures below come from that run,
 from the project's own checks that followed it, or from the views of the
-same layout, unless they name another run or release. None of them was
-measured on the layout of release 1.3. Some sections also give figures of
+same layout, unless they name another run or release. Of them, only the
+sign-off figures were measured again on release 1.3's layout. Some sections also give figures of
 release 1.0's layout, from run signoff-2 (commit 5bb2c05) or from the views
 of release 1.0, which were not measured again on release 1.2. Each such
 figure is marked as release 1.0's where it is given, and it shows the size

@@ -284,3 +284,94 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - eco13-1
+     - 72ff7cd (first form)
+     - release 1.3's change in metal on release 1.2's routed layout, read bit
+       ORed at the read data flop through its hold buffer, all layers open
+     - -32.1 (changed paths, ``r_data[2]``)
+     - not recorded
+     - +24.5 (changed paths, FF)
+     - n/a
+     - 0 router
+     - 7,945
+     - eco13.rst
+   * - eco13-2
+     - 72ff7cd (first form)
+     - the same with the detailed router held to M2 to M5: stopped after
+       18 min with 8,159 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,159 router
+     - 7,945
+     - eco13.rst
+   * - eco13-3
+     - 72ff7cd (first form)
+     - global routes held to M2 to M5, router free; CTRL decode from the
+       OR4 55 um away
+     - +32.5 (changed paths, ``r_data[2]``)
+     - not recorded
+     - +24.6 (changed paths, FF)
+     - n/a
+     - 0 router
+     - 7,945
+     - eco13.rst
+   * - eco13-4
+     - 72ff7cd
+     - kept: decode from the read multiplexer's own terms; 15 spares, 35 nets,
+       M1 to M5 and V1 to V4 changed
+     - +137.9 (changed paths, ``r_data[2]``)
+     - not recorded
+     - +25.5 (changed paths, FF)
+     - n/a
+     - 0 router, 0 V1 corner pairs
+     - 7,945
+     - eco13.rst
+   * - so13-try
+     - 72ff7cd
+     - ``--only frozen,routing,electrical,slack,clocks`` on eco13-4's layout:
+       all five pass
+     - +51.1
+     - 0
+     - +9.4 (FF)
+     - n/a
+     - 0 router
+     - 7,945
+     - eco13.rst
+   * - gls13-a
+     - fd3a348 (before the timed bench's lrst_n bound)
+     - timed simulation of the ECO netlist, 12 runs: 11 pass, ``regs`` at SS
+       fails on the timed bench's lrst_n count (2 pxclk edges from the port
+       where the design's budget is 3)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco13.rst
+   * - signoff-9
+     - 4da53fa
+     - ``signoff run`` of release 1.3's configuration with ``--record`` on
+       the changed layout: SIGNOFF PASS, 30 checks, frozen against release
+       1.2, 7 of 7 faults caught; wrote ``runs/signoff.csv``
+     - +51.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,945
+     - eco13.rst
+   * - gls13-b
+     - fd3a348
+     - timed simulation of the ECO netlist with the timed bench's lrst_n
+       bound: 12 of 12 runs pass, 30 min; then the ring_ready mutant caught
+       at SS and FF on the same SDF
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco13.rst
