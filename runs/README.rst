@@ -375,3 +375,27 @@ area without the SRAMs.
      -
      -
      - eco13.rst
+   * - ci-1.3
+     - f0070b3
+     - ``make ci`` alone on a clean clone: 8 of 8 steps pass, 17 min 8 s
+       (bench step 12 min 24 s on 14 cores)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - release 1.3 (release-1.3)
+     - a5f9f4b
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release``: release
+       1.2 rebuilt to its recorded DEF, the change made (signoff-9's DEF),
+       SIGNOFF PASS with the release bars (31 checks) and all eleven parts
+       passing, 60 min
+     - +51.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean, 0 V1 corner pairs
+     - 7,945
+     - release.rst

@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``CTRL`` bit 2, ``FULL_UPDATE``, in metal alone on the spare
+cells of release 1.2 (``runs/eco13.rst``). Its figures were recorded by run
+signoff-9: ``signoff run signoff/longridge_dptx_13.toml --record`` on six
+threads, on the changed layout as commit 4da53fa builds it, took 75
+minutes beside the timed simulation and other runs, and gave:
+
+::
+
+   PASS  frozen       14 of 14 items passed, 176 s
+   PASS  slack        48 of 48 items passed, 346 s
+   PASS  equiv        6 of 6 items passed, 1501 s
+   PASS  power        5 of 5 items passed, 1628 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 1906 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=35006 die_area_um2=26516 core_area_um2=25812
+     cell_area_um2=7945.4 wire_length_um=5.0102e+05 power_mw=57.981 period_ns=0.8
+     setup_slack_ns=0.051148 hold_slack_ns=0.009393 timed_endpoints=56840 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx_13: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+From the same checkout, ``signoff run signoff/longridge_dptx.toml --only
+design,bench`` (release 1.2's configuration, ``design.json`` and
+``build/src/tb``) passed on ``rtl/``: 14 of 14 design items and 18 of 18
+bench items (design review, row 26). Release 1.3's bench fails its ``regs``
+and ``sendall`` runs on ``rtl/``, which has no bit 2, and passes all twelve
+with the patched RTL.
+
+The release run, release-1.3, is ``make -j 8 signoff SIGNOFF_ARGS=--release
+THREADS=6`` in a clean clone of commit a5f9f4b with an empty build folder
+and an empty HOME. It synthesized release 1.2's RTL and laid it out (its DEF
+hashed as recorded, 06f4f5f7...), made the change in metal (eco13.def hashed
+as run signoff-9's, aa54d6c1...), wrote release 1.3's GDS and views,
+synthesized the patched RTL, and ran the ``signoff`` command on release 1.3's
+configuration with its release bars beside every own check of the same
+layout, in 60 minutes in all. The closing lines of that make run:
+
+::
+
+   PASS  frozen       14 of 14 items passed, 180 s
+   PASS  slack        48 of 48 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 1727 s
+   PASS  drc          3 of 3 items passed, 2129 s
+   PASS  gatesim      24 of 24 items passed, 2352 s
+   PASS  mutants      2 of 2 items passed, 2356 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 975 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_lane_bits_per_lclk=16 bench_px_ready_low_cycles=0 bench_workload_from_ns=5299
+     bench_workload_to_ns=22455 synth_cells=35006 die_area_um2=26516 core_area_um2=25812
+     cell_area_um2=7945.4 wire_length_um=5.0102e+05 power_mw=57.981 period_ns=0.8
+     setup_slack_ns=0.051148 hold_slack_ns=0.009393 timed_endpoints=56840 exceptions=16
+     excepted_endpoints=147 max_delays_ns=3.4
+   SIGNOFF PASS longridge_dptx_13: 31 passed; not applicable: antenna, rebuilt, levels
+   command: 0
+   check-release12: 0
+   eqcheck13-synth: 0
+   eqcheck13-routed: 0
+   own-checks13: 0
+   check-lef13: 0
+   views-timing13: 0
+   gls13: 0
+   check-spares13: 0
+   check-floorplan13: 0
+   test-ring-ready13: 0
+   every part passed
+
+``report.json`` of the run holds ``"release": true``. The parts' logs give:
+release 1.2's DEF equal to its record; both netlists EQUIVALENT to the
+patched RTL (the routed one with the spare under the register's name);
+the own checks passed (V1 corners 0 pairs, hold buffers 2.96%); the
+abstract's check with 0 misses and its 1,499 pins equal to release 1.2's;
+2,900 model checks of 1,490 ports at each corner, none optimistic by more
+than 1 ps; twelve timed runs passing (``regs`` 433 s at SS, the longest);
+the spare check with 15 used and 465 left (1.05%); the floorplan check with
+chain 8 at 908 flops and 0 misses; and the ``ring_ready`` mutant caught at
+SS and FF on ``ERR`` bit 1 with the design passing.
+
+In this run the top make and the views' sub-make both merged release 1.3's
+GDS at once. The file that stayed equals in size a merge made separately from
+the same DEF and differs from it only in date stamps, and sign-off's DRC
+and LVS passed on it.
+
+``make ci`` (through ``.ci/run``) ran alone on a clean clone of commit
+f0070b3, whose CI steps are those of the release commit, with an empty
+HOME. It passed all eight steps in 17 minutes 8 seconds, under the target
+of about 20. Its bench step, now on 14 of the 15 cores, took 12 min 24 s
+against 20 minutes on four threads for release 1.2:
+
+::
+
+   PASS model-ref (1 s)
+   PASS bench (744 s)
+   PASS synth (13 s)
+   PASS place (24 s)
+   PASS eqcheck (10 s)
+   PASS early (200 s)
+   PASS floorplan (11 s)
+   PASS synth13 (25 s)
+   ci: 8 passed, 0 failed
+
 Release 1.2
 -----------
 
