@@ -5,9 +5,12 @@ longridge-dptx has six interfaces: the pixel stream from the display engine,
 the AXI4-Lite register port, the PHY data and status ports, the link clock and
 reset, the fabric pass-through and the test port. Every port is a scalar or a
 packed vector, active high unless its name ends in ``_n``. This document
-gives what is seen at the ports and registers. The line format on
-``phy_tx_data``, the reset minimum lengths and the timing budgets are in
-*longridge-dptx specification*.
+gives what is seen at the ports and registers, and it holds for both parts of
+the block, the base part ``longridge_dptx`` and the derivative
+``longridge_dptx_uhd``. They have the same ports and registers and differ
+only in the ``ID`` value and in how many segments a frame can have before it
+is oversize. The line format on ``phy_tx_data``, the reset minimum lengths
+and the timing budgets are in *longridge-dptx specification*.
 
 Ports
 -----
@@ -293,7 +296,17 @@ is taken.
 Each 128 beats make a segment. A beat with ``px_sof`` always starts a new
 segment, and a beat with ``px_eof`` ends one, so a frame whose length is not a
 multiple of 128 beats ends on a short segment and the next frame starts
-cleanly. A 2560x1600 frame is 1,024,000 beats, exactly 8,000 segments.
+cleanly. A 2560x1600 frame is 1,024,000 beats, exactly 8,000 segments, and
+a 3840x2160 frame is 2,073,600 beats, exactly 16,200 segments.
+
+The block keeps a signature for each segment index below its store size,
+8,192 in the base part and 16,384 in the derivative. The base part therefore
+covers frames up to 2560x1600 and the derivative frames up to 3840x2160. In
+a longer frame every segment from the store size on is sent, with the
+oversize flag in its SU header, and the frame sets ``ERR`` bit 2 and makes
+the next frame a send-all frame. A 3840x2160 panel on the base part thus
+gets a send-all frame every time, and a 4096x2160 frame (17,280 segments) is
+oversize on both parts.
 
 ``px_ready`` is low while both segment slots are with the link side, and for
 one cycle after a ``px_sof`` beat that closes a partly filled slot. A
@@ -356,8 +369,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x44505458
-     - ASCII "DPTX"
+     - 0x44505458 or 0x44505455
+     - ASCII "DPTX" in the base part, "DPTU" in the derivative
    * - 0x004
      - ``CTRL``
      - RW
@@ -376,9 +389,10 @@ Registers
      - W1C
      - 0x00000000
      - sticky errors: bit 0 FIFO underflow (an idle group was sent), bit 1
-       staging overrun or underrun, bit 2 oversize frame, bit 3 slot dropped
-       outside a frame, bit 4 PHY lost (a PHY status bit fell while the line
-       ran)
+       staging overrun or underrun, bit 2 oversize frame (segment index
+       8,192 or more in the base part, 16,384 or more in the derivative),
+       bit 3 slot dropped outside a frame, bit 4 PHY lost (a PHY status bit
+       fell while the line ran)
    * - 0x010
      - ``IRQ_EN``
      - RW
@@ -416,7 +430,8 @@ Registers
      - 32 bits for software
 
 Bits not listed read 0 and ignore writes. The reset values hold after
-``lrst_n``, and no other reset touches the registers.
+``lrst_n``, and no other reset touches the registers. Software reads ``ID``
+to tell the two parts, and with them the store sizes, apart.
 
 ``STATUS`` bits 0 to 4 show the PHY inputs registered on hclk. Send-all is
 armed after reset, and it stays armed while the line is held, while a PHY
@@ -639,7 +654,7 @@ Requests that meet
      - Send-all stays armed while either one lasts, and clears at the end of
        the first frame that runs whole after both have gone
    * - Two segments that share a signature row (successive s with equal
-       ``s[12:3]``)
+       ``s[12:3]`` in the base part, ``s[13:4]`` in the derivative)
      - Each is compared with its own signature from the last frame, and both
        new signatures are kept
    * - ``px_sof`` in the middle of a slot
@@ -657,7 +672,7 @@ Requests that meet
      - The frame is sent whole, send-all stays armed, and the next frame is
        a send-all frame
    * - An oversize frame during a send-all frame
-     - Segments past 8,191 are sent without signatures, and the next frame
-       is a send-all frame
+     - Segments from 8,192 in the base part, or 16,384 in the derivative,
+       are sent without signatures, and the next frame is a send-all frame
    * - ``lrst_n`` and ``pxrst_n`` together
      - As ``lrst_n`` alone, whatever the order of release

@@ -14,7 +14,6 @@ GROUP_WORDS = 1 + GROUP_BLOCKS * BLOCK_WORDS
 FEC_WORDS = 198
 FEC_DATA_WORDS = 194
 PARITY_SYMBOLS = FEC_WORDS - FEC_DATA_WORDS
-SIGNATURES = 8192
 
 HEADER_DATA = 0x3
 HEADER_CONTROL = 0xC
@@ -41,6 +40,37 @@ BEAT_MASK = (1 << BEAT_BITS) - 1
 
 # A block row: one sync header for all four lanes and one payload per lane
 Row = namedtuple("Row", "header lanes")
+
+
+# Parts and their signature stores
+
+Part = namedtuple("Part", "name signatures lane_bits id_value")
+StoreLocation = namedtuple("StoreLocation", "sram row lane")
+
+PARTS = {
+    "longridge_dptx": Part("longridge_dptx", 8192, 3, 0x44505458),
+    "longridge_dptx_uhd": Part("longridge_dptx_uhd", 16384, 4, 0x44505455),
+}
+BASE_PART = "longridge_dptx"
+SIGNATURES = PARTS[BASE_PART].signatures
+
+STORE_SRAMS = 4
+STORE_ROWS = 256
+SEGMENT_INDEX_MAX = 0xFFFF
+
+
+def store_location(segment, part=BASE_PART):
+    """SRAM, row and lane of a segment's signature, or None for an oversize segment.
+    The signature is bits 16*lane+15:16*lane of the row."""
+    if not 0 <= segment <= SEGMENT_INDEX_MAX:
+        raise ValueError("segment index must be 0 to 65535")
+    store = PARTS[part]
+    if segment >= store.signatures:
+        return None
+    lane = segment & ((1 << store.lane_bits) - 1)
+    row = (segment >> store.lane_bits) & (STORE_ROWS - 1)
+    sram = segment >> (store.lane_bits + 8)
+    return StoreLocation(sram, row, lane)
 
 
 # CRC-16

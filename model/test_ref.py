@@ -217,6 +217,56 @@ class LineTest(unittest.TestCase):
             ref.decode_line(ref.split_phy_words(stream))
 
 
+class StoreTest(unittest.TestCase):
+    BASE = "longridge_dptx"
+    UHD = "longridge_dptx_uhd"
+
+    def location(self, segment, part):
+        return ref.store_location(segment, part)
+
+    def test_parts(self):
+        self.assertEqual(ref.SIGNATURES, 8192)
+        self.assertEqual(ref.PARTS[self.BASE].id_value.to_bytes(4, "big"), b"DPTX")
+        self.assertEqual(ref.PARTS[self.UHD].id_value.to_bytes(4, "big"), b"DPTU")
+        for part in ref.PARTS.values():
+            self.assertEqual(part.signatures, ref.STORE_SRAMS * ref.STORE_ROWS << part.lane_bits)
+        self.assertEqual(ref.PARTS[self.UHD].signatures, 16384)
+
+    def test_first_and_last(self):
+        self.assertEqual(self.location(0, self.BASE), (0, 0, 0))
+        self.assertEqual(self.location(0, self.UHD), (0, 0, 0))
+        self.assertEqual(self.location(8191, self.BASE), (3, 255, 7))
+        self.assertEqual(self.location(16383, self.UHD), (3, 255, 15))
+
+    def test_oversize_boundary(self):
+        self.assertIsNone(self.location(8192, self.BASE))
+        self.assertEqual(self.location(8192, self.UHD), (2, 0, 0))
+        self.assertIsNone(self.location(16384, self.UHD))
+        self.assertIsNone(self.location(65535, self.UHD))
+        for segment in (-1, 65536):
+            with self.assertRaises(ValueError):
+                self.location(segment, self.UHD)
+
+    def test_segment_9000(self):
+        self.assertIsNone(self.location(9000, self.BASE))
+        self.assertEqual(self.location(0x2328, self.UHD), (2, 0x32, 8))
+        self.assertEqual(self.location(9001, self.UHD), (2, 0x32, 9))
+        self.assertEqual(self.location(15000, self.UHD), (3, 0xA9, 8))
+        self.assertEqual(self.location(16199, self.UHD), (3, 0xF4, 7))
+
+    def test_base_part_fields(self):
+        # s[12:11], s[10:3], s[2:0]
+        self.assertEqual(self.location(0x1234, self.BASE), (2, 0x46, 4))
+        self.assertEqual(self.location(4660, self.BASE), self.location(4660, ref.BASE_PART))
+
+    def test_every_signature_has_its_own_place(self):
+        for name, part in ref.PARTS.items():
+            places = {self.location(segment, name) for segment in range(part.signatures)}
+            self.assertEqual(len(places), part.signatures)
+            self.assertEqual({place.sram for place in places}, set(range(ref.STORE_SRAMS)))
+            self.assertEqual(max(place.lane for place in places), (1 << part.lane_bits) - 1)
+
+
 class VectorTest(unittest.TestCase):
     def test_vectors_are_current(self):
         self.assertEqual(gen_vectors.stale_files(), [])
