@@ -1,5 +1,5 @@
-# Synthesis of longridge_dptx at the slow corner; KEY=VALUE words replace these defaults
-array set arg {out build/synth rtl rtl depth 12 threads 4 vt {LVT RVT SLVT} sdc constraints/func.sdc leak 0.04 effort high}
+# Synthesis of one part at the slow corner; KEY=VALUE words replace these defaults
+array set arg {top longridge_dptx define {} out build/synth rtl rtl depth 12 threads 4 vt {LVT RVT SLVT} sdc constraints/func.sdc leak 0.04 effort high}
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![info exists arg($key)]} {
         error "synth.tcl: unknown word '$word'"
@@ -20,7 +20,7 @@ foreach vt $arg(vt) {
         read_liberty [glob $kit/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]
     }
 }
-foreach macro {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64} {
+foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_256x256 fakeregfile_64x64} {
     read_liberty $kit/$macro.lib
 }
 
@@ -40,13 +40,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy dptx_*
-read_rtl -top longridge_dptx -parameter PACE_DEPTH=$arg(depth) [lsort [glob $arg(rtl)/*.v]]
+set defines {}
+foreach name $arg(define) {
+    lappend defines -define $name=1
+}
+read_rtl -top $arg(top) {*}$defines -parameter PACE_DEPTH=$arg(depth) [lsort [glob $arg(rtl)/*.v]]
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 synthesize -effort $arg(effort) -stages $arg(out)/stages
 
 # results
-write_netlist $arg(out)/longridge_dptx.v
+write_netlist $arg(out)/$arg(top).v
 report_results > $arg(out)/results.txt
 report_cell_usage > $arg(out)/cells.txt
 report_estimate -path_count 4 > $arg(out)/estimate.txt

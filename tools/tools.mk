@@ -39,7 +39,7 @@ SIM_TIMED_READ = --tool-line '^\[(sdf|tchk)\] ' \
 # The netlist is rebuilt when the hashes of its inputs change, not their dates,
 # so a fresh checkout or a touched file does not start a new run.
 SYNTH_DIR     = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/longridge_dptx.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(BLOCK).v
 SYNTH_RTL     = rtl
 SYNTH_INPUTS  = $(sort $(wildcard $(SYNTH_RTL)/*.v)) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 
@@ -48,14 +48,15 @@ synth: $(SYNTH_NETLIST)
 synth-inputs:
 	@mkdir -p $(SYNTH_DIR)
 	@new=$(SYNTH_DIR)/inputs.new.$$$$; \
-	 { sha256sum $(SYNTH_INPUTS); echo "PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $$new; \
+	 { sha256sum $(SYNTH_INPUTS); echo "$(BLOCK) $(BLOCK_DEFINES) PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $$new; \
 	 if cmp -s $$new $(SYNTH_DIR)/inputs.sha256; then rm $$new; else mv $$new $(SYNTH_DIR)/inputs.sha256; fi
 
 $(SYNTH_DIR)/inputs.sha256: synth-inputs ;
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of longridge_dptx, PACE_DEPTH=$(PACE_DEPTH), log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH_CMD) out=$(SYNTH_DIR) rtl=$(SYNTH_RTL) depth=$(PACE_DEPTH) threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@echo "synthesis of $(BLOCK), PACE_DEPTH=$(PACE_DEPTH), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_CMD) top=$(BLOCK) define="$(BLOCK_DEFINES)" out=$(SYNTH_DIR) rtl=$(SYNTH_RTL) depth=$(PACE_DEPTH) \
+	   threads=$(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
@@ -68,25 +69,21 @@ EQ_DIR     ?= $(BUILD)/eqcheck
 EQ_RTL     ?= rtl
 EQ_SYNTH   ?= $(SYNTH_NETLIST)
 EQ_STAGES  ?= $(dir $(EQ_SYNTH))stages
-# cells of the netlist that take another name in the copy that is compared,
-# as 'old new' lines (a spare that an ECO made a register of the RTL)
-EQ_RENAME  ?=
 EQ_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ AO INVBUF OA SIMPLE, \
                $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
-             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64, \
-               /opt/orfs/flow/platforms/asap7/lib/NLDM/$(macro).lib)
+             $(foreach macro,$(MACRO_MASTERS),/opt/orfs/flow/platforms/asap7/lib/NLDM/$(macro).lib)
 
 eqcheck: $(EQ_NETLIST) $(EQ_SYNTH)
 	@mkdir -p $(EQ_DIR)
 	@set -e; dir=$$(realpath $(EQ_DIR)); rm -rf $$dir/in $$dir/report.json $$dir/eqcheck.log; mkdir -p $$dir/in; \
 	 echo "equivalence of $(EQ_NETLIST) and the RTL in $(EQ_RTL), log in $$dir/eqcheck.log"; \
-	 $(SYNTH) ref --top longridge_dptx $(addprefix --lib ,$(EQ_LIBS)) -G PACE_DEPTH=$(PACE_DEPTH) \
+	 $(SYNTH) ref --top $(BLOCK) $(addprefix -D ,$(addsuffix =1,$(BLOCK_DEFINES))) $(addprefix --lib ,$(EQ_LIBS)) \
+	   -G PACE_DEPTH=$(PACE_DEPTH) \
 	   --remove-port scan_out --findings $$dir/in/ref.found -o $$dir/in/ref.v $(sort $(wildcard $(EQ_RTL)/*.v)) \
 	   > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
-	 tclsh tools/drop_port.tcl longridge_dptx scan_out $(EQ_NETLIST) $$dir/in/net.v; \
-	 $(if $(EQ_RENAME),$(PYTHON) scripts/rename_cells.py $$dir/in/net.v $(EQ_RENAME);) \
+	 tclsh tools/drop_port.tcl $(BLOCK) scan_out $(EQ_NETLIST) $$dir/in/net.v; \
 	 cp -r $(EQ_STAGES) $$dir/in/stages; \
-	 cp tools/eqcheck.yaml $$dir/job.yaml; \
+	 sed -e "s/'longridge_dptx'/'$(BLOCK)'/" -e 's/fakeram_256x128/$(STORE_MASTER)/' tools/eqcheck.yaml > $$dir/job.yaml; \
 	 cd $$dir && $(EQ_CMD) job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
 	 grep Verdict run.log
 
@@ -94,7 +91,7 @@ eqcheck: $(EQ_NETLIST) $(EQ_SYNTH)
 EARLY_INPUT = $(firstword $(wildcard $(BUILD)/pnr/place.def) $(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run signoff/longridge_dptx.toml --early $(EARLY_INPUT) --out $(BUILD)/early -j $(THREADS)
+	$(SIGNOFF) run $(BLOCK_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/early -j $(THREADS)
 
 # one run of the bench with tests/power_monitor.sv as a second top, and the
 # design's activity (SAIF) from a time in ps: $(call SIM_POWER,file list,SAIF,from ps)
