@@ -14,7 +14,10 @@ learn that the PHY dropped its PLL lock or a lane. Rows 21 to 25 come from a
 review of the plan of release 1.2 (clock gating for power, a new
 implementation and spare cells), and rows 26 to 29 from a review of the plan
 of release 1.3 (``CTRL`` bit 2, ``FULL_UPDATE``, made in metal alone on the
-spare cells of release 1.2). The bench runs are named as in the testbench.
+spare cells of release 1.2). Rows 30 to 33 come from a review of the plan of
+release 2.0, the UHD derivative ``longridge_dptx_uhd`` with a store of
+16,384 signatures in four 256x256 SRAMs, laid out anew. The bench runs are
+named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +340,58 @@ spare cells of release 1.2). The bench runs are named as in the testbench.
        ``ring_ready``'s flop and reuses that layout's SDF.
      - ``make test-ring-ready``: the mutant fails and the design passes, at SS
        and FF (testbench, What the bench can't see).
+
+   * - 30
+     - The bench can't hold a 16,384-segment frame in its short runs. A
+       send-all frame of that size takes 16,384 x 213 ns = 3.5 ms at
+       600 MHz, past the 3-ms watchdog of ``oversize`` and the 0.2 ms of
+       every other run, and frames of 3840x2160 in several runs would take
+       the twelve runs from about 14 s to over 90 s, against sign-off's
+       40 s for all of them, with mutants and coverage repeating them in CI.
+     - serious
+     - Every large-frame check of the derivative goes into ``oversize``: a
+       16,384-segment send-all frame, a 3840x2160 frame with a few changed
+       segments, then the oversize frame. Its watchdog grows with the store
+       as a time bound. Every other run keeps its short frames and its
+       0.2-ms watchdog.
+     - The derivative's ``--only design,bench`` with the runs' time, and
+       ``make ci`` timed alone.
+   * - 31
+     - ``oversize`` in the timed simulation would drive pxclk at 0.25 ns, so
+       every gated pxclk pin would see 125-ps pulses, under the glitch
+       monitor's 130 ps, and pxclk paths signed off at 1.667 ns would be
+       checked at 0.25 ns with SS delays. Its 4 ms would also take hours a
+       corner.
+     - serious
+     - The timed runs stay those of release 1.3 (``regs``, ``reset_lrst``,
+       ``workload``, ``linkloss``, ``sendall`` and the scan shift). The
+       oversize compare has no timing of its own, and the RTL and gate-level
+       runs cover it.
+     - The derivative's ``make gls`` inside the release run.
+   * - 32
+     - Four SRAMs side by side with the store stage at their west face make
+       every store net (1,024 read, 256 write, about 40 address and enable)
+       cross SRAM 0 on M6, the one free horizontal layer over a macro:
+       about 1,865 wires with the fabric bus against some 900 usable tracks.
+     - serious
+     - The SRAMs form a 2x2 block of mirrored pairs with both pin channels in
+       one column, and the store's wide stages are a unit of their own
+       (``dptx_sigstore``) fenced into that column. Cells that repair and
+       the tree builder add for it join its fence. The channel's width comes
+       from its pin count and a trial route, and the M6 budget over the
+       store is stated (specification, Derivative floorplan).
+     - Trial placement and global route of the derivative: congestion map,
+       overflow and the layout picture (run record of the trial placement).
+   * - 33
+     - Sign-off compares every locked file, so once the derivative's limits
+       file is locked, ``make signoff`` in a worktree of release 1.1, 1.2 or
+       1.3 fails its lock check, not only one of 1.3.
+     - serious
+     - A worktree of any earlier release gets a copy of the derivative's
+       limits file, which its own configuration does not read. The README
+       gives that step for each release.
+     - ``signoff lock`` in worktrees of releases 1.1, 1.2 and 1.3, with and
+       without the copy (run record of the derivative).
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261

@@ -6,7 +6,8 @@
 // otherwise find fewer than four blocks. The scramblers take their own copies of
 // push, formed a cycle early from the same terms as push itself.
 module dptx_framer #(
-  parameter PACE_DEPTH = 8
+  parameter PACE_DEPTH      = 8,
+  parameter STORE_LANE_BITS = 3
 ) (
   input  wire         lclk,
   input  wire         l_rst_n,
@@ -141,7 +142,7 @@ module dptx_framer #(
                (~complete_beat | (row_free & ~pending));
 
   // control row payload
-  wire        oversize  = |job_seg_q[15:13];
+  wire        oversize  = |job_seg_q[15:STORE_LANE_BITS+10];
   wire [15:0] seg_count = job_seg_q + 16'd1;
   reg [127:0] ctrl_payload;
 

@@ -3,7 +3,9 @@
 // so lclk registers count them over each hclk period and hand the sums to hclk.
 // A write waits until both its address and its data are held, and one read and
 // one write can be open at a time.
-module dptx_regs (
+module dptx_regs #(
+  parameter [31:0] ID_VALUE = 32'h4450_5458
+) (
   input  wire        hclk,
   input  wire        h_rst_n,
   input  wire        lclk,
@@ -51,7 +53,7 @@ module dptx_regs (
   input  wire        st_line_run,
   input  wire [15:0] frame_num,
 
-  // configuration read by lclk logic
+  // configuration read by lclk logic; link_up is low while FULL_UPDATE is set
   output wire        cfg_link_en,
   output wire [13:0] cfg_refresh,
   output wire        sendall_toggle,
@@ -70,7 +72,6 @@ module dptx_regs (
   localparam [9:0] ADDR_FRAME_NUM = 10'h009;
   localparam [9:0] ADDR_SCRATCH   = 10'h00A;
 
-  localparam [31:0] ID_VALUE      = 32'h4450_5458;
   localparam [1:0]  RESP_OKAY     = 2'b00;
   localparam [1:0]  RESP_SLVERR   = 2'b10;
 
@@ -271,6 +272,20 @@ module dptx_regs (
     end
   end
 
+  // CTRL bit 2, FULL_UPDATE
+  // An lclk register that hclk logic reads, so like the hand-over registers it
+  // changes only on the lclk edge that is a falling hclk edge. It is loaded
+  // while BVALID is high, when the write's address, data and strobes are held.
+  wire full_load = hclk_phase & b_valid & (aw_word == ADDR_CTRL) & w_strb[0];
+  reg  full_update;
+
+  always @(posedge lclk) begin
+    if (!l_rst_n)
+      full_update <= 1'b0;
+    else if (full_load)
+      full_update <= w_data[2];
+  end
+
   // event counters
   reg [31:0] frames;
   reg [31:0] seg_sent;
@@ -313,7 +328,7 @@ module dptx_regs (
   always @(*) begin
     case (ar_word)
       ADDR_ID:        rd_value = ID_VALUE;
-      ADDR_CTRL:      rd_value = {31'd0, link_en};
+      ADDR_CTRL:      rd_value = {29'd0, full_update, 1'b0, link_en};
       ADDR_STATUS:    rd_value = {24'd0, lvl_line, lvl_run, lvl_armed, phy_status};
       ADDR_ERR:       rd_value = {27'd0, err};
       ADDR_IRQ_EN:    rd_value = {27'd0, irq_en};
@@ -357,6 +372,8 @@ module dptx_regs (
   assign cfg_link_en    = link_en;
   assign cfg_refresh    = refresh;
   assign sendall_toggle = toggle_q;
-  assign link_up        = link_up_q;
+  // While FULL_UPDATE is set the tracker sees the link down, which keeps
+  // send-all armed as a low PHY status input does.
+  assign link_up        = link_up_q & ~full_update;
 
 endmodule

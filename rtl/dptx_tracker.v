@@ -3,7 +3,9 @@
 // refresh phase in the index stage, then reads, compares and writes back its
 // store row in four stages, with the write stage forwarded to the two younger
 // ones. Decided slots become framer jobs, or are released here when they get none.
-module dptx_tracker (
+module dptx_tracker #(
+  parameter STORE_LANE_BITS = 3
+) (
   input  wire         clk,
   input  wire         scan_en,
   input  wire         rst_n,
@@ -46,6 +48,10 @@ module dptx_tracker (
   output wire         st_sendall_run,
   output wire [15:0]  frame_num
 );
+
+  // store geometry: four SRAMs of 256 rows of 2**LANE_BITS signatures
+  localparam LANE_BITS  = STORE_LANE_BITS;
+  localparam INDEX_BITS = LANE_BITS + 10;
 
   localparam [1:0] KIND_DROP = 2'd0;
   localparam [1:0] KIND_HOLD = 2'd1;
@@ -105,7 +111,7 @@ module dptx_tracker (
   reg        running;
   reg        dirty;
   reg        toggle_seen;
-  reg [13:0] mark;
+  reg [INDEX_BITS:0] mark;
 
   // frame phase: (frame + 1) mod N, one quotient bit a cycle
   reg        div_busy;
@@ -160,7 +166,7 @@ module dptx_tracker (
   wire        take_frame = s0_take & head_frame;
   wire [15:0] cur_seg    = head_sof ? 16'd0 : seg_count;
   wire [15:0] next_seg   = cur_seg + 16'd1;
-  wire        cur_over   = ~head_sof & (over_frame | (seg_count[15:13] != 3'd0));
+  wire        cur_over   = ~head_sof & (over_frame | (seg_count[15:INDEX_BITS] != 0));
   wire [13:0] cur_n      = head_sof ? div_n : refresh_n;
   wire [13:0] cur_phase  = head_sof ? 14'd0 : seg_phase;
   wire [13:0] cur_fphase = head_sof ? div_rem : frame_phase;
@@ -177,7 +183,7 @@ module dptx_tracker (
   // hold stale or power-up bits, so such a segment is sent whatever its CRC.
   // A frame's segments come in index order from 0, so the index can only meet
   // the mark, never pass it.
-  wire cur_new = head_sof ? (mark == 14'd0) : (seg_count[13:0] == mark);
+  wire cur_new = head_sof ? (mark == 0) : (seg_count[INDEX_BITS:0] == mark);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -230,9 +236,9 @@ module dptx_tracker (
   // high-water mark of the signature store
   always @(posedge clk) begin
     if (!rst_n || !pxrst_n)
-      mark <= 14'd0;
+      mark <= 0;
     else if (take_frame & ~cur_over & cur_new)
-      mark <= next_seg[13:0];
+      mark <= next_seg[INDEX_BITS:0];
   end
 
   // pipeline stages: 1 read, 2 SRAM output, 3 compare, 4 write
@@ -255,22 +261,17 @@ module dptx_tracker (
   reg        s1_run,     s2_run,     s3_run,     s4_run;
   reg        s1_new,     s2_new;
   reg        s4_send;
-  reg [127:0] s3_row;
-  reg [127:0] s4_row;
 
-  // signature store: SRAM s[12:11], row s[10:3], lane s[2:0]
-  wire [1:0] s1_sram = s1_seg[12:11];
-  wire [7:0] s1_addr = s1_seg[10:3];
-  wire [1:0] s2_sram = s2_seg[12:11];
-  wire [7:0] s2_addr = s2_seg[10:3];
-  wire [1:0] s3_sram = s3_seg[12:11];
-  wire [7:0] s3_addr = s3_seg[10:3];
-  wire [1:0] s4_sram = s4_seg[12:11];
-  wire [7:0] s4_addr = s4_seg[10:3];
+  // signature store: SRAM, row and lane of the segment index
+  wire [1:0] s1_sram = s1_seg[INDEX_BITS-1 -: 2];
+  wire [7:0] s1_addr = s1_seg[LANE_BITS +: 8];
+  wire [1:0] s2_sram = s2_seg[INDEX_BITS-1 -: 2];
+  wire [7:0] s2_addr = s2_seg[LANE_BITS +: 8];
+  wire [1:0] s3_sram = s3_seg[INDEX_BITS-1 -: 2];
+  wire [7:0] s3_addr = s3_seg[LANE_BITS +: 8];
 
   reg s1_blocked;
 
-  wire s4_write   = s4_valid & (s4_kind == KIND_RMW);
   wire s1_read    = s1_valid & (s1_kind == KIND_RMW);
   wire s1_move    = s1_valid & ~s1_blocked;
   wire s2_rmw     = s2_valid & (s2_kind == KIND_RMW);
@@ -283,7 +284,7 @@ module dptx_tracker (
   // off the take path.
   wire [1:0] head_kind    = head_hold ? KIND_HOLD : (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
   wire       read_next    = s1_free ? (s0_take & (head_kind == KIND_RMW)) : s1_read;
-  wire [1:0] sram_next    = s1_free ? cur_seg[12:11] : s1_sram;
+  wire [1:0] sram_next    = s1_free ? cur_seg[INDEX_BITS-1 -: 2] : s1_sram;
   wire       blocked_next = read_next & s3_rmw & (s3_sram == sram_next);
 
   always @(posedge clk) begin
@@ -353,45 +354,12 @@ module dptx_tracker (
     s4_run   <= s3_run;
   end
 
-  // signature SRAMs
-  wire [127:0] sig_rdata [0:3];
-
-  genvar k;
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : g_sig
-      wire sel_write = s4_write & (s4_sram == k);
-      wire sel_read  = s1_read & ~s1_blocked & (s1_sram == k);
-
-      dptx_sram_sig u_sig (
-        .clk   (clk),
-        .scan_en (scan_en),
-        .ce    (sel_write | sel_read),
-        .we    (sel_write),
-        .addr  (sel_write ? s4_addr : s1_addr),
-        .wdata (s4_row),
-        .rdata (sig_rdata[k])
-      );
-    end
-  endgenerate
-
-  // SRAM output register, forwarded from two stages ahead
-  wire fwd_into_s3 = s2_rmw & s4_write & (s4_sram == s2_sram) & (s4_addr == s2_addr);
-
-  always @(posedge clk) begin
-    if (s2_rmw)
-      s3_row <= fwd_into_s3 ? s4_row : sig_rdata[s2_sram];
-  end
-
   // compare, forwarded from one stage ahead
-  // The forward select, the lane of s[2:0] and the send terms that need no
-  // signature are registered from stage 2, which leaves only the lane compare
-  // and an OR in stage 3. Stages 2 to 4 never stall, so the flag formed from s2
-  // and s3 equals the s3 and s4 row compare that it replaces.
-  // The forwarded signature is registered with s4_row, from the merged row's
-  // lane of the segment in s2, which is in s3 next. This keeps s4_row, which
-  // also drives the SRAM write data, off the compare.
+  // The forward select and the send terms that need no signature are
+  // registered from stage 2, which leaves only the lane compare and an OR in
+  // stage 3. Stages 2 to 4 never stall, so the flag formed from s2 and s3
+  // equals the s3 and s4 row compare that it replaces.
   reg       fwd_at_s3;
-  reg [7:0] s3_lane_hot;
   reg       s3_forced;
 
   wire fwd_at_s3_next = s2_rmw & s3_rmw & (s3_sram == s2_sram) & (s3_addr == s2_addr);
@@ -401,36 +369,62 @@ module dptx_tracker (
       fwd_at_s3 <= 1'b0;
     else
       fwd_at_s3 <= fwd_at_s3_next;
-    s3_lane_hot <= 8'd1 << s2_seg[2:0];
     s3_forced   <= (s2_kind == KIND_OVER) | s2_run | s2_hit | s2_new;
   end
 
-  wire [127:0] row_now = fwd_at_s3 ? s4_row : s3_row;
+  // signature store
+  // The SRAM controls are registered from the next values of the stage 1
+  // read and the stage 4 write: s1 as it loads or holds, and s3, which
+  // becomes s4. Their flops then drive the long wires to the SRAMs.
+  wire [7:0]  read_addr_next = (s0_take & s1_free) ? cur_seg[LANE_BITS +: 8] : s1_addr;
+  reg  [3:0]  sram_ce;
+  reg  [3:0]  sram_we;
+  reg  [31:0] sram_addr;
+  wire [15:0] s3_lane_crc;
+  wire [15:0] s4_fwd_sig;
 
-  reg [15:0]  s3_lane_crc;
-  reg [127:0] row_merged;
-  reg [15:0]  s4_fwd_sig;
-  integer lane;
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_sel
+      wire write_next = s3_rmw & (s3_sram == k);
+      wire read_next_k = read_next & ~blocked_next & (sram_next == k);
 
-  always @(*) begin
-    s3_lane_crc = 16'd0;
-    row_merged  = row_now;
-    for (lane = 0; lane < 8; lane = lane + 1) begin
-      if (s3_lane_hot[lane]) begin
-        s3_lane_crc = s3_lane_crc | s3_row[16*lane +: 16];
-        row_merged[16*lane +: 16] = s3_crc;
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          sram_ce[k] <= 1'b0;
+          sram_we[k] <= 1'b0;
+        end else begin
+          sram_ce[k] <= write_next | read_next_k;
+          sram_we[k] <= write_next;
+        end
+        sram_addr[8*k +: 8] <= write_next ? s3_addr : read_addr_next;
       end
     end
-  end
+  endgenerate
+
+  dptx_sigstore #(
+    .LANE_BITS (LANE_BITS)
+  ) u_store (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .sram_ce     (sram_ce),
+    .sram_we     (sram_we),
+    .sram_addr   (sram_addr),
+    .s1_sram     (s1_sram),
+    .s1_lane     (s1_seg[LANE_BITS-1:0]),
+    .s1_fwd      (s3_rmw & (s3_sram == s1_sram) & (s3_addr == s1_addr)),
+    .s2_rmw_next    (rst_n & s1_move & (s1_kind == KIND_RMW)),
+    .s3_rmw_next    (rst_n & s2_rmw),
+    .fwd_at_s3_next (rst_n & fwd_at_s3_next),
+    .s3_crc      (s3_crc),
+    .s3_lane_crc (s3_lane_crc),
+    .s4_fwd_sig  (s4_fwd_sig)
+  );
 
   wire changed = fwd_at_s3 ? (s4_fwd_sig != s3_crc) : (s3_lane_crc != s3_crc);
   wire s3_send = s3_forced | changed;
 
   always @(posedge clk) begin
-    if (s3_rmw) begin
-      s4_row     <= row_merged;
-      s4_fwd_sig <= row_merged[16*s2_seg[2:0] +: 16];
-    end
     if (s3_valid)
       s4_send <= s3_send;
   end

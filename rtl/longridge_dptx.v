@@ -1,7 +1,19 @@
 // DisplayPort 2.1 UHBR20 source link layer with RS FEC and Panel Replay.
-module longridge_dptx #(
-  parameter PACE_DEPTH = 12
+// The same RTL builds both parts. DPTX_UHD names the top longridge_dptx_uhd
+// and sets the UHD store and its ID, so every instance keeps its name in both.
+`ifdef DPTX_UHD
+module longridge_dptx_uhd #(
+  parameter PACE_DEPTH      = 12,
+  parameter STORE_LANE_BITS = 4,
+  parameter [31:0] ID_VALUE = 32'h4450_5455
 ) (
+`else
+module longridge_dptx #(
+  parameter PACE_DEPTH      = 12,
+  parameter STORE_LANE_BITS = 3,
+  parameter [31:0] ID_VALUE = 32'h4450_5458
+) (
+`endif
   // link clock and reset
   input  wire         lclk,
   input  wire         lrst_n,
@@ -209,7 +221,9 @@ module longridge_dptx #(
     .rd_data      (rd_data)
   );
 
-  dptx_tracker u_tracker (
+  dptx_tracker #(
+    .STORE_LANE_BITS (STORE_LANE_BITS)
+  ) u_tracker (
     .scan_en          (scan_en),
     .clk              (lclk_g),
     .rst_n            (l_rst_n),
@@ -299,7 +313,8 @@ module longridge_dptx #(
   );
 
   dptx_framer #(
-    .PACE_DEPTH (PACE_DEPTH)
+    .PACE_DEPTH      (PACE_DEPTH),
+    .STORE_LANE_BITS (STORE_LANE_BITS)
   ) u_framer (
     .lclk         (lclk_g),
     .l_rst_n      (l_rst_n),
@@ -535,7 +550,9 @@ module longridge_dptx #(
   );
 
   // registers
-  dptx_regs u_regs (
+  dptx_regs #(
+    .ID_VALUE (ID_VALUE)
+  ) u_regs (
     .hclk             (hclk_g),
     .h_rst_n          (h_rst_n),
     .lclk             (lclk_g),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed longridge_dptx to its floorplan and scan targets."""
+"""Holds a placed part of longridge-dptx to its floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -13,10 +13,18 @@ GRID_TOLERANCE = 0.002
 EDGE_TOLERANCE = 0.5
 UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.05
-PLANNED_UTILIZATION = 52.0
-PLANNED_ASPECT = 1.3
 CENTRE_TOLERANCE = 1.0
 IGNORED_CLOCK_ROOTS = {"sclk", "test_mode", "scan_en"}
+
+# Each part's planned utilization (%) and aspect ratio of the core at the
+# floorplan, and how its four store SRAMs stand: in one row of two pairs
+# back to back, centred on the die height, or as a block of two pairs one
+# above the other on the south edge (specification, Floorplan and
+# Derivative floorplan).
+PLANS = {
+    "longridge_dptx": {"utilization": 52.0, "aspect": 1.3, "store": "row"},
+    "longridge_dptx_uhd": {"utilization": 52.0, "aspect": 1.24, "store": "block"},
+}
 
 
 class Report:
@@ -167,8 +175,12 @@ def read_def(path):
     design["special_wire_layers"] = wire_layers
 
     regions = {}
-    for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "REGIONS")):
-        regions[match.group(1)] = [int(v) / scale for v in match.groups()[1:]]
+    for statement in section(text, "REGIONS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        regions[unescape(words[1])] = [[int(v) / scale for v in box] for box in boxes]
     design["regions"] = regions
 
     groups = {}
@@ -224,7 +236,7 @@ def is_physical(cells, master):
     return "WELLTAP" in cls or "ENDCAP" in cls or master.startswith("TAPCELL")
 
 
-def check_outline(report, design, cells, settings):
+def check_outline(report, design, cells, settings, plan):
     core = core_box(design, settings)
     width, height = core[2] - core[0], core[3] - core[1]
     swap = tcl_list(settings, settings["scan_swap"])
@@ -251,12 +263,12 @@ def check_outline(report, design, cells, settings):
     report.check(abs(width - float(settings["core_width"])) <= GRID_TOLERANCE
                  and abs(height - float(settings["core_height"])) <= GRID_TOLERANCE, "fixed outline",
                  f"core {width:.3f} x {height:.3f} um (settings {settings['core_width']} x {settings['core_height']})")
-    report.check(abs(utilization - PLANNED_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at the floorplan",
-                 f"{utilization:.1f}% of {width:.2f} x {height:.2f} um (planned {PLANNED_UTILIZATION:.0f}%), "
+    report.check(abs(utilization - plan["utilization"]) <= UTILIZATION_TOLERANCE, "utilization at the floorplan",
+                 f"{utilization:.1f}% of {width:.2f} x {height:.2f} um (planned {plan['utilization']:.0f}%), "
                  f"cells {cell_area:.0f} um2 before scan, macros {macro_area:.0f} um2")
     aspect = width / height
-    report.check(abs(aspect - PLANNED_ASPECT) <= ASPECT_TOLERANCE, "aspect ratio",
-                 f"{aspect:.3f} (planned {PLANNED_ASPECT})")
+    report.check(abs(aspect - plan["aspect"]) <= ASPECT_TOLERANCE, "aspect ratio",
+                 f"{aspect:.3f} (planned {plan['aspect']})")
     rows_inside = all(core[0] - GRID_TOLERANCE <= x0 and x1 <= core[2] + GRID_TOLERANCE
                       and core[1] - GRID_TOLERANCE <= y <= core[3] for x0, y, x1 in design["rows"])
     report.check(rows_inside and design["rows"], "rows inside the core", f"{len(design['rows'])} rows")
@@ -267,8 +279,7 @@ def macros_by_master(design, master):
     return sorted(found, key=lambda item: item[1]["x"])
 
 
-def check_pairs(report, group, macros, cells, settings):
-    channel = float(settings["channel_width"])
+def check_pairs(report, group, macros, cells, channel):
     orients = [def_orient(c["orient"]) for _, c in macros]
     expected = ["MY", "R0"] * (len(macros) // 2)
     report.check(orients == expected, f"{group}: orientation in mirrored pairs",
@@ -283,9 +294,8 @@ def check_pairs(report, group, macros, cells, settings):
     return boxes
 
 
-def check_macros(report, design, cells, settings):
+def check_macros(report, design, cells, settings, plan):
     core = core_box(design, settings)
-    mid_y = (core[1] + core[3]) / 2.0
     grid = float(settings["macro_grid"])
     all_boxes = []
     for name, component in design["components"].items():
@@ -314,7 +324,28 @@ def check_macros(report, design, cells, settings):
     if len(store) != 4 or len(segment) != 4 or len(staging) != 2:
         return None
 
-    boxes = check_pairs(report, "store", store, cells, settings)
+    channel = float(settings["channel_width"])
+    if plan["store"] == "row":
+        store_x0 = check_store_row(report, store, cells, settings, core)
+    else:
+        store_x0 = check_store_block(report, store, cells, settings, core)
+
+    boxes = check_pairs(report, "segment buffer", segment, cells, channel)
+    report.check(all(abs(b[3] - core[3]) <= 0.1 for b in boxes), "segment buffer: against the north edge",
+                 f"top {boxes[0][3]:.3f}, core {core[3]:.3f}")
+    report.check(all(b[2] <= store_x0 for b in boxes), "segment buffer: west of the store")
+
+    boxes = check_pairs(report, "staging", staging, cells, channel)
+    lift = boxes[0][1] - core[1]
+    report.check(abs(lift - float(settings["staging_lift"])) <= 0.1, "staging: near the south edge",
+                 f"{lift:.3f} um above the core edge (want {settings['staging_lift']})")
+    report.check(all(b[2] <= store_x0 for b in boxes), "staging: west of the store")
+    return store_x0, all_boxes
+
+
+def check_store_row(report, store, cells, settings, core):
+    mid_y = (core[1] + core[3]) / 2.0
+    boxes = check_pairs(report, "store", store, cells, float(settings["store_channel_width"]))
     report.check(abs(boxes[-1][2] - core[2]) <= 0.1, "store: against the east edge",
                  f"east face {boxes[-1][2]:.3f}, core {core[2]:.3f}")
     centre = (boxes[0][1] + boxes[0][3]) / 2.0
@@ -322,19 +353,29 @@ def check_macros(report, design, cells, settings):
                  f"centre {centre:.2f}, core middle {mid_y:.2f}")
     report.check(abs(boxes[2][0] - boxes[1][2]) <= 0.1, "store: pairs back to back",
                  f"{boxes[2][0] - boxes[1][2]:.3f} um")
-    store_x0 = boxes[0][0]
+    return boxes[0][0]
 
-    boxes = check_pairs(report, "segment buffer", segment, cells, settings)
-    report.check(all(abs(b[3] - core[3]) <= 0.1 for b in boxes), "segment buffer: against the north edge",
-                 f"top {boxes[0][3]:.3f}, core {core[3]:.3f}")
-    report.check(all(b[2] <= store_x0 for b in boxes), "segment buffer: west of the store")
 
-    boxes = check_pairs(report, "staging", staging, cells, settings)
-    lift = boxes[0][1] - core[1]
-    report.check(abs(lift - float(settings["staging_lift"])) <= 0.1, "staging: near the south edge",
-                 f"{lift:.3f} um above the core edge (want {settings['staging_lift']})")
-    report.check(all(b[2] <= store_x0 for b in boxes), "staging: west of the store")
-    return store_x0, all_boxes
+def check_store_block(report, store, cells, settings, core):
+    by_height = sorted(store, key=lambda item: item[1]["y"])
+    lower = sorted(by_height[:2], key=lambda item: item[1]["x"])
+    upper = sorted(by_height[2:], key=lambda item: item[1]["x"])
+    channel = float(settings["store_channel_width"])
+    boxes = {}
+    for name, pair in (("upper", upper), ("lower", lower)):
+        boxes[name] = check_pairs(report, f"store {name} pair", pair, cells, channel)
+    lower_boxes, upper_boxes = boxes["lower"], boxes["upper"]
+    column = all(abs(a[0] - b[0]) <= 0.1 for a, b in zip(lower_boxes, upper_boxes))
+    report.check(column, "store: pairs in one column", " ".join(f"{box[0]:.3f}" for box in lower_boxes + upper_boxes))
+    report.check(abs(lower_boxes[-1][2] - core[2]) <= 0.1 and abs(upper_boxes[-1][2] - core[2]) <= 0.1,
+                 "store: against the east edge",
+                 f"east faces {lower_boxes[-1][2]:.3f} and {upper_boxes[-1][2]:.3f}, core {core[2]:.3f}")
+    report.check(abs(lower_boxes[0][1] - core[1]) <= 0.1, "store: on the south edge",
+                 f"{lower_boxes[0][1] - core[1]:.3f} um above the core edge")
+    gap = upper_boxes[0][1] - lower_boxes[0][3]
+    want = float(settings["store_gap"])
+    report.check(abs(gap - want) <= 0.1, "store: upper pair above the lower", f"{gap:.3f} um apart (want {want})")
+    return min(box[0] for box in lower_boxes + upper_boxes)
 
 
 def check_keepouts(report, design, cells, settings, macro_boxes):
@@ -354,9 +395,12 @@ def check_keepouts(report, design, cells, settings, macro_boxes):
     rows_in = [row for row in design["rows"] for _, k in keepouts
                if row[0] < k[2] and k[0] < row[2] and k[1] < row[1] + 0.27 and row[1] < k[3]]
     report.check(not rows_in, "no rows in the keep-outs", f"{len(rows_in)} rows")
+    # A store whose channels hold its own stages has no blockage in them.
     partial = [b for kind, b in design["blockages"] if "PARTIAL" in kind]
-    report.check(len(partial) == len(macro_boxes) // 2, "partial blockages in the pin channels",
-                 f"{len(partial)} for {len(macro_boxes) // 2} pairs")
+    pairs = len(macro_boxes) // 2
+    wanted = pairs - 2 if "store_module" in settings else pairs
+    report.check(len(partial) == wanted, "partial blockages in the pin channels",
+                 f"{len(partial)} for {pairs} pairs (want {wanted})")
 
 
 def span_of(settings, edge, span, design):
@@ -435,10 +479,11 @@ def check_regions(report, design, cells, settings, store_x0):
     halo = float(settings["macro_halo"])
     modules = tcl_list(settings, settings["stage_modules"])
     for index, module in enumerate(modules):
-        box = design["regions"].get(module)
-        if box is None:
-            report.check(False, f"region {module}", "not in the DEF")
+        boxes = design["regions"].get(module)
+        if not boxes or len(boxes) != 1:
+            report.check(False, f"region {module}", "not in the DEF as one box")
             continue
+        box = boxes[0]
         centred = abs((box[1] + box[3]) / 2.0 - mid_y) <= CENTRE_TOLERANCE and abs(box[3] - box[1] - band) <= 0.5
         if index == 0:
             placed = abs(box[0] - core[0]) <= 0.1
@@ -458,6 +503,36 @@ def check_regions(report, design, cells, settings, store_x0):
         report.check(centred and placed and members and not outside, f"region {module} {where}",
                      f"{box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}, {len(members)} cells, "
                      f"{len(outside)} outside")
+
+    # the store's own stages, in its pin channels
+    if "store_module" in settings:
+        module = settings["store_module"]
+        channels = [(west[2] + halo, west[1], east[0] - halo, east[3])
+                    for west, east in store_pairs(design, cells, settings)]
+        boxes = design["regions"].get(module, [])
+        matched = len(boxes) == len(channels) and all(
+            any(all(abs(a - b) <= 0.1 for a, b in zip(box, channel)) for box in boxes) for channel in channels)
+        members = [design["components"][n] for n in design["groups"].get(module, [])
+                   if n in design["components"]]
+        outside = [c for c in members if c["status"] and not any(
+            box[0] - GRID_TOLERANCE <= c["x"] and box_of(c, cells)[2] <= box[2] + GRID_TOLERANCE
+            and box[1] - GRID_TOLERANCE <= c["y"] and box_of(c, cells)[3] <= box[3] + GRID_TOLERANCE
+            for box in boxes)]
+        report.check(matched and members and not outside, f"region {module} in the store's pin channels",
+                     f"{len(boxes)} boxes for {len(channels)} channels, {len(members)} cells, "
+                     f"{len(outside)} outside")
+
+
+def store_pairs(design, cells, settings):
+    """The store's pairs as (west box, east box), row by row."""
+    rows = {}
+    for _, component in macros_by_master(design, settings["store_master"]):
+        rows.setdefault(round(component["y"], 3), []).append(box_of(component, cells))
+    pairs = []
+    for _, boxes in sorted(rows.items()):
+        boxes.sort()
+        pairs += list(zip(boxes[0::2], boxes[1::2]))
+    return pairs
 
 
 def check_layers(report, design, settings):
@@ -697,6 +772,7 @@ def check_scan(report, design, cells, settings, chains_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--block", required=True, choices=sorted(PLANS), help="the part")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
@@ -705,6 +781,9 @@ def main():
     args = parser.parse_args()
 
     report = Report()
+    plan = PLANS[args.block]
+    # The settings take the part's own from the BLOCK environment variable.
+    os.environ["BLOCK"] = args.block
     try:
         settings = read_settings(args.settings)
         lefs = [os.path.join(args.platform, "lef", settings["tech_lef"])]
@@ -717,9 +796,9 @@ def main():
         placed = read_def(args.placed)
 
         print(f"floorplan {args.floorplan}")
-        check_outline(report, floorplan, cells, settings)
+        check_outline(report, floorplan, cells, settings, plan)
         print(f"placed {args.placed}")
-        result = check_macros(report, placed, cells, settings)
+        result = check_macros(report, placed, cells, settings, plan)
         if result:
             store_x0, macro_boxes = result
             check_keepouts(report, placed, cells, settings, macro_boxes)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a placed or routed longridge_dptx to their rules."""
+"""Holds the spare cells of a placed or routed block to their rules."""
 
 import argparse
 import glob

@@ -80,6 +80,19 @@ check-gate-enables:
 	    CORNER=SS SDC=constraints/$$mode.sdc DEF=$(CLOCK_LAYOUT) SPEF=$(CHECK_SPEF)) \
 	  || failed=1; done; exit $$failed
 
+# The checks' testbenches hold the base part as dut, so each part runs a
+# copy with its own top in that place. The RTL is read with the part's
+# defines.
+PART_TEST_DIR = $(BUILD)/tests/$(BLOCK)
+PART_TESTS    = $(PART_TEST_DIR)/scan_tb.sv $(PART_TEST_DIR)/xprop_tb.sv
+
+$(PART_TEST_DIR)/%.sv: tests/%.sv
+	@mkdir -p $(@D)
+	@sed 's/^\( *\)longridge_dptx dut (/\1$(BLOCK) dut (/' $< > $@.new
+	@if [ "$$(grep -c '^ *$(BLOCK) dut ($$' $@.new)" != 1 ]; then \
+	  echo "$<: no single instance of the block as dut"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
 # Run-time copies of the kit's cell models for the simulator, one a
 # threshold voltage. Each flop output gets 10 ps, so that a flop behind more
 # clock buffers than its neighbour cannot take the neighbour's new value in
@@ -98,11 +111,12 @@ $(CHECK_DIR)/cells/cells_%.v: $(CELL_SOURCES)
 	  -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_SOURCES) > $@
 
 # scan shift through every chain of the latest netlist
-check-scan-shift: $(CELL_MODELS)
+check-scan-shift: $(CELL_MODELS) $(PART_TEST_DIR)/scan_tb.sv
 	@if [ -z "$(SCAN_NETLIST)" ] || [ ! -f $(PNR_DIR)/chains.txt ]; then \
 	  echo "scan shift: no stitched netlist and chains.txt in $(PNR_DIR)"; exit 1; fi
 	@mkdir -p $(CHECK_DIR)/scan
-	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard rtl/macros/*.v)) $(SCAN_NETLIST) tests/scan_tb.sv > $(CHECK_DIR)/scan/files.f
+	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard rtl/macros/*.v)) $(SCAN_NETLIST) $(PART_TEST_DIR)/scan_tb.sv \
+	  > $(CHECK_DIR)/scan/files.f
 	@echo "scan shift: $(SCAN_NETLIST), log in $(CHECK_DIR)/scan/scan.log"
 	@$(call SIM_CHECK,scan_tb,$(CHECK_DIR)/scan/files.f) +chains=$(PNR_DIR)/chains.txt > $(CHECK_DIR)/scan/scan.log 2>&1; \
 	 status=$$?; grep -E '^scan|ERROR|FATAL' $(CHECK_DIR)/scan/scan.log | tail -n 30; \
@@ -111,9 +125,10 @@ check-scan-shift: $(CELL_MODELS)
 # four-state reset of the RTL: held at exactly its minimum, and four times it
 XPROP_RTL = $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard rtl/*.v))
 
-check-xprop: $(CELL_MODELS)
+check-xprop: $(CELL_MODELS) $(PART_TEST_DIR)/xprop_tb.sv
 	@mkdir -p $(CHECK_DIR)/xprop
-	@printf '%s\n' $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) $(XPROP_RTL) tests/xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
+	@printf '%s\n' $(BLOCK_DEFINE_ARGS) $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) $(XPROP_RTL) \
+	  $(PART_TEST_DIR)/xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
 	@failed=0; for hold in 1 4; do \
 	  $(call SIM_CHECK,xprop_tb,$(CHECK_DIR)/xprop/files.f) +hold=$$hold > $(CHECK_DIR)/xprop/hold_$$hold.log 2>&1 || failed=1; \
 	  grep -q '^xprop: PASS' $(CHECK_DIR)/xprop/hold_$$hold.log || failed=1; \
@@ -137,7 +152,7 @@ status=$$?; if [ $$status -eq 0 ]; then echo "$(1): the check passed its bad cas
  else echo "$(1): failed on its bad case, but not for its reason"; tail -n 5 $(2); exit 1; fi
 endef
 
-test-own-checks: $(CELL_MODELS)
+test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	@if [ -z "$(LATEST_LAYOUT)" ] || [ -z "$(SCAN_NETLIST)" ]; then echo "test-own-checks: no layout in $(PNR_DIR)"; exit 1; fi
 	@mkdir -p $(CASE_DIR)
 	@if [ -z "$(CLOCK_LAYOUT)" ]; then echo "clock tree: no $(FINAL_DEF) or $(PNR_DIR)/cts.def"; exit 1; fi
@@ -167,11 +182,13 @@ test-own-checks: $(CELL_MODELS)
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl > $(CASE_DIR)/slew.log 2>&1; \
 	 $(call expect_failure,clock slew,$(CASE_DIR)/slew.log,^MISS )
 	@sed -f tests/cases/scan_cut.sed $(SCAN_NETLIST) > $(CASE_DIR)/scan_cut.v
-	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard rtl/macros/*.v)) $(CASE_DIR)/scan_cut.v tests/scan_tb.sv > $(CASE_DIR)/scan.f
+	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard rtl/macros/*.v)) $(CASE_DIR)/scan_cut.v $(PART_TEST_DIR)/scan_tb.sv \
+	  > $(CASE_DIR)/scan.f
 	@$(call SIM_CHECK,scan_tb,$(CASE_DIR)/scan.f) +chains=$(PNR_DIR)/chains.txt > $(CASE_DIR)/scan.log 2>&1; \
 	 $(call expect_failure,scan shift,$(CASE_DIR)/scan.log,bits lost or wrong)
-	@printf '%s\n' $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) \
-	  $(filter-out rtl/dptx_rstsync.v,$(XPROP_RTL)) tests/cases/rstsync_open.v tests/xprop_tb.sv > $(CASE_DIR)/xprop.f
+	@printf '%s\n' $(BLOCK_DEFINE_ARGS) $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) \
+	  $(filter-out rtl/dptx_rstsync.v,$(XPROP_RTL)) tests/cases/rstsync_open.v $(PART_TEST_DIR)/xprop_tb.sv \
+	  > $(CASE_DIR)/xprop.f
 	@$(call SIM_CHECK,xprop_tb,$(CASE_DIR)/xprop.f) +hold=1 > $(CASE_DIR)/xprop.log 2>&1; \
 	 $(call expect_failure,xprop,$(CASE_DIR)/xprop.log,unknown samples of the control outputs)
 	@$(V1_CHECK) --def tests/cases/v1_corner_pair.def > $(CASE_DIR)/v1.log 2>&1; \

@@ -13,12 +13,14 @@ if {[gui::enabled] && ![info exists picture_caught]} {
   exit 0
 }
 
+# the part's macros from the flow's settings
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64} {
+foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)

@@ -5,17 +5,17 @@
 
 GLS_DIR       ?= $(BUILD)/gls
 GLS_NETLIST   ?= $(BUILD)/pnr/eco.v
-GLS_SPEF_SS   ?= $(BUILD)/pnr/views/longridge_dptx_SS.spef
-GLS_SPEF_FF   ?= $(BUILD)/pnr/views/longridge_dptx_FF.spef
+GLS_SPEF_SS   ?= $(VIEWS_DIR)/$(BLOCK)_SS.spef
+GLS_SPEF_FF   ?= $(VIEWS_DIR)/$(BLOCK)_FF.spef
 GLS_SDC       ?= constraints/func.sdc
 GLS_CHAINS    ?= $(dir $(GLS_NETLIST))chains.txt
-GLS_BENCH_FILES ?= $(BENCH_SRC_FILES)
+GLS_BENCH_FILES ?= $(BENCH_PART_FILES)
 GLS_PATCH     ?= eco/tb_timed.patch
 GLS_ALLOWED   ?= tests/cases/gls_allowed.txt
 GLS_CORNERS   ?= SS FF
-GLS_RUNS      ?= regs:11 reset_lrst:2 workload:1 linkloss:8
+GLS_RUNS      ?= regs:11 reset_lrst:2 workload:1 linkloss:8 sendall:7
 # the design description that gives each run its other plusargs
-GLS_DESIGN    ?= design.json
+GLS_DESIGN    ?= $(BLOCK_DESIGN)
 GLS_SCAN_RUNS ?= scan_shift:1
 # seconds before a run is stopped and fails
 GLS_TIMEOUT   ?= 3600
@@ -40,12 +40,12 @@ GLS_MACROS   = $(sort $(wildcard rtl/macros/*.v))
 GLS_MONITOR  = scripts/gls_glitch.sv $(GLS_GLITCH)/pins.sv
 GLS_FILES    = $(GLS_CELLS) $(GLS_MACROS) $(GLS_NETLIST) \
   $(addprefix $(GLS_SOURCES)/,$(notdir $(GLS_BENCH_FILES))) scripts/gls_resets.sv $(GLS_MONITOR)
-GLS_SCAN_FILES = $(GLS_CELLS) $(GLS_MACROS) $(GLS_NETLIST) tests/scan_tb.sv $(GLS_MONITOR)
+GLS_SCAN_FILES = $(GLS_CELLS) $(GLS_MACROS) $(GLS_NETLIST) $(PART_TEST_DIR)/scan_tb.sv $(GLS_MONITOR)
 
 .PHONY: gls test-gls gls-sdf gls-force gls-monitor
 .PRECIOUS: $(GLS_DIR)/sdf_%.hash
 
-gls-sdf: $(foreach corner,$(GLS_CORNERS),$(GLS_DIR)/longridge_dptx_$(corner).sdf)
+gls-sdf: $(foreach corner,$(GLS_CORNERS),$(GLS_DIR)/$(BLOCK)_$(corner).sdf)
 
 # cell models with 1 ps steps, one copy a threshold voltage
 $(GLS_CELLS) &: scripts/gls_cells.py $(GLS_KIT_MODELS)
@@ -76,9 +76,9 @@ $(GLS_DIR)/sdf_%.hash: gls-force
 	@sha256sum scripts/gls_sdf.tcl scripts/layout_views.tcl $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(GLS_DIR)/longridge_dptx_%.sdf: $(GLS_DIR)/sdf_%.hash
+$(GLS_DIR)/$(BLOCK)_%.sdf: $(GLS_DIR)/sdf_%.hash
 	@echo "SDF $*: $(GLS_DIR)/sdf_$*.log"
-	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* NETLIST=$(GLS_NETLIST) SPEF=$(GLS_SPEF_$*) SDC=$(GLS_SDC) SDF=$@ \
+	@BLOCK=$(BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* NETLIST=$(GLS_NETLIST) SPEF=$(GLS_SPEF_$*) SDC=$(GLS_SDC) SDF=$@ \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/gls_sdf.tcl > $(GLS_DIR)/sdf_$*.log 2>&1 \
 	  || { tail -n 20 $(GLS_DIR)/sdf_$*.log; exit 1; }
 
@@ -87,7 +87,7 @@ gls-force:
 $(GLS_DIR)/files.f: $(GLS_CELLS) $(GLS_SOURCES)/stamp $(GLS_GLITCH)/pins.sv scripts/gls.mk
 	@printf '%s\n' $(GLS_FILES) > $@
 
-$(GLS_DIR)/scan_files.f: $(GLS_CELLS) $(GLS_GLITCH)/pins.sv scripts/gls.mk
+$(GLS_DIR)/scan_files.f: $(GLS_CELLS) $(GLS_GLITCH)/pins.sv $(PART_TEST_DIR)/scan_tb.sv scripts/gls.mk
 	@printf '%s\n' $(GLS_SCAN_FILES) > $@
 
 GLS_CHECK_READ = $(PYTHON) scripts/gls_check.py $(SIM_TIMED_READ) \
@@ -124,7 +124,7 @@ endef
 # the functional SDF, because the timer writes the same file from the
 # shift-mode constraints: $(call gls_scan,corner,name:seed,folder)
 define gls_scan
-$(call gls_run,$(1),$(call gls_test,$(2)),$(call gls_seed,$(2)),$(GLS_DIR)/longridge_dptx_$(1).sdf,$(3),\
+$(call gls_run,$(1),$(call gls_test,$(2)),$(call gls_seed,$(2)),$(GLS_DIR)/$(BLOCK)_$(1).sdf,$(3),\
   $(GLS_DIR)/scan_files.f,scan_tb,+chains=$(GLS_CHAINS),scan: PASS,--all-toggle)
 endef
 
@@ -143,7 +143,7 @@ gls: $(GLS_DIR)/files.f $(GLS_DIR)/scan_files.f gls-sdf
 	 $(foreach corner,$(GLS_CORNERS), \
 	   $(foreach run,$(GLS_RUNS), \
 	     echo "== $(call gls_test,$(run)) at $(corner): $(call gls_folder,$(corner),$(run))/sim.log"; \
-	     { $(call gls_bench,$(corner),$(run),$(GLS_DIR)/longridge_dptx_$(corner).sdf,\
+	     { $(call gls_bench,$(corner),$(run),$(GLS_DIR)/$(BLOCK)_$(corner).sdf,\
 	         $(call gls_folder,$(corner),$(run))); } || failed=1;) \
 	   $(foreach run,$(GLS_SCAN_RUNS), \
 	     echo "== $(call gls_test,$(run)) at $(corner): $(call gls_folder,$(corner),$(run))/sim.log"; \
@@ -178,9 +178,9 @@ if [ $$status -eq 0 ]; then echo "timed run: the check passed $(1)"; exit 1; fi;
  else echo "timed run: failed on $(1), but not for its reason"; tail -n 5 $(2); exit 1; fi
 endef
 
-test-gls: $(GLS_DIR)/files.f $(GLS_DIR)/longridge_dptx_SS.sdf
+test-gls: $(GLS_DIR)/files.f $(GLS_DIR)/$(BLOCK)_SS.sdf
 	@mkdir -p $(GLS_CASE_DIR)
-	@$(PYTHON) scripts/gls_bad_sdf.py --sdf $(GLS_DIR)/longridge_dptx_SS.sdf --out $(GLS_CASE_DIR)/slowed_SS.sdf \
+	@$(PYTHON) scripts/gls_bad_sdf.py --sdf $(GLS_DIR)/$(BLOCK)_SS.sdf --out $(GLS_CASE_DIR)/slowed_SS.sdf \
 	  --capture '$(GLS_BAD_FLOP)' --period $(GLS_BAD_PERIOD) --field $(GLS_FIELD_SS)
 	@{ $(call gls_bench,SS,$(GLS_BAD_RUN),$(GLS_CASE_DIR)/slowed_SS.sdf,$(GLS_CASE_DIR)/slowed); } \
 	   > $(GLS_CASE_DIR)/slowed.log 2>&1; status=$$?; \
@@ -201,7 +201,7 @@ test-gls: $(GLS_DIR)/files.f $(GLS_DIR)/longridge_dptx_SS.sdf
 	 grep 'at clock gates and SRAMs$$' $(GLS_CASE_DIR)/clock_violations.log; \
 	 $(call expect_gls_failure,violations at a clock gate and an SRAM,$(GLS_CASE_DIR)/clock_violations.log,\
 	   2 timing-check violations at clock gates and SRAMs)
-	@$(PYTHON) scripts/gls_glitch_sdf.py --sdf $(GLS_DIR)/longridge_dptx_SS.sdf --out $(GLS_CASE_DIR)/clipped_SS.sdf \
+	@$(PYTHON) scripts/gls_glitch_sdf.py --sdf $(GLS_DIR)/$(BLOCK)_SS.sdf --out $(GLS_CASE_DIR)/clipped_SS.sdf \
 	  --gate '$(GLS_BAD_GATE)' --low-ps $(GLS_BAD_GATE_LOW_PS) --pulse-ps $(GLS_BAD_PULSE_PS)
 	@{ $(call gls_bench,SS,$(GLS_BAD_RUN),$(GLS_CASE_DIR)/clipped_SS.sdf,$(GLS_CASE_DIR)/clipped); } \
 	   > $(GLS_CASE_DIR)/clipped.log 2>&1; status=$$?; \

@@ -1,5 +1,5 @@
 # SDF of the routed netlist at one corner, from its extracted parasitics
-# Environment: PLATFORM_DIR, CORNER, NETLIST, SPEF, SDC, SDF
+# Environment: BLOCK, PLATFORM_DIR, CORNER, NETLIST, SPEF, SDC, SDF
 
 source [file join [file dirname [file normalize [info script]]] layout_views.tcl]
 set corner $::env(CORNER)
@@ -11,7 +11,7 @@ foreach name {NETLIST SPEF SDC} {
   }
 }
 read_verilog $::env(NETLIST)
-link_design longridge_dptx
+link_design $::env(BLOCK)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

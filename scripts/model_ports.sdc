@@ -1,4 +1,4 @@
-# longridge_dptx port budgets against each clock at its pin (ps, fF), for a
+# Port budgets of the block against each clock at its pin (ps, fF), for a
 # top that reads the block's Liberty model (block_model 1) and for the
 # routed block alone (block_model 0)
 
@@ -45,8 +45,8 @@ if {!$block_model} {
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late 1.05 -net_delay
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeregfile_64x64}]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeregfile_64x64}]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 }
 
 # port drive and load

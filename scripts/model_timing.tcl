@@ -1,36 +1,37 @@
-# Port timing of longridge_dptx at one corner, of the routed block alone
+# Port timing of the block BLOCK at one corner, of the routed block alone
 # (TIMED=block) or of its Liberty model as the one cell of a top (TIMED=model)
-# Environment: PLATFORM_DIR, CORNER, VIEWS_DIR, TIMED, REPORT and, for the
+# Environment: BLOCK, PLATFORM_DIR, CORNER, VIEWS_DIR, TIMED, REPORT and, for the
 # model, FLAT with the block's report to compare against and optionally
 # MODEL_LIB in place of the corner's model in VIEWS_DIR
 
 source [file join [file dirname [file normalize [info script]]] layout_views.tcl]
 set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
+set part $::env(BLOCK)
 read_views $corner
 
 # A model may be optimistic by this much (ps) at a port, against the block.
 set tolerance 1.0
 
 if {$::env(TIMED) eq "block"} {
-  read_verilog $views/longridge_dptx.v
-  link_design longridge_dptx
-  read_spef $views/longridge_dptx_$corner.spef
+  read_verilog $views/$part.v
+  link_design $part
+  read_spef $views/${part}_$corner.spef
   set block_model 0
 } elseif {$::env(TIMED) eq "model"} {
-  set model $views/longridge_dptx_$corner.lib
+  set model $views/${part}_$corner.lib
   if {[info exists ::env(MODEL_LIB)]} {
     set model $::env(MODEL_LIB)
   }
   if {![file exists $model]} {
     error "no model $model"
   }
-  read_lef $views/longridge_dptx.lef
+  read_lef $views/$part.lef
   read_liberty $model
 
   # a top with the model as its one cell, every pin on a port of its name
   set buses {}
-  foreach pin [get_lib_pins longridge_dptx_$corner/longridge_dptx/*] {
+  foreach pin [get_lib_pins ${part}_$corner/$part/*] {
     set name [get_name $pin]
     set direction [get_property $pin direction]
     if {$direction ni {input output}} { continue }
@@ -56,13 +57,13 @@ if {$::env(TIMED) eq "block"} {
   }
   set wrapper [file rootname $::env(REPORT)]_top.v
   set handle [open $wrapper w]
-  puts $handle "module longridge_dptx_top ([join $ports {, }]);"
+  puts $handle "module ${part}_top ([join $ports {, }]);"
   puts $handle [join $declarations \n]
-  puts $handle "  longridge_dptx u_dptx (\n[join $connections ,\n]\n  );"
+  puts $handle "  $part u_dptx (\n[join $connections ,\n]\n  );"
   puts $handle "endmodule"
   close $handle
   read_verilog $wrapper
-  link_design longridge_dptx_top
+  link_design ${part}_top
   set block_model 1
 } else {
   error "TIMED must be block or model, not $::env(TIMED)"

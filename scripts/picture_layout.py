@@ -11,12 +11,12 @@ import zlib
 import klayout.db as db
 import klayout.lay as lay
 
-PICTURES = ("placement", "clock_tree", "spares", "routed", "change")
+PICTURES = ("placement", "clock_tree", "spares", "routed")
 
 # Every macro gets a short label, and a macro that matches none of these
 # stops the picture, so that a new or renamed SRAM is never drawn unnamed.
 MACRO_LABELS = (
-    (r"u_tracker/g_sig\[(\d+)\]\.u_sig/u_ram", "store {}"),
+    (r"u_tracker/u_store/g_sig\[(\d+)\]\.u_sig/g_ram\.u_ram", "store {}"),
     (r"u_segbuf/u_seg(\d+)/u_ram", "segment {}"),
     (r"u_stage(\d+)/u_sram", "staging {}"),
 )
@@ -42,17 +42,9 @@ SPARE_COLOUR = 0xD62728
 SPARE_FLOP_COLOUR = 0x1F77B4
 ISLAND_COLOUR = 0xFFE680
 LAYER_COLOURS = {"M5": 0x2060C0, "M6": 0x20A040, "M7": 0xD03020}
-NEW_NET_COLOUR = 0xD62728
-CHANGED_NET_COLOUR = 0x1F5FBF
-TIE_NET_COLOUR = 0x2CA02C
-USED_SPARE_COLOUR = 0xF38400
-SPARE_LEFT_COLOUR = 0xF3E7B0
-REWIRED_COLOUR = 0x505050
 
 PIXELS_PER_UM = 7.0
 TEXT_HEIGHT = 2.6
-CHANGE_PIXELS = 1100
-INSET_PIXELS = 330
 
 
 class PictureError(Exception):
@@ -207,7 +199,7 @@ class Layout:
         self.ports = {}
 
 
-def read_def(path, macros, wire_layers, full_nets=()):
+def read_def(path, macros, wire_layers):
     layout = Layout()
     rows = []
     with open(path) as handle:
@@ -227,7 +219,7 @@ def read_def(path, macros, wire_layers, full_nets=()):
             elif key == "COMPONENTS":
                 read_components(handle, layout, macros)
             elif key == "NETS":
-                read_nets(handle, layout, wire_layers, full_nets)
+                read_nets(handle, layout, wire_layers)
             elif key == "PINS":
                 for words in statements(handle, "PINS"):
                     for index, word in enumerate(words):
@@ -264,7 +256,7 @@ def read_components(handle, layout, macros):
         layout.components[name] = Component(name, master, db.Box(x, y, x + width, y + height))
 
 
-def read_nets(handle, layout, wire_layers, full_nets):
+def read_nets(handle, layout, wire_layers):
     for words in statements(handle, "NETS"):
         net = Net(unescape(words[1]))
         index = 2
@@ -290,10 +282,8 @@ def read_nets(handle, layout, wire_layers, full_nets):
                     index += 1
             else:
                 index += 1
-        # Clock nets keep the wires of every layer for the tree picture, and so
-        # do the nets of a change; other nets those of the wire layers.
-        every_layer = net.use == "CLOCK" or net.name in full_nets
-        keep = (lambda layer: True) if every_layer else (lambda layer: layer in wire_layers)
+        # Clock nets keep the wires of every layer for the tree picture, other nets those of the wire layers.
+        keep = (lambda layer: True) if net.use == "CLOCK" else (lambda layer: layer in wire_layers)
         for start in routing:
             net.wires.extend(wire_segments(words, start, keep)[0])
         layout.nets[net.name] = net
@@ -302,23 +292,16 @@ def read_nets(handle, layout, wire_layers, full_nets):
 # drawing
 
 class Canvas:
-    """A picture of the die, or of a view box of it with its legend beside.
-    Text and legend keep their size in pixels at any scale."""
-
-    def __init__(self, layout, view=None, pixels_per_um=PIXELS_PER_UM):
+    def __init__(self, layout):
         self.layout = layout
         self.cell_layout = db.Layout()
         self.cell_layout.dbu = 1.0 / layout.dbu
         self.top = self.cell_layout.create_cell("PICTURE")
         self.layers = []
         self.generator = db.TextGenerator.default_generator()
-        self.view = view
-        self.pixels_per_um = pixels_per_um
-        self.scale = PIXELS_PER_UM / pixels_per_um
-        edge = layout.die if view is None else view
-        self.frame = db.Box(edge)
-        self.legend_x = edge.right + round(6 * self.scale * layout.dbu)
-        self.legend_y = edge.top - round(2 * self.scale * layout.dbu)
+        die = layout.die
+        self.legend_x = die.right + round(6 * layout.dbu)
+        self.legend_y = die.top - round(2 * layout.dbu)
 
     def layer(self, fill, frame=None, width=0, hollow=False):
         """A new drawing layer. Layers drawn later lie on top."""
@@ -329,9 +312,7 @@ class Canvas:
     def um(self, value):
         return round(value * self.layout.dbu)
 
-    def text(self, shapes, string, x, y, height=None, rotate=False, centre=False):
-        if height is None:
-            height = TEXT_HEIGHT * self.scale
+    def text(self, shapes, string, x, y, height=TEXT_HEIGHT, rotate=False, centre=False):
         region = self.generator.text(string.upper(), self.cell_layout.dbu, height / 0.7)
         box = region.bbox()
         if centre:
@@ -346,16 +327,13 @@ class Canvas:
     def legend(self, colour, string, frame=None, hollow=False):
         swatch = self.layer(colour, frame, 1, hollow)
         x, y = self.legend_x, self.legend_y
-        size = self.scale
-        box = db.Box(x, y - self.um(TEXT_HEIGHT * size), x + self.um(4.0 * size), y)
-        swatch.insert(box)
+        swatch.insert(db.Box(x, y - self.um(TEXT_HEIGHT), x + self.um(4.0), y))
         words = self.layer(BLACK)
-        text = self.text(words, string, x + self.um(5.5 * size), y - self.um(TEXT_HEIGHT * size))
-        self.frame += box + text.bbox()
-        self.legend_y -= self.um(TEXT_HEIGHT * 1.75 * size)
+        self.text(words, string, x + self.um(5.5), y - self.um(TEXT_HEIGHT))
+        self.legend_y -= self.um(TEXT_HEIGHT * 1.75)
 
     def legend_gap(self):
-        self.legend_y -= self.um(TEXT_HEIGHT * self.scale)
+        self.legend_y -= self.um(TEXT_HEIGHT)
 
     def save(self, path, source):
         view = lay.LayoutView()
@@ -375,16 +353,12 @@ class Canvas:
             node.dither_pattern = 1 if hollow else 0
             view.insert_layer(view.end_layers(), node)
         view.max_hier()
-        # the die and the legend, and whatever lies outside the die; or the
-        # view with its legend and inset alone
-        margin = self.um(2.0 * self.scale)
-        if self.view is None:
-            area = (self.top.bbox() + self.layout.die).enlarged(margin, margin)
-        else:
-            area = self.frame.enlarged(margin, margin)
+        # the die and the legend, and whatever lies outside the die
+        margin = self.um(2.0)
+        area = (self.top.bbox() + self.layout.die).enlarged(margin, margin)
         scale = self.cell_layout.dbu
-        width = round(area.width() * scale * self.pixels_per_um)
-        height = round(area.height() * scale * self.pixels_per_um)
+        width = round(area.width() * scale * PIXELS_PER_UM)
+        height = round(area.height() * scale * PIXELS_PER_UM)
         partial = path + ".part"
         if os.path.exists(partial):
             os.remove(partial)
@@ -737,229 +711,22 @@ def picture_routed(layout, macros, widths, path, source, wire_layers):
             f"({count(round(sum(totals.values())))} um), with the {len(labels)} SRAMs outlined")
 
 
-class Clipped:
-    """A macro cut to the view, for its label."""
-
-    def __init__(self, box):
-        self.box = box
-
-
-def island_of(name):
-    return "_".join(name.split("_")[:3])
-
-
-def spare_use(layout, macros, prefix):
-    """Spares with a pin other than the clock on a net that no tie cell
-    drives, and tie cells whose net leaves their island."""
-    def tie(name):
-        return macros[layout.components[name].master].kind in ("CORE TIEHIGH", "CORE TIELOW")
-
-    used = set()
-    for net in layout.nets.values():
-        spares = [(inst, pin) for inst, pin in net.pins if inst.startswith(prefix)]
-        if not spares:
-            continue
-        drivers = [inst for inst, pin in net.pins if macros[layout.components[inst].master].pins.get(pin) == "OUTPUT"]
-        tied = bool(drivers) and all(tie(inst) for inst in drivers)
-        for inst, pin in spares:
-            if pin == "CLK":
-                continue
-            if tie(inst):
-                if any(island_of(other) != island_of(inst) for other, _ in net.pins):
-                    used.add(inst)
-            elif not tied:
-                used.add(inst)
-    return used
-
-
-def clip_segment(segment, view):
-    layer, x0, y0, x1, y1 = segment
-    if x0 != x1 and y0 != y1:
-        return None
-    x0, x1 = sorted((x0, x1))
-    y0, y1 = sorted((y0, y1))
-    x0, x1 = max(x0, view.left), min(x1, view.right)
-    y0, y1 = max(y0, view.bottom), min(y1, view.top)
-    if x0 > x1 or y0 > y1:
-        return None
-    return layer, x0, y0, x1, y1
-
-
-def draw_paths(shapes, segments, width, transform=None):
-    for _, x0, y0, x1, y1 in segments:
-        path = db.Path([db.Point(x0, y0), db.Point(x1, y1)], width)
-        if transform is not None:
-            path = path.transformed(transform)
-            path.width = width
-        shapes.insert(path)
-
-
-def picture_change(layout, macros, path, source, prefix, touched, new_prefix):
-    if not touched:
-        raise PictureError("no changed nets given")
-    missing = [name for name in touched if name not in layout.nets]
-    if missing:
-        raise PictureError(f"{len(missing)} changed nets are not in the layout, first {missing[0]}")
-    spares = [component for component in layout.components.values() if component.name.startswith(prefix)]
-    if not spares:
-        raise PictureError(f"no spare cells ({prefix}*) in the layout")
-    used = spare_use(layout, macros, prefix)
-    if not used:
-        raise PictureError("no spare cell is used in the layout")
-
-    def driven_by_tie(name):
-        for inst, pin in layout.nets[name].pins:
-            master = macros[layout.components[inst].master]
-            if master.pins.get(pin) == "OUTPUT":
-                return master.kind in ("CORE TIEHIGH", "CORE TIELOW")
-        return False
-
-    new_nets = [name for name in touched if name.startswith(new_prefix)]
-    tie_nets = [name for name in touched if name not in new_nets and driven_by_tie(name)]
-    changed_nets = [name for name in touched if name not in new_nets and name not in tie_nets]
-    rewired = {inst for name in new_nets for inst, _ in layout.nets[name].pins if not inst.startswith(prefix)}
-
-    # the view: every pin and wire of the changed nets, and the spares used
-    view = db.Box()
-    for name in touched:
-        net = layout.nets[name]
-        for inst, _ in net.pins:
-            view += layout.components[inst].box
-        for _, x0, y0, x1, y1 in net.wires:
-            view += db.Box(x0, y0, x1, y1)
-    for name in used:
-        view += layout.components[name].box
-    margin = round(3.0 * layout.dbu)
-    view = view.enlarged(margin, margin) & layout.die
-    span = max(view.width(), view.height()) / layout.dbu
-    canvas = Canvas(layout, view, min(40.0, CHANGE_PIXELS / span))
-    pixel = layout.dbu / canvas.pixels_per_um
-
-    canvas.layer(WHITE, BLACK, 1, hollow=True).insert(view)
-    faint = canvas.layer(FAINT)
-    left = canvas.layer(SPARE_LEFT_COLOUR)
-    for cell in logic_cells(layout, macros):
-        if cell.name in used or cell.name in rewired or not cell.box.overlaps(view):
-            continue
-        (left if cell.name.startswith(prefix) else faint).insert(cell.box & view)
-    outlines = canvas.layer(WHITE, BLACK, 2, hollow=True)
-    labels = []
-    for component in layout.components.values():
-        if block(macros, component) and component.box.overlaps(view):
-            outlines.insert(component.box & view)
-            labels.append((macro_label(component.name), Clipped(component.box & view)))
-
-    # Ties go under the older nets and the new nets on top. The cells
-    # rewired go over the wires, which would hide them.
-    groups = ((tie_nets, TIE_NET_COLOUR, 2), (changed_nets, CHANGED_NET_COLOUR, 2), (new_nets, NEW_NET_COLOUR, 2))
-    for names, colour, pixels in groups:
-        shapes = canvas.layer(colour)
-        segments = [clip_segment(segment, view) for name in names for segment in layout.nets[name].wires]
-        draw_paths(shapes, [segment for segment in segments if segment], round(pixels * pixel))
-    rewired_shapes = canvas.layer(REWIRED_COLOUR, BLACK, 1)
-    for name in rewired:
-        rewired_shapes.insert(layout.components[name].box)
-    used_shapes = canvas.layer(USED_SPARE_COLOUR, BLACK, 1)
-    for name in used:
-        used_shapes.insert(layout.components[name].box)
-    label_macros(canvas, labels, 2.6 * canvas.scale)
-
-    # An island that wraps round an SRAM has several plates, each labelled
-    # on its right, or on its left where an SRAM or the edge of the view is.
-    islands = sorted({island_of(name) for name in used})
-    plates = canvas.layer(WHITE)
-    words = canvas.layer(BLACK)
-    scratch = canvas.layer(WHITE)
-    macro_boxes = [component.box for component in layout.components.values() if block(macros, component)]
-    for island in islands:
-        boxes = [spare.box for spare in spares if island_of(spare.name) == island]
-        for polygon in db.Region(boxes).sized(canvas.um(1.0)).merged().each():
-            box = polygon.bbox()
-            name = island[len(prefix):]
-            y = box.center().y - canvas.um(TEXT_HEIGHT * canvas.scale) // 2
-            width = canvas.text(scratch, name, 0, 0).bbox().width()
-            x = box.right + round(6 * pixel)
-            right = db.Box(x, y, x + width, y + canvas.um(TEXT_HEIGHT * canvas.scale))
-            if not view.contains(right.p2) or any(right.overlaps(other) for other in macro_boxes):
-                x = box.left - round(6 * pixel) - width
-            text = canvas.text(words, name, x, y)
-            plates.insert(text.bbox().enlarged(round(3 * pixel), round(3 * pixel)))
-    scratch.clear()
-
-    canvas.legend(NEW_NET_COLOUR, f"new nets {count(len(new_nets))}")
-    canvas.legend(CHANGED_NET_COLOUR, f"nets given new pins {count(len(changed_nets))}")
-    canvas.legend(TIE_NET_COLOUR, f"tie nets routed again {count(len(tie_nets))}")
-    canvas.legend_gap()
-    canvas.legend(USED_SPARE_COLOUR, f"spares used {count(len(used))}", BLACK)
-    canvas.legend(SPARE_LEFT_COLOUR, f"spares left {count(len(spares) - len(used))}")
-    canvas.legend(REWIRED_COLOUR, f"cells rewired {count(len(rewired))}", BLACK)
-    canvas.legend(FAINT, "other cells")
-    canvas.legend(WHITE, "SRAM", BLACK, hollow=True)
-
-    # whole die below the legend, with the view framed
-    die = layout.die
-    canvas.legend_gap()
-    top = canvas.legend_y
-    magnification = INSET_PIXELS * pixel / die.width()
-    inset = db.ICplxTrans(magnification, 0, False, canvas.legend_x - magnification * die.left,
-                          top - magnification * die.top)
-    canvas.layer(WHITE, BLACK, 1, hollow=True).insert(die.transformed(inset))
-    inset_macros = canvas.layer(MACRO_FILL, BLACK, 1)
-    inset_left = canvas.layer(SPARE_LEFT_COLOUR)
-    inset_used = canvas.layer(USED_SPARE_COLOUR)
-    dot = round(2 * pixel)
-    for component in layout.components.values():
-        if block(macros, component):
-            inset_macros.insert(component.box.transformed(inset))
-    for spare in spares:
-        point = inset * spare.box.center()
-        (inset_used if spare.name in used else inset_left).insert(
-            db.Box(point.x - dot, point.y - dot, point.x + dot, point.y + dot))
-    for names, colour, _ in groups:
-        draw_paths(canvas.layer(colour), [s for name in names for s in layout.nets[name].wires],
-                   round(1.5 * pixel), inset)
-    inset_box = die.transformed(inset)
-    canvas.layer(WHITE, BLACK, 2, hollow=True).insert(view.transformed(inset))
-    canvas.frame += inset_box
-    text = canvas.text(canvas.layer(BLACK), "whole die", inset_box.left,
-                       inset_box.bottom - canvas.um(4.0 * canvas.scale))
-    canvas.frame += text.bbox()
-    canvas.save(path, source)
-
-    names = [island[len(prefix):] for island in islands]
-    where = f"islands {', '.join(names[:-1])} and {names[-1]}" if len(names) > 1 else f"island {names[0]}"
-    return (f"The metal-only change at spare {where}: "
-            f"{count(len(new_nets))} new nets, {count(len(changed_nets))} nets given new pins and "
-            f"{count(len(tie_nets))} tie nets routed again, over the placement with the {count(len(used))} spares "
-            f"used and the spares left faint, and the whole die below the legend")
-
-
 def main():
     parser = argparse.ArgumentParser(description="pictures of a layout for the documents")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the pictures")
     parser.add_argument("--captions", required=True, help="folder of the caption templates")
-    parser.add_argument("--pictures", nargs="+", choices=PICTURES,
-                        default=[name for name in PICTURES if name != "change"])
+    parser.add_argument("--pictures", nargs="+", choices=PICTURES, default=list(PICTURES))
     parser.add_argument("--clock", default="lclk")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--spare-pitch", type=float, default=30.0)
     parser.add_argument("--wire-layers", nargs="+", default=["M5", "M6", "M7"])
-    parser.add_argument("--touched", help="nets whose pins a metal-only change moved, one a line")
-    parser.add_argument("--new-prefix", default="eco13_", help="start of the names of the change's new nets")
-    parser.add_argument("--change-name", default="change", help="name of the change picture's file")
     args = parser.parse_args()
 
     try:
-        touched = []
-        if "change" in args.pictures:
-            if not args.touched:
-                raise PictureError("the change picture needs --touched")
-            with open(args.touched) as handle:
-                touched = [unescape(line.strip()) for line in handle if line.strip()]
         macros, widths = read_lef(args.lef)
-        layout = read_def(args.def_path, macros, set(args.wire_layers), set(touched))
+        layout = read_def(args.def_path, macros, set(args.wire_layers))
     except (OSError, PictureError, ValueError, IndexError) as error:
         print(f"picture failed: {error}")
         return 2
@@ -968,9 +735,8 @@ def main():
 
     failed = []
     for name in args.pictures:
-        file_name = args.change_name if name == "change" else name
-        path = os.path.join(args.out, file_name + ".png")
-        caption_path = os.path.join(args.captions, file_name + ".caption")
+        path = os.path.join(args.out, name + ".png")
+        caption_path = os.path.join(args.captions, name + ".caption")
         for stale in (path, caption_path):
             if os.path.exists(stale):
                 os.remove(stale)
@@ -981,8 +747,6 @@ def main():
                 caption = picture_clock_tree(layout, macros, widths, path, source, args.clock)
             elif name == "spares":
                 caption = picture_spares(layout, macros, path, source, args.spare_prefix, args.spare_pitch)
-            elif name == "change":
-                caption = picture_change(layout, macros, path, source, args.spare_prefix, touched, args.new_prefix)
             else:
                 caption = picture_routed(layout, macros, widths, path, source, args.wire_layers)
         except PictureError as error:

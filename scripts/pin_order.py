@@ -123,6 +123,15 @@ def supply_lines(units, pins):
     return lines
 
 
+def design_name(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^DESIGN (\S+) ;", line)
+            if match:
+                return match.group(1)
+    sys.exit(f"{path}: no DESIGN line")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -131,6 +140,7 @@ def main():
     args = parser.parse_args()
 
     units, die, pins = read_def(args.def_path)
+    design = design_name(args.def_path)
     order = pin_order(units, die, pins)
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
@@ -142,7 +152,7 @@ def main():
         "longridge-dptx edge pin order",
         "=============================",
         "",
-        f"The die of ``longridge_dptx`` is {width:.3f} by {height:.3f} um with its origin at the",
+        f"The die of ``{design}`` is {width:.3f} by {height:.3f} um with its origin at the",
         "lower-left corner. Pins on the south and north edges are listed from west to east, and",
         "pins on the west and east edges from south to north. The position is the pin's centre",
         "along its edge, in um from the origin, and every pin touches the die edge.",

@@ -1,10 +1,10 @@
 # power record of a routed layout: power by component, unit, clock domain and SRAM
 
 # The RTL, bench and constraints of the commit POWER_REV, or of the working
-# tree where it is empty. Release 1.1 is POWER_REV=cdb939b with the instance
-# table and DEF of its release run.
+# tree where it is empty. Release 1.1 is POWER_REV=cdb939b with
+# BLOCK=longridge_dptx and the instance table and DEF of its release run.
 POWER_REV       ?=
-POWER_INSTANCES ?= $(BUILD)/signoff/longridge_dptx/power/instances.tsv
+POWER_INSTANCES ?= $(BUILD)/signoff/$(BLOCK)/power/instances.tsv
 POWER_DEF       ?= $(PNR_DIR)/eco.def
 POWER_DIR       ?= $(BUILD)/power
 POWER_REPORT    ?= $(wildcard $(dir $(patsubst %/,%,$(dir $(POWER_INSTANCES))))report.json)
@@ -21,7 +21,7 @@ POWER_SDC   = $(POWER_SRC)/constraints/func.sdc
 POWER_NLDM  = $(PLATFORM_DIR)/lib/NLDM
 POWER_LIBS  = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
                 $(wildcard $(POWER_NLDM)/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*))) \
-              $(addprefix $(POWER_NLDM)/,fakeregfile_128x64.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+              $(foreach macro,$(MACRO_MASTERS),$(POWER_NLDM)/$(macro).lib)
 POWER_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 POWER_BENCH = dptx_tb_pkg.sv dptx_line_rx.sv dptx_fab_check.sv longridge_dptx_tb.sv
 
@@ -30,13 +30,18 @@ POWER_ACTIVITY = $(POWER_DIR)/activity.saif
 POWER_COUNTS   = $(POWER_DIR)/counts.txt
 POWER_RECORD   = $(POWER_DIR)/record
 POWER_ARGS     = --def $(POWER_DEF) --domains $(POWER_DOMAINS) --liberty $(POWER_LIBS) \
-                 --limits $(POWER_SRC)/signoff/longridge_dptx.limits.toml \
+                 --limits $(POWER_SRC)/$(POWER_LIMITS) \
                  --saif $(POWER_ACTIVITY) --counts $(POWER_COUNTS)
 
 .PHONY: power-src power-activity power-record test-power-record
 
-# RTL, bench and constraints, with the ECO patches that the tree holds
-POWER_TREE = rtl tb eco constraints design.json signoff/longridge_dptx.limits.toml
+# RTL, bench and constraints of the part. The working tree's bench takes
+# the part's patches; an older commit's takes the ECO patches that its tree
+# holds.
+POWER_DESIGN  = $(BLOCK_DESIGN)
+POWER_LIMITS  = signoff/$(BLOCK).limits.toml
+POWER_TREE    = rtl tb eco constraints $(POWER_DESIGN) $(POWER_LIMITS)
+POWER_PATCHES = $(if $(POWER_REV),eco/rtl.patch eco/tb.patch,$(BENCH_PART_PATCHES))
 
 power-src:
 	@mkdir -p $(POWER_DIR)
@@ -50,8 +55,9 @@ power-src:
 	   if [ -n "$(POWER_REV)" ]; then git archive -o $(POWER_DIR)/src.tar $$stamp $(POWER_TREE); \
 	   else tar -cf $(POWER_DIR)/src.tar $(POWER_TREE); fi && \
 	   tar -xf $(POWER_DIR)/src.tar -C $(POWER_SRC) && rm $(POWER_DIR)/src.tar && \
-	   for patch in eco/rtl.patch eco/tb.patch; do \
-	     [ ! -f $(POWER_SRC)/$$patch ] || patch -s -p1 -d $(POWER_SRC) < $(POWER_SRC)/$$patch || exit 1; \
+	   for patch in $(POWER_PATCHES); do \
+	     if [ -f $(POWER_SRC)/$$patch ]; then patch -s -p1 -d $(POWER_SRC) < $(POWER_SRC)/$$patch || exit 1; \
+	     elif [ -z "$(POWER_REV)" ]; then echo "power-src: no $$patch"; exit 1; fi; \
 	   done && \
 	   echo $$stamp > $(POWER_SRC)/stamp && echo "power-src: $(or $(POWER_REV),the working tree) in $(POWER_SRC)"; \
 	 fi
@@ -65,7 +71,7 @@ power-activity: $(POWER_COUNTS)
 $(POWER_COUNTS): $(POWER_SRC)/stamp tests/power_monitor.sv
 	$(if $(SIM_POWER),,$(error tools/tools.mk must define SIM_POWER))
 	@rm -f $(POWER_COUNTS) $(POWER_ACTIVITY)
-	@{ printf '%s\n' $(POWER_CELLS); ls $(POWER_SRC)/rtl/macros/*.v | LC_ALL=C sort; \
+	@{ printf '%s\n' $(BLOCK_DEFINE_ARGS) $(POWER_CELLS); ls $(POWER_SRC)/rtl/macros/*.v | LC_ALL=C sort; \
 	   ls $(POWER_SRC)/rtl/*.v | LC_ALL=C sort; printf '$(POWER_SRC)/tb/%s\n' $(POWER_BENCH); \
 	   echo tests/power_monitor.sv; } > $(POWER_DIR)/files.f
 	@echo "power-activity: $(POWER_PLUSARGS) from $(POWER_FROM_PS) ps, log in $(POWER_DIR)/sim.log"
@@ -113,7 +119,7 @@ test-power-record: $(POWER_DOMAINS) $(POWER_COUNTS)
 # mapped onto the layout (flop outputs, the cells that the RTL names, the
 # ports) and the timer's propagation of the rest. make power-still takes the
 # collision run, whose last two frames repeat unchanged with refresh off.
-POWER_SPEF        ?= $(dir $(POWER_DEF))views/longridge_dptx_TT.spef
+POWER_SPEF        ?= $(dir $(POWER_DEF))views/$(BLOCK)_TT.spef
 POWER_RUN_FROM_PS ?= 0
 POWER_RUN_ROOT     = $(POWER_DIR)/run
 
@@ -124,9 +130,9 @@ power-still: power-run-collision
 power-run-%: $(POWER_SRC)/stamp
 	$(if $(SIM_POWER),,$(error tools/tools.mk must define SIM_POWER))
 	@set -e; dir=$(POWER_RUN_ROOT)/$*; mkdir -p $$dir; rm -f $$dir/rtl.saif $$dir/layout.saif $$dir/figures.txt; \
-	 plusargs=$$(sed -n 's/^ *"+test=$* \([^"]*\)".*/\1/p' $(POWER_SRC)/design.json); \
-	 if [ -z "$$plusargs" ]; then echo "power-run: no bench run $* in design.json"; exit 1; fi; \
-	 { printf '%s\n' $(POWER_CELLS); ls $(POWER_SRC)/rtl/macros/*.v | LC_ALL=C sort; \
+	 plusargs=$$(sed -n 's/^ *"+test=$* \([^"]*\)".*/\1/p' $(POWER_SRC)/$(POWER_DESIGN)); \
+	 if [ -z "$$plusargs" ]; then echo "power-run: no bench run $* in $(POWER_DESIGN)"; exit 1; fi; \
+	 { printf '%s\n' $(BLOCK_DEFINE_ARGS) $(POWER_CELLS); ls $(POWER_SRC)/rtl/macros/*.v | LC_ALL=C sort; \
 	   ls $(POWER_SRC)/rtl/*.v | LC_ALL=C sort; printf '$(POWER_SRC)/tb/%s\n' $(POWER_BENCH); \
 	   echo tests/power_monitor.sv; } > $$dir/files.f; \
 	 echo "power-run: +test=$* $$plusargs from $(POWER_RUN_FROM_PS) ps, log in $$dir/sim.log"; \
@@ -137,7 +143,7 @@ power-run-%: $(POWER_SRC)/stamp
 	 $(PYTHON) scripts/power_breakdown.py annotate --def $(POWER_DEF) --liberty $(POWER_LIBS) \
 	   --saif $$dir/rtl.saif --out $$dir/layout.saif; \
 	 macro_mw=$$($(PYTHON) -c 'import sys, tomllib; print(" ".join(f"{k} {v}" for k, v in \
-	   tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_SRC)/signoff/longridge_dptx.limits.toml); \
+	   tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(POWER_SRC)/$(POWER_LIMITS)); \
 	 echo "power-run: report in $$dir/power.log"; \
 	 PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(POWER_DEF) SDC=$(POWER_SDC) SPEF=$(POWER_SPEF) SAIF=$$dir/layout.saif \
 	   SCOPE=longridge_dptx_tb/dut OUT=$$dir MACRO_MW="$$macro_mw" REPORT="$(if $(filter workload,$*),$(POWER_REPORT))" \

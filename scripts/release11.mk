@@ -22,7 +22,10 @@ release-1.1-src:
 # Release 1.1 kept the floorplan of 1.0, because its ECO changed no pin.
 # Variables given on this command line (PNR_DIR, say) reach a sub-make both
 # in MAKEFLAGS and in the environment, so both are cleared for the old tree.
-RELEASE11_UNSET = $(strip $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),-u $(name))))
+# BLOCK is cleared too, since this make exports it. The old tree reads no
+# BLOCK, and its flow must never take the derivative's name.
+RELEASE11_UNSET = $(strip $(foreach name,$(filter-out BLOCK,$(.VARIABLES)),\
+  $(if $(filter command line,$(origin $(name))),-u $(name))) -u BLOCK)
 
 release-1.1-floorplan: MAKEOVERRIDES =
 release-1.1-floorplan: release-1.1-src
@@ -30,3 +33,11 @@ release-1.1-floorplan: release-1.1-src
 	  BUILD=$(abspath $(RELEASE11_BUILD)) THREADS=$(THREADS) floorplan
 	@test -s $(RELEASE11_BUILD)/pnr/floorplan.def \
 	  || { echo "release-1.1: no $(RELEASE11_BUILD)/pnr/floorplan.def"; exit 1; }
+
+# The derivative's frozen check reads release 1.1's ports alone, since the
+# base part's store SRAMs are masters that its libraries don't hold.
+RELEASE11_PORTS = $(RELEASE11_DIR)/ports.def
+
+.PHONY: release-1.1-ports
+release-1.1-ports: release-1.1-floorplan
+	$(PYTHON) scripts/frozen_start.py $(RELEASE11_BUILD)/pnr/floorplan.def $(RELEASE11_PORTS)

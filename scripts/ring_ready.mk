@@ -24,20 +24,20 @@ $(RING_DIR)/mutant/files.f: $(GLS_DIR)/files.f $(RING_MUTANT)
 # One timed run of RING_RUN with the plusargs of the design description:
 # $(call ring_bench,corner,netlist,file list,folder)
 define ring_bench
-extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(RING_RUN)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" design.json); \
- $(call gls_run,$(1),$(call gls_test,$(RING_RUN)) $(2),$(call gls_seed,$(RING_RUN)),$(GLS_DIR)/longridge_dptx_$(1).sdf,\
+extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(RING_RUN)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" $(GLS_DESIGN)); \
+ $(call gls_run,$(1),$(call gls_test,$(RING_RUN)) $(2),$(call gls_seed,$(RING_RUN)),$(GLS_DIR)/$(BLOCK)_$(1).sdf,\
    $(4),$(3),longridge_dptx_tb,\
    +test=$(call gls_test,$(RING_RUN)) +seed=$(call gls_seed,$(RING_RUN)) $$extra +period_ns=0.8,BENCH PASS)
 endef
 
 # Each run keeps the status of its verdict, so that make -j runs them side
 # by side and test-ring-ready judges them all.
-$(RING_DIR)/routed/%/check.status: $(GLS_DIR)/files.f $(GLS_DIR)/longridge_dptx_%.sdf gls-force
+$(RING_DIR)/routed/%/check.status: $(GLS_DIR)/files.f $(GLS_DIR)/$(BLOCK)_%.sdf gls-force
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo "== $(call gls_test,$(RING_RUN)) at $* on the routed netlist: $(@D)/sim.log"
 	@{ $(call ring_bench,$*,routed,$(GLS_DIR)/files.f,$(@D)); } > $(@D)/check.log 2>&1; echo $$? > $@
 
-$(RING_DIR)/mutant/%/check.status: $(RING_DIR)/mutant/files.f $(GLS_DIR)/longridge_dptx_%.sdf gls-force
+$(RING_DIR)/mutant/%/check.status: $(RING_DIR)/mutant/files.f $(GLS_DIR)/$(BLOCK)_%.sdf gls-force
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo "== $(call gls_test,$(RING_RUN)) at $* with the mutant: $(@D)/sim.log"
 	@{ $(call ring_bench,$*,mutant,$(RING_DIR)/mutant/files.f,$(@D)); } > $(@D)/check.log 2>&1; echo $$? > $@

@@ -1,12 +1,12 @@
 # Cell counts of a hierarchical netlist by instance of the top, and the share of each threshold voltage.
-# tclsh scripts/unit_cells.tcl NETLIST.v [TOP]
+# tclsh scripts/unit_cells.tcl NETLIST.v [TOP], with TOP the BLOCK environment variable unless given
 
 lassign $argv netlist top
-if {$netlist eq ""} {
-    puts stderr "usage: tclsh scripts/unit_cells.tcl NETLIST.v \[TOP\]"
+if {$top eq "" && [info exists ::env(BLOCK)]} { set top $::env(BLOCK) }
+if {$netlist eq "" || $top eq ""} {
+    puts stderr "usage: tclsh scripts/unit_cells.tcl NETLIST.v \[TOP\], or with BLOCK set"
     exit 2
 }
-if {$top eq ""} { set top longridge_dptx }
 
 set file [open $netlist]
 set text [read $file]

@@ -1,5 +1,5 @@
 # Utilization at the floorplan, against its target, and of the latest layout
-# Environment: PLATFORM_DIR, NETLIST (the floorplan's netlist), FLOORPLAN, DEF and REPORT
+# Environment: BLOCK, PLATFORM_DIR, NETLIST (the floorplan's netlist), FLOORPLAN, DEF and REPORT
 
 set target 52.0
 set tolerance 1.5
@@ -76,7 +76,7 @@ proc say {line} {
 
 # start, from the netlist that the floorplan was sized from and its core
 read_verilog $::env(NETLIST)
-link_design longridge_dptx
+link_design $::env(BLOCK)
 set netlist_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   lappend netlist_masters [[$inst getMaster] getName]

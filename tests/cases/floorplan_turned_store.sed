@@ -1,2 +1,2 @@
 # Turns the store's MY macros to R0, so that their pins face away from the channels.
-/ fakeram_256x128 + /s/ ) FN ;$/ ) N ;/
+/ fakeram[0-9]*_256x[0-9]* + /s/ ) FN ;$/ ) N ;/
