@@ -107,6 +107,7 @@ dict for {port names} $root_cells {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
 }
+join_region_groups
 detailed_placement
 # The tree builder moves the roots to the middle of their sinks unless
 # they are fixed.
@@ -225,6 +226,7 @@ foreach {name port} {u_clkrst/u_phy_hclk_buf/u_buf phy_hclk u_clkrst/u_axi_hclk_
   $inst swapMaster [[ord::get_db] findMaster $best]
   puts [format "forwarded clock %s: %s, high phase %.1f ps off at SS" $port $best $best_stretch]
 }
+join_region_groups
 detailed_placement
 
 # lclk trunk
@@ -400,7 +402,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 repair_design
 set area_hold [cell_area]
-detailed_placement
+repair_after_joins {estimate_parasitics -placement}
 check_placement -verbose
 global_connect
 check_supplies $block

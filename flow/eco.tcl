@@ -141,6 +141,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_region_groups
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

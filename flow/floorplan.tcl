@@ -96,24 +96,14 @@ proc place_row {origins y} {
   }
 }
 
-proc pair {west east} {
-  return [list $west MY 0 $east R0 $::channel_width]
+proc pair {west east {channel ""}} {
+  return [list $west MY 0 $east R0 [expr {$channel eq "" ? $::channel_width : $channel}]]
 }
 
-# signature store against the east edge, centred on the die height
+# signature store, as the part places it
 set store [macros_of $store_master 4]
 lassign [macro_size $store_master] store_w store_h
-set entries [concat [pair [lindex $store 0] [lindex $store 1]] [pair [lindex $store 2] [lindex $store 3]]]
-# The two pairs stand back to back. Their M4 obstructions need 72 nm between
-# them, and the grid snap alone left 32 nm, so the second pair keeps a gap.
-lset entries 8 $pair_spacing
-set x [on_grid [expr {$core_x1 - 4 * $store_w - 2 * $channel_width}] down]
-while {[lindex [macro_row $entries $x $store_w] 1] > $core_x1} {
-  set x [expr {$x - $macro_grid}]
-}
-set origins [lindex [macro_row $entries $x $store_w] 0]
-set store_x0 [lindex $origins 2]
-place_row $origins [on_grid [expr {$core_ymid - $store_h / 2.0}] down]
+set store_x0 [place_store $store $store_w $store_h]
 
 # segment buffer pairs against the north edge
 set datapath_x1 [expr {$store_x0 - $datapath_gap}]
@@ -138,8 +128,14 @@ foreach name [concat $store $segment $staging] {
 # Pin channels keep a partial blockage, so that the placer leaves room
 # there for the buffers that the macro pins need later. It stops short of
 # the row ends, where the end caps stand.
+# The store's channels hold its own wide stages instead, where the part
+# places them there.
 set inset [expr {$macro_halo + 1.0}]
-foreach {west east} [concat $store $segment $staging] {
+set channel_pairs [concat $segment $staging]
+if {![info exists store_module]} {
+  set channel_pairs [concat $store $channel_pairs]
+}
+foreach {west east} $channel_pairs {
   set a [[$block findInst $west] getBBox]
   set b [[$block findInst $east] getBBox]
   create_blockage -region [list [expr {[um [$a xMax]] + $inset}] [um [$a yMin]] \
@@ -245,15 +241,17 @@ set stage_boxes [list \
   [list $core_x0 $band_y0 [expr {$core_x0 + $stage_width}] $band_y1] \
   [list $stage_b_x0 $band_y0 [expr {$stage_b_x0 + $stage_width}] $band_y1] \
   [list [expr {$stage_c_x1 - $stage_width}] $band_y0 $stage_c_x1 $band_y1]]
-foreach module $stage_modules box $stage_boxes {
-  set region [odb::dbRegion_create $block $module]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+proc module_region {module boxes} {
+  set region [odb::dbRegion_create $::block $module]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  }
   set group [odb::dbGroup_create $region $module]
   set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "(^|\[./\])${module}\[./\]" [$inst getName]]} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp "(^|\[./\])${module}\[./\]" [$inst getName]]} {
       $group addInst $inst
       incr members
     }
@@ -261,7 +259,41 @@ foreach module $stage_modules box $stage_boxes {
   if {$members == 0} {
     error "regions: no cells of $module"
   }
-  puts [format "regions: %s %d cells in %.2f %.2f %.2f %.2f" $module $members $x0 $y0 $x1 $y1]
+  puts [format "regions: %s %d cells in %s" $module $members $boxes]
+}
+
+foreach module $stage_modules box $stage_boxes {
+  module_region $module [list $box]
+}
+
+# The store's wide stages stand in its pin channels, between the SRAM pins
+# that they drive and read.
+# Channels stacked in one column make one box, so that no row across the
+# gap between the pairs falls outside it.
+if {[info exists store_module]} {
+  set boxes {}
+  foreach {west east} $store {
+    set a [[$block findInst $west] getBBox]
+    set b [[$block findInst $east] getBBox]
+    set box [list [expr {[um [$a xMax]] + $macro_halo}] [um [$a yMin]] \
+      [expr {[um [$b xMin]] - $macro_halo}] [um [$b yMax]]]
+    set index [lsearch -exact -index 0 $boxes [lindex $box 0]]
+    if {$index >= 0 && [lindex $boxes $index 2] == [lindex $box 2]} {
+      lassign [lindex $boxes $index] x0 y0 x1 y1
+      lset boxes $index [list $x0 [expr {min($y0, [lindex $box 1])}] $x1 [expr {max($y1, [lindex $box 3])}]]
+    } else {
+      lappend boxes $box
+    }
+  }
+  # Whole rows and sites only, so that a cell is either in the box or out.
+  set boxes [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$core_x0 + ceil(($x0 - $core_x0) / $site_width - 1e-6) * $site_width}] \
+      [expr {$core_y0 + ceil(($y0 - $core_y0) / $row_height - 1e-6) * $row_height}] \
+      [expr {$core_x0 + floor(($x1 - $core_x0) / $site_width + 1e-6) * $site_width}] \
+      [expr {$core_y0 + floor(($y1 - $core_y0) / $row_height + 1e-6) * $row_height}]
+  }]
+  module_region $store_module $boxes
 }
 
 global_connect

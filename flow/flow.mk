@@ -1,7 +1,7 @@
 # physical flow targets
 
 PNR_DIR       ?= $(BUILD)/pnr
-PNR_NETLIST   ?= $(BUILD)/synth/longridge_dptx.v
+PNR_NETLIST   ?= $(BUILD)/synth/$(BLOCK).v
 PNR_SDC       ?= constraints/func.sdc
 PNR_SDC_SHIFT ?= constraints/shift.sdc
 PNR_CORNER    ?= SS
@@ -9,11 +9,11 @@ PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(PNR_CORNER) THREADS=$(THREADS) \
+PNR_ENV = BLOCK=$(BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(PNR_CORNER) THREADS=$(THREADS) \
   PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SDC_SHIFT=$(PNR_SDC_SHIFT)
-PNR_SETTINGS = $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN)
+PNR_SETTINGS = $(BLOCK) $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN)
 PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
-PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
+PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/regions.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
 
 FLOORPLAN_INPUTS = $(PNR_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC)
 PLACE_INPUTS = $(PNR_COMMON) flow/place.tcl flow/spares.tcl $(PNR_SDC) $(PNR_SDC_SHIFT) $(PNR_DIR)/floorplan.odb
@@ -58,13 +58,14 @@ pnr-force:
 
 # pictures from the placed DEF (the router's database is not readable by openroad)
 pnr-pictures: $(PNR_DIR)/place.odb
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/place.def IMAGES=doc/images \
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PNR_DIR)/place.def IMAGES=$(PICTURE_DIR) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_picture.tcl > $(PNR_DIR)/pictures.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 
 # floorplan and scan targets, held against the placed design
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/settings.tcl
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --platform $(PLATFORM_DIR) \
+  --settings flow/settings.tcl
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --chains $(PNR_DIR)/chains.txt
@@ -77,4 +78,4 @@ test-check-floorplan: $(PNR_DIR)/place.odb
 	    --chains $(PNR_DIR)/chains.txt > $(PNR_DIR)/turned_store.txt; then \
 	  echo "check_floorplan passed a turned store"; exit 1; fi
 	@grep MISS $(PNR_DIR)/turned_store.txt
-	@grep -q "MISS store: orientation" $(PNR_DIR)/turned_store.txt
+	@grep -qE "MISS store( (upper|lower) pair)?: orientation" $(PNR_DIR)/turned_store.txt

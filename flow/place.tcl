@@ -19,6 +19,52 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/spares.tcl
 # Every port gets a buffer of its own, so that no port meets logic directly.
 buffer_ports -inputs -outputs
+
+# A port buffer in front of a macro or a fence goes west of it on the pin's
+# row. The legalizer would take it to the nearest free rows instead, which
+# can lie far along the edge.
+set obstacles {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set obstacles $macros
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc overlaps {boxes x y width height} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return $box
+    }
+  }
+  return {}
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {[overlaps $macros $x $y $width $height] eq ""} { continue }
+  while {[set box [overlaps $obstacles $x $y $width $height]] ne ""} {
+    set x [expr {[lindex $box 0] - $width}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "port buffers moved west of macros and fences: $moved"
 estimate_parasitics -placement
 # scan_en holds one value in every mode, so repair would leave its net of
 # some ten thousand pins unbuffered; its case is lifted for the repair.
@@ -28,6 +74,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The netlist was sized for estimated wires; a setup repair on the placed
 # wires makes the report speak of placement, not of synthesis.
 repair_timing -setup
+join_region_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,7 +18,7 @@ LAYOUT_DEF = $(PNR_DIR)/eco.def
 GDS_LYT    = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+             $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The register files and SRAMs have no layout; they stay black boxes.
 GDS_EMPTY  = ^fake

@@ -1,9 +1,9 @@
-# longridge_dptx layout settings, by stage
+# Layout settings of both parts, by stage; each part's outline, macros, pins
+# and spare grid follow from flow/blocks
 
 # kit
 set tech_lef       asap7_tech_1x_201209.lef
 set vt_flavors     {R L SL}
-set macro_masters  {fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64}
 set site           asap7sc7p5t
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
@@ -11,14 +11,6 @@ set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICGx*DC*}
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set power_layers   {M8 M9}
-
-# outline
-# Derived again for release 1.2 from the gated netlist with its spares (plan,
-# Outline): 52% at the floorplan, about 1.3:1. Fixed here so that a later
-# netlist can't move the outline that integration plans around.
-set core_width     182.790
-set core_height    141.210
-set core_margin    1.08
 
 # macros
 # Every macro has its pins on its west edge in R0, so MY turns them east.
@@ -28,10 +20,8 @@ set macro_grid     0.048
 set channel_width  10.0
 set pair_spacing   0.072
 set channel_density 40
-set store_master   fakeram_256x128
 set segment_master fakeregfile_128x64
 set staging_master fakeregfile_64x64
-set segment_centres {0.25 0.72}
 set staging_centre 0.5
 set staging_lift   16.2
 set datapath_gap   4.0
@@ -41,17 +31,8 @@ set fabric_band    36.0
 set stage_width    20.0
 set stage_modules  {u_fab_a u_fab_b u_fab_c}
 
-# pins: name, edge, layers, span along the edge, ports
-# A span is {from to} in fractions of the edge, or {centre LENGTH} in um.
+# pins: the groups are the block's
 set pin_pitch_tracks 2
-set pin_groups {
-  pixel      north {M5}    {0.04 0.52}    {pxclk pxrst_n px_*}
-  axi        north {M5}    {0.60 0.97}    {s_axi_* irq}
-  phy        south {M5}    {0.10 0.46}    {lclk lrst_n phy_*}
-  fabric_in  west  {M4 M6} {centre 36.0}  {fclk frst_n fab_in_*}
-  test       west  {M4}    {0.08 0.24}    {sclk test_mode scan_en scan_in* scan_out*}
-  fabric_out east  {M6}    {centre 72.0}  {fab_out_*}
-}
 
 # power grid
 set rail_width     0.018
@@ -81,8 +62,6 @@ set place_density  0.62
 # TIEHI stands on each point of a spare_columns by spare_rows grid over the
 # core. Every kind must lie within spare_reach um of each point where a cell
 # of that kind can stand.
-set spare_columns  6
-set spare_rows     5
 set spare_island   {INVx1 3 NAND2x1 2 NOR2x1 2 AOI22x1 2 OAI22x1 2 BUFx2 1 XOR2x1 1 SDFHx1 1}
 set spare_vt       R
 set spare_reach    30
@@ -96,3 +75,7 @@ set route_adjustment 0.25
 # 2.6 times the delay of a BUFx2 for 1.4 times its area.
 set hold_cells     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set hold_margin    10
+
+# the part's own settings and store placement
+set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "longridge_dptx_uhd"}]
+source [file join [file dirname [file normalize [info script]]] blocks $block_name.tcl]

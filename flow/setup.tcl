@@ -37,7 +37,7 @@ if {[info exists ::env(DB)]} {
   read_db $::env(DB)
 } else {
   read_verilog $::env(NETLIST)
-  link_design longridge_dptx
+  link_design $::env(BLOCK)
 }
 
 # Constraints are read with their messages captured: a name that matches
@@ -77,6 +77,8 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
+
+source $flow_dir/regions.tcl
 
 # router options that are not OpenROAD's
 if {[file exists $flow_dir/../tools/pnr_hooks.tcl]} {

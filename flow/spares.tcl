@@ -29,7 +29,9 @@ set island_cells [lmap cell [lsort -integer -decreasing -index 1 $island_cells] 
 # Macros with their halos, placement blockages (partial ones too, which the
 # legalizer treats as full for a fixed cell) and the fabric stage regions,
 # which take no cell outside their group, keep spares out. So does a margin
-# of two sites round each fixed cell (taps).
+# of two sites round each fixed cell (taps). The store's region in its pin
+# channels takes spares into its group instead, since no other island
+# reaches the middle of a long channel.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_origin [[$block getCoreArea] xMin]
@@ -51,9 +53,15 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set store_boxes {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[info exists store_module] && [$region getName] eq $store_module} {
+      lappend store_boxes $corners
+    } else {
+      lappend keepouts $corners
+    }
   }
 }
 
@@ -130,16 +138,21 @@ proc take_place {width target_x target_y} {
 # over a macro spreads to the rows beside it. The spares are FIRM, so that
 # the legalizer moves the design's cells round them. Left PLACED, the flops
 # of the islands in the macros' pin channels were moved over 40 um.
-set core [$block getCoreArea]
-set pitch_x [expr {double([$core dx]) / $spare_columns}]
-set pitch_y [expr {double([$core dy]) / $spare_rows}]
+# The grid points cover the core evenly, unless the part places them.
+if {[info procs spare_point] eq ""} {
+  proc spare_point {column row} {
+    set core [$::block getCoreArea]
+    return [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / double($::spare_columns)}] \
+      [expr {[$core yMin] + ($row + 0.5) * [$core dy] / double($::spare_rows)}]]
+  }
+}
+set store_group [expr {[info exists store_module] ? [$block findGroup $store_module] : "NULL"}]
 set spare_cells {}
 set spare_flops {}
 set tie_nets {}
 for {set column 0} {$column < $spare_columns} {incr column} {
   for {set row 0} {$row < $spare_rows} {incr row} {
-    set point_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
-    set point_y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+    lassign [spare_point $column $row] point_x point_y
     set prefix spare_c${column}_r${row}
     set low [odb::dbNet_create $block ${prefix}_low]
     set high [odb::dbNet_create $block ${prefix}_high]
@@ -157,6 +170,13 @@ for {set column 0} {$column < $spare_columns} {incr column} {
       $inst setOrient [dict get $row_orient $y]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      foreach box $store_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x + [$master getWidth] <= $x1 && $y >= $y0 && $y + [$master getHeight] <= $y1} {
+          $store_group addInst $inst
+          break
+        }
+      }
       if {[$master isSequential]} {
         lappend spare_flops $inst
       } else {

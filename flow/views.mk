@@ -4,20 +4,19 @@
 VIEW_THREADS := 4
 VIEW_CORNERS := SS TT FF
 
-# Another release's views come from a sub-make that sets these. The views
-# session reads eco.odb in the folder of its stamp and logs.
+# The views session reads eco.odb in the folder of its stamp and logs.
 VIEWS_RUN_DIR ?= $(PNR_DIR)
 VIEWS_DIR     ?= $(PNR_DIR)/views
 VIEWS_DEF     ?= $(LAYOUT_DEF)
 VIEWS_GDS     ?= $(PNR_DIR)/final.gds
 
 VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(VIEWS_RUN_DIR)/eco.odb
-VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/longridge_dptx_$(corner).lib)
+VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 VIEW_SPEFS   = $(VIEW_MODELS:.lib=.spef)
-VIEW_LAYOUT  = $(VIEWS_DIR)/longridge_dptx.lef $(VIEWS_DIR)/longridge_dptx.v \
-               $(VIEWS_DIR)/longridge_dptx_func.sdc $(VIEWS_DIR)/longridge_dptx_shift.sdc
-VIEW_FILES   = $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_LAYOUT) $(VIEWS_DIR)/longridge_dptx.gds \
-               $(VIEWS_DIR)/longridge_dptx_model.sdc $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/hold_buffers.rpt
+VIEW_LAYOUT  = $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v \
+               $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc
+VIEW_FILES   = $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_LAYOUT) $(VIEWS_DIR)/$(BLOCK).gds \
+               $(VIEWS_DIR)/$(BLOCK)_model.sdc $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/hold_buffers.rpt
 
 .PHONY: views views-timing test-views-timing check-lef test-check-lef pin-order
 views: $(VIEW_FILES)
@@ -30,9 +29,9 @@ $(VIEWS_RUN_DIR)/views.hash: pnr-force $(VIEWS_RUN_DIR)/eco.odb
 # The timing models take the constraints and the port budgets without the
 # input drivers, which the model would count into every arc; each corner has
 # a session of its own.
-$(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/longridge_dptx_%.spef: $(VIEWS_RUN_DIR)/views.hash
+$(VIEWS_DIR)/$(BLOCK)_%.lib $(VIEWS_DIR)/$(BLOCK)_%.spef: $(VIEWS_RUN_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/longridge_dptx_$*.lib $(VIEWS_DIR)/longridge_dptx_$*.spef
+	@rm -f $(VIEWS_DIR)/$(BLOCK)_$*.lib $(VIEWS_DIR)/$(BLOCK)_$*.spef
 	@grep -v '^set_driving_cell' $(PNR_SDC) > $(VIEWS_DIR)/model_$*.sdc
 	@grep -v '^set_driving_cell' scripts/model_ports.sdc > $(VIEWS_DIR)/model_ports_$*.sdc
 	@echo "views: $(VIEWS_RUN_DIR)/views_$*.log"
@@ -47,12 +46,12 @@ $(VIEW_LAYOUT) &: $(VIEWS_RUN_DIR)/views.hash
 	@$(PNR_ENV) VIEW=layout VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(VIEWS_RUN_DIR) $(PNR_RUN) flow/views.tcl \
 	  > $(VIEWS_RUN_DIR)/views.log 2>&1 || { tail -40 $(VIEWS_RUN_DIR)/views.log; exit 1; }
 
-$(VIEWS_DIR)/longridge_dptx.gds: $(VIEWS_GDS)
+$(VIEWS_DIR)/$(BLOCK).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # port budgets for a top that reads the Liberty model
-$(VIEWS_DIR)/longridge_dptx_model.sdc: scripts/model_ports.sdc
+$(VIEWS_DIR)/$(BLOCK)_model.sdc: scripts/model_ports.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -63,9 +62,9 @@ $(VIEWS_DIR)/pin_order.rst: scripts/pin_order.py $(VIEWS_RUN_DIR)/eco.odb
 	@mkdir -p $(VIEWS_DIR)
 	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --commit $(VIEWS_COMMIT) --out $@
 
-# The committed table; the LEF check holds it against the DEF.
+# The part's committed table; the LEF check holds it against the DEF.
 pin-order: $(VIEWS_DIR)/pin_order.rst
-	cp $< doc/pin_order.rst
+	cp $< $(PIN_ORDER_DOC)
 
 # hold buffers by domain, from the final layout
 $(VIEWS_DIR)/hold_buffers.rpt: scripts/hold_buffers.tcl $(VIEWS_RUN_DIR)/eco.odb
@@ -91,7 +90,7 @@ views-timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model_timing_$(corne
 	done
 
 .PRECIOUS: $(VIEWS_DIR)/flat_timing_%.rpt
-$(VIEWS_DIR)/flat_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.spef $(VIEWS_DIR)/longridge_dptx.v \
+$(VIEWS_DIR)/flat_timing_%.rpt: $(VIEWS_DIR)/$(BLOCK)_%.spef $(VIEWS_DIR)/$(BLOCK).v \
     scripts/model_timing.tcl scripts/model_ports.sdc
 	@rm -f $@
 	@echo "block timing $*: $(VIEWS_DIR)/flat_timing_$*.log"
@@ -99,8 +98,8 @@ $(VIEWS_DIR)/flat_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.spef $(VIEWS_DIR)/
 	  || { tail -20 $(VIEWS_DIR)/flat_timing_$*.log; exit 1; }
 	@mv $@.new $@
 
-$(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/flat_timing_%.rpt \
-    $(VIEWS_DIR)/longridge_dptx.lef scripts/model_timing.tcl scripts/model_ports.sdc
+$(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/$(BLOCK)_%.lib $(VIEWS_DIR)/flat_timing_%.rpt \
+    $(VIEWS_DIR)/$(BLOCK).lef scripts/model_timing.tcl scripts/model_ports.sdc
 	@rm -f $@ $@.new
 	@echo "model timing $*: $(VIEWS_DIR)/model_timing_$*.log"
 	@CORNER=$* TIMED=model FLAT=$(VIEWS_DIR)/flat_timing_$*.rpt REPORT=$@.new $(MODEL_TIMING) \
@@ -112,8 +111,8 @@ $(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/longridge_dptx_%.lib $(VIEWS_DIR)/
 # arcs), on a block report with a line it can't read and on a missing corner,
 # each for that reason.
 TEST_VIEWS = $(VIEWS_DIR)/cases
-test-views-timing: $(VIEWS_DIR)/longridge_dptx_SS.lib $(VIEWS_DIR)/flat_timing_SS.rpt \
-    $(VIEWS_DIR)/longridge_dptx.lef tests/cases/faster_arc.awk tests/cases/flat_timing_garbled.txt
+test-views-timing: $(VIEWS_DIR)/$(BLOCK)_SS.lib $(VIEWS_DIR)/flat_timing_SS.rpt \
+    $(VIEWS_DIR)/$(BLOCK).lef tests/cases/faster_arc.awk tests/cases/flat_timing_garbled.txt
 	@mkdir -p $(TEST_VIEWS)
 	@rm -f $(TEST_VIEWS)/model_timing_*
 	@awk -v pin=px_ready -v by=5 -f tests/cases/faster_arc.awk $< > $(TEST_VIEWS)/faster_arc.lib
@@ -133,14 +132,14 @@ test-views-timing: $(VIEWS_DIR)/longridge_dptx_SS.lib $(VIEWS_DIR)/flat_timing_S
 	@grep 'no passing report of SS' $(TEST_VIEWS)/corner.log
 
 # the abstract against the final DEF, and the committed pin order against both
-CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table doc/pin_order.rst
+CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table $(PIN_ORDER_DOC)
 
-check-lef: $(VIEWS_DIR)/longridge_dptx.lef
+check-lef: $(VIEWS_DIR)/$(BLOCK).lef
 	$(CHECK_LEF) --lef $<
 
 # The check must fail on an abstract with one pin moved along its edge, and
 # for that reason.
-test-check-lef: $(VIEWS_DIR)/longridge_dptx.lef
+test-check-lef: $(VIEWS_DIR)/$(BLOCK).lef
 	@mkdir -p $(VIEWS_DIR)/cases
 	@awk '/^  PIN fab_out_data\[7\]$$/ { moved = 1 } moved && /^ *RECT / { $$3 += 0.128; $$5 += 0.128; moved = 0 } { print }' \
 	  $< > $(VIEWS_DIR)/cases/moved_pin.lef

@@ -11,6 +11,7 @@ if {[info commands time_as_signoff] eq ""} {
 }
 set block [ord::get_db_block]
 set views $::env(VIEWS_DIR)
+set part $::env(BLOCK)
 file mkdir $views
 
 set ::clock_tree_built 1
@@ -400,8 +401,8 @@ if {$::env(VIEW) eq "model"} {
   # timing model
   # One corner a session: with several loaded, a fast model takes the slow
   # corner's clock-to-output.
-  set model $views/longridge_dptx_$corner.lib
-  write_timing_model -scene func_$corner -library_name longridge_dptx_$corner $model.new
+  set model $views/${part}_$corner.lib
+  write_timing_model -scene func_$corner -library_name ${part}_$corner $model.new
   set edges [model_clock_edges]
   set transitions {0 10 20 40 80 160 320}
   set loads {1 2 5 10 20 40 80}
@@ -530,13 +531,13 @@ if {$::env(VIEW) eq "model"} {
   # The kit has one set of extraction rules, so the three corners' SPEF files
   # are the same.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/longridge_dptx_$corner.spef
+  write_spef $views/${part}_$corner.spef
 } else {
   # abstract
   # The top may route nothing over the block. Every metal layer up to M8 is
   # blocked over the whole die, and M9 everywhere but on the supply pins, so
   # that the top's M9 straps can land on them.
-  write_abstract_lef -bloat_occupied_layers $views/longridge_dptx.lef.new
+  write_abstract_lef -bloat_occupied_layers $views/$part.lef.new
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set pins {}
@@ -594,33 +595,33 @@ if {$::env(VIEW) eq "model"} {
   }
   append obstruction "  END\n"
 
-  set handle [open $views/longridge_dptx.lef.new]
+  set handle [open $views/$part.lef.new]
   set text [read $handle]
   close $handle
   set start [string first "\n  OBS\n" $text]
   set end [string first "\n  END\n" $text $start]
   if {$start < 0 || $end < 0} {
-    error "abstract: no obstruction section in $views/longridge_dptx.lef.new"
+    error "abstract: no obstruction section in $views/$part.lef.new"
   }
   set text "[string range $text 0 $start]$obstruction[string range $text [expr {$end + 7}] end]"
   if {![regsub {\n(\s*)CLASS BLOCK ;\n} $text "\n\\1CLASS BLOCK ;\n\\1SYMMETRY X Y ;\n\\1SITE $site ;\n" text]} {
-    error "abstract: no CLASS BLOCK in $views/longridge_dptx.lef.new"
+    error "abstract: no CLASS BLOCK in $views/$part.lef.new"
   }
-  set handle [open $views/longridge_dptx.lef w]
+  set handle [open $views/$part.lef w]
   puts -nonewline $handle $text
   close $handle
-  file delete $views/longridge_dptx.lef.new
+  file delete $views/$part.lef.new
 
   # constraints of both modes
-  write_sdc -mode func $views/longridge_dptx_func.sdc
+  write_sdc -mode func $views/${part}_func.sdc
   add_mode shift $::env(SDC_SHIFT)
   read_constraints $::env(SDC_SHIFT) -mode shift
-  write_sdc -mode shift $views/longridge_dptx_shift.sdc
+  write_sdc -mode shift $views/${part}_shift.sdc
 
   # netlist without taps and fill
   set fill_cells {}
   foreach vt $vt_flavors {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
-  write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/longridge_dptx.v
+  write_verilog -remove_cells [concat $tap_cell $fill_cells] $views/$part.v
 }
