@@ -399,3 +399,83 @@ area without the SRAMs.
      - 0 router, deck and LVS clean, 0 V1 corner pairs
      - 7,945
      - release.rst
+   * - synth-uhd-1
+     - 3bb4ae6
+     - synthesis of the derivative and of the base part (release 2.0 RTL): 35,615 and 34,572 cells
+     - +2 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,147 (derivative, before scan)
+     - placement_uhd.rst
+   * - uhd-place-1
+     - uncommitted, before 3bb4ae6
+     - placement: store stages left west of the 2x2 block
+     - -469
+     - not recorded
+     - n/a
+     - 15% of the die over, up to 157%
+     - n/a
+     - not recorded
+     - placement_uhd.rst
+   * - uhd-place-2 to -9
+     - uncommitted, before 3bb4ae6 and 849d6c3
+     - placement trials: store unit fenced in the channel, registered selects and controls, port buffers, channel 14 um, fabric pins over 100 um
+     - -145 to +23
+     - not recorded
+     - n/a
+     - 412 to 2,412 edges, all with free tracks
+     - n/a
+     - not recorded
+     - placement_uhd.rst
+   * - uhd-place-10
+     - 849d6c3
+     - placement with cells of repair joining the store's fence
+     - +68
+     - 0
+     - n/a
+     - 452 edges, all with free tracks
+     - n/a
+     - 7,675
+     - placement_uhd.rst
+   * - uhd-route-1
+     - uncommitted, before 849d6c3
+     - global route after the tree: hold buffers of the SRAM write data legalized west of the SRAMs, 550 nets crossing them; routing stopped
+     - +57 (tree)
+     - 0
+     - +10
+     - 4,344 edges, all with free tracks
+     - not run
+     - 8,033
+     - placement_uhd.rst
+   * - uhd-pass-1
+     - uncommitted, before 849d6c3
+     - first pass to GDS; sign-off's layout checks (20 of 22 groups pass; frozen could not read release 1.1's floorplan, goals need the bench)
+     - +82.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,179
+     - placement_uhd.rst
+   * - bench-uhd-1
+     - 3bb4ae6
+     - sign-off's bench of both parts: 12 of 12 runs each; 142 s (derivative) and 64 s (base) for all runs on an idle machine; faults 8 of 8 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_uhd.rst
+   * - lock-1.x
+     - cdb939b, ce4962e, a5f9f4b
+     - ``signoff lock`` in worktrees of releases 1.1, 1.2 and 1.3: fails without the derivative's limits file, passes with it
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

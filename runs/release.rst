@@ -1,6 +1,26 @@
 Releases
 ========
 
+Earlier releases beside release 2.0
+-----------------------------------
+
+Once the derivative's limits file was locked, ``signoff lock`` was run in a
+worktree of each earlier release (``git worktree add --detach
+../longridge-1.x COMMIT`` beside the main checkout), first as the commit has
+it and then with ``signoff/longridge_dptx_uhd.limits.toml`` copied in. Each
+failed without the copy and passed with it (review row 33)::
+
+   == release 1.1 (cdb939b), without the copy:
+   fail files: 1 of 12 locked files are missing or changed: signoff/longridge_dptx_uhd.limits.toml
+   LOCK FAIL
+   == with the copy:
+   pass files: 0 of 12 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+Releases 1.2 (ce4962e) and 1.3 (a5f9f4b) gave the same lines. Only the lock
+check was run in these worktrees.
+
 Release 1.3
 -----------
 
