@@ -110,6 +110,9 @@ include flow/flow.mk
 # the mutant ring_ready inverted, caught by a timed run of the routed netlist
 -include scripts/ring_ready.mk
 
+# the mutant FULL_UPDATE loaded at the rising hclk edge, in timed runs of the routed netlist
+-include scripts/full_update.mk
+
 # power of a layout by unit, domain and SRAM
 -include scripts/power.mk
 

@@ -34,10 +34,27 @@ release-1.1-floorplan: release-1.1-src
 	@test -s $(RELEASE11_BUILD)/pnr/floorplan.def \
 	  || { echo "release-1.1: no $(RELEASE11_BUILD)/pnr/floorplan.def"; exit 1; }
 
-# The derivative's frozen check reads release 1.1's ports alone, since the
-# base part's store SRAMs are masters that its libraries don't hold.
-RELEASE11_PORTS = $(RELEASE11_DIR)/ports.def
+# The derivative's frozen check reads release 1.1's floorplan under the
+# part's name and with the part's store master, since the check links the
+# start under the part's top and the base part's store SRAMs are masters
+# that the part's libraries don't hold.
+RELEASE11_PORTS = $(RELEASE11_DIR)/start_$(BLOCK).def
+RELEASE11_MASTERS = $(if $(filter fakeram_256x128,$(STORE_MASTER)),,--master fakeram_256x128 $(STORE_MASTER))
+FROZEN_TEST_DIR = $(BUILD)/test_frozen
 
-.PHONY: release-1.1-ports
+.PHONY: release-1.1-ports test-frozen-start
 release-1.1-ports: release-1.1-floorplan
-	$(PYTHON) scripts/frozen_start.py $(RELEASE11_BUILD)/pnr/floorplan.def $(RELEASE11_PORTS)
+	$(PYTHON) scripts/frozen_start.py --design $(BLOCK) $(RELEASE11_MASTERS) $(RELEASE11_BUILD)/pnr/floorplan.def \
+	  $(RELEASE11_PORTS)
+
+# The check must still fail on that start where two east pins trade places.
+test-frozen-start: release-1.1-floorplan
+	@mkdir -p $(FROZEN_TEST_DIR)
+	$(PYTHON) scripts/frozen_start.py --design $(BLOCK) $(RELEASE11_MASTERS) --swap 'fab_out_data[10]' 'fab_out_data[11]' \
+	  $(RELEASE11_BUILD)/pnr/floorplan.def $(FROZEN_TEST_DIR)/swapped.def
+	@if $(SIGNOFF) run $(BLOCK_CONFIG) --only frozen -D frozen_start=$(FROZEN_TEST_DIR)/swapped.def \
+	    --out $(FROZEN_TEST_DIR)/run > $(FROZEN_TEST_DIR)/run.log 2>&1; then \
+	  echo "frozen check passed a start with two pins swapped"; exit 1; fi
+	@grep -E '^(FAIL|ERROR) +frozen' $(FROZEN_TEST_DIR)/run.log
+	@grep -Eq '^FAIL +frozen' $(FROZEN_TEST_DIR)/run.log && grep -q 'fail pin_order' $(FROZEN_TEST_DIR)/run.log \
+	  || { echo "frozen check did not fail on the pin order"; tail -n 5 $(FROZEN_TEST_DIR)/run.log; exit 1; }

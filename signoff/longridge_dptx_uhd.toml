@@ -2,6 +2,10 @@
 include = "signoff/longridge_dptx_uhd.limits.toml"
 design = "design_uhd.json"
 
+# make test-frozen-start gives the frozen check a bad start here
+[vars]
+frozen_start = "build/release-1.1/start_longridge_dptx_uhd.def"
+
 # The flow ends with its timing ECO, whose DEF the GDS is drawn from.
 [files]
 synth = "build/synth/longridge_dptx_uhd.v"
@@ -84,10 +88,12 @@ max = 85.0
 
 # The SoC's routing to the block keeps the ports and their order along each
 # edge of release 1.1, whose floorplan is rebuilt from its commit, since the
-# outline differs. The check reads that floorplan's ports alone (make
-# release-1.1-ports), because its store SRAMs are the base part's masters.
+# outline differs. The check reads that floorplan under the derivative's
+# name and store master (make release-1.1-ports), since it links the start
+# under the derivative's top and the base part's SRAMs are not among its
+# masters.
 [frozen]
-start = "build/release-1.1/ports.def"
+start = "$frozen_start"
 keep = ["ports", "pin_order"]
 reason = "the SoC's routing to the block keeps the pin order of release 1.1"
 
