@@ -10,6 +10,13 @@ east. These notes say what the SoC must provide and how to use the hand-off
 views. The ports and registers are specified in *longridge-dptx interface*,
 and the design in *longridge-dptx specification*.
 
+The block comes as two parts from the same RTL. The base part,
+``longridge_dptx``, is that of releases 1.0 to 1.3. The UHD derivative,
+``longridge_dptx_uhd``, is release 2.0, and its store holds the signatures of
+a 3840x2160 frame. The sections from `Hand-off views`_ to `Known weaknesses`_
+are the base part's and give its figures. `UHD derivative`_ says what differs
+in the derivative and which of the base part's rules it keeps.
+
 Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
 included, and gates the clocks of the ten SRAMs and of the pacing FIFO's
 entries for power: 58.0 mW at TT on the bench's workload, against 98.5 mW in
@@ -729,3 +736,297 @@ Known weaknesses
 The views of run signoff-1 (commit 14691c4) are superseded. Its grid had
 straps on M8 and failed the IR drop limit, so its abstract and models must
 not be used.
+
+UHD derivative
+--------------
+
+``longridge_dptx_uhd`` is built from the RTL of the base part with the define
+``DPTX_UHD``. It has the same ports, registers, clocks, resets and port
+budgets, and the sections `Clocks`_, `Resets`_, `Port budgets`_,
+`Fabric pass-through`_, `Scan`_ and `Timing with the models`_ hold for it as
+rules. Their figures are the base part's. The derivative's own figures below
+were measured on its routed layout of commit 849d6c3, before sign-off.
+
+What the SoC sees in function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base part
+     - UHD derivative
+   * - ``ID`` reset value
+     - 0x44505458 ("DPTX")
+     - 0x44505455 ("DPTU")
+   * - Signature store
+     - four 256x128 SRAMs, 8,192 signatures
+     - four 256x256 SRAMs, 16,384 signatures
+   * - Largest frame with selective updates
+     - 2560x1600 (8,000 segments)
+     - 3840x2160 (16,200 segments)
+   * - Oversize (``ERR`` bit 2) from segment index
+     - 8,192
+     - 16,384
+
+On the derivative a 3840x2160 panel gets selective updates, where the base
+part sends every frame whole, and a 4096x2160 frame (17,280 segments) is
+oversize on both (*longridge-dptx interface*, Pixel stream). Software tells
+the parts apart by ``ID``.
+
+Outline and store
+~~~~~~~~~~~~~~~~~
+
+The die is 216.324 by 174.420 um (37,731.2 um2). As in the base part, the
+origin is the lower-left corner, the core lies 1.08 um inside the die on
+every side, and the abstract names the site ``asap7sc7p5t`` and allows every
+orientation.
+
+The store's four SRAMs (``fakeram7_256x256``, 33.25 by 84.0 um each) stand in
+the south-east corner as a 2x2 block of mirrored pairs, from x = 134.688 to
+215.218 um and y = 1.104 to 169.200 um. A 14-um channel between the pairs
+(x = 167.938 to 181.968 um) holds the store's logic. The block's east and
+south faces lie 1.1 um inside the die, and 4.1 um of rows lie between it and
+the north edge of the core. The SoC sees this corner in three ways:
+
+* The south pins end at x = 98.940 um, west of the store, and the north pins
+  at x = 125.100 um. On the east edge the fabric outputs stand in front of
+  the store, and no other port is there.
+* The fabric outputs' port buffers stand west of the store, and each output
+  runs 84 to 105 um on M6 across the SRAMs and the channel to its pin. The
+  models' arcs include this wire.
+* In the GDS the SRAMs are empty cells, as in the base part. Here they
+  cover 11,172 um2, 30% of the die, in one corner, which a chip-level
+  density or fill check must allow for.
+
+Pins
+~~~~
+
+Every port keeps its edge and its place in the order along the edge of the
+base part, which is that of release 1.1. Sign-off's frozen check compares
+the derivative's pins with release 1.1's floorplan, and ``make check-lef``
+holds its abstract against the base part's table, *longridge-dptx edge pin
+order* (names, directions, edges and order). The positions move with the
+larger die. *longridge-dptx UHD edge pin order* lists each pin with its
+layer and position, and ``make check-lef`` holds it against the abstract
+and the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Pin centres (um from the origin)
+   * - North
+     - pixel stream with ``pxclk`` and ``pxrst_n``
+     - 126
+     - M5
+     - x 6.492 to 81.564
+   * - North
+     - AXI4-Lite with ``irq`` and ``s_axi_hclk``
+     - 108
+     - M5
+     - x 88.716 to 125.100
+   * - South
+     - ``lclk``, ``lrst_n``, ``phy_hclk``, PHY status and ``phy_tx_data``
+     - 136
+     - M5
+     - x 21.660 to 98.940
+   * - West
+     - test ports
+     - 35
+     - M4
+     - y 13.980 to 41.052
+   * - West
+     - fabric input with ``fclk`` and ``frst_n``
+     - 547
+     - M4, M6
+     - y 69.228 to 105.104
+   * - East
+     - fabric output
+     - 545
+     - M6
+     - y 37.264 to 136.976
+
+The AXI4-Lite port now lies west of the store, next to the pixel stream
+(x = 110.988 to 178.764 um in the base part), and the fabric outputs are
+spread over 100 um of the east edge instead of 72 um. The fabric input
+alternates M4 and M6 as in the base part, but from the other layer:
+``fab_in_data[0]`` is on M4 here and on M6 in the base part, and 314 of the
+582 west pins are on the other layer. The track offsets and the supply grid
+are those of the base part, so the rule for the top's origin under
+`Outline and pins`_ holds unchanged.
+
+Supplies and power
+~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9 only, 39 straps of ``VDD`` and 40 of
+``VSS``, 0.544 um wide at a pitch of 5.4 um for each net, over the whole
+height of the core, the store included. The first ``VSS`` strap is centred at
+x = 2.280 um and the first ``VDD`` strap at 4.980 um, as in the base part.
+The block's share of the IR drop budget is the base part's 3% on each rail.
+
+Power: to come from the sign-off run.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the derivative's views into ``build/pnr/views`` under
+its own name, from the layout of the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``longridge_dptx_uhd.gds``
+     - the layout with the standard cells, top cell ``longridge_dptx_uhd``
+   * - ``longridge_dptx_uhd.lef``
+     - abstract, macro ``longridge_dptx_uhd``, 1,497 signal pins and 79 M9
+       supply straps
+   * - ``longridge_dptx_uhd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of ``func``, libraries ``longridge_dptx_uhd_SS`` (and
+       so on), cell ``longridge_dptx_uhd`` of area 37,731.232 um2
+   * - ``longridge_dptx_uhd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics, the same at the three corners
+   * - ``longridge_dptx_uhd.v``
+     - the final netlist, module ``longridge_dptx_uhd``, without taps and
+       fill
+   * - ``longridge_dptx_uhd_func.sdc``, ``_shift.sdc``
+     - the block's constraints of each mode
+   * - ``longridge_dptx_uhd_model.sdc``
+     - the port budgets for a top that reads the Liberty model, the same as
+       the base part's
+   * - ``pin_order.rst``, ``hold_buffers.rpt``
+     - the edge pin order and the hold buffer report
+
+The models are made as the base part's and ask the same of the top: a cell
+derate of 1.0 on the block, the top's own uncertainty, one corner a session,
+and the AXI and PHY ports timed against their forwarded clocks only. The
+shared clock credit in their arcs is the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - AXI4-Lite, ``irq``
+     - 31.6 to 39.6
+     - 23.1 to 29.7
+     - 18.5 to 24.2
+   * - ``phy_tx_data``, ``phy_pll_locked``, ``phy_lane_ready``
+     - 36.5
+     - 26.6
+     - 21.2
+
+The rising edge of each forwarded clock reaches its pin this long after the
+``lclk`` edge that makes it (ps, routed block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, early and late
+     - SS
+     - TT
+     - FF
+   * - ``phy_hclk``
+     - 274 and 321
+     - 204 and 237
+     - 166 and 192
+   * - ``s_axi_hclk``
+     - 281 and 330
+     - 214 and 249
+     - 177 and 205
+
+``make views-timing`` passed at every corner, 2,900 checks of 1,490 ports
+each, with no model optimistic by more than 1 ps. The model's slack minus
+the routed block's, in ps (a negative figure means that the model is
+pessimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outputs, setup
+     - Outputs, hold
+     - Inputs, setup
+     - Inputs, hold
+   * - SS
+     - -5.0 to +0.2
+     - -6.3 to +0.7
+     - -3.2 to +0.6
+     - -2.7 to +0.4
+   * - TT
+     - -7.1 to +0.1
+     - -7.9 to +0.5
+     - -1.8 to +0.4
+     - -2.4 to +0.1
+   * - FF
+     - -8.3 to +0.1
+     - -8.7 to +0.4
+     - -1.2 to +0.3
+     - -2.3 to 0.0
+
+The largest pessimism is at ``s_axi_rresp[0]`` and ``phy_tx_data[116]``
+(``phy_tx_data[76]`` at SS and TT), where the credited arcs cross, as on the
+base part's models.
+
+Weaker drivers
+~~~~~~~~~~~~~~
+
+With a ``BUFx2_ASAP7_75t_R`` on every input and 15 fF on every output
+(``make views-timing-weak``), 964 of the 2,900 checks at SS came out
+optimistic, by up to 1.7 ps on the fabric ports and 1.1 ps on the pixel
+inputs, and the forwarded clocks' late arrival by 2.1 ps. TT and FF stayed
+within 1 ps.
+
+Nearly all of it comes from the drivers of ``test_mode`` and ``scan_en``,
+which the timer carries into the clocks although both are held. On the
+derivative ``test_mode`` has 30 fF of wire, and a ``BUFx2`` gives it a
+273-ps edge at the pin instead of 145 ps. Through the clock muxes' select
+inputs this slows the edge at the mux outputs (``lclk`` 33.3 to 37.9 ps at
+SS), so every clock arrives later in the block. The models carry this lag as
+it is with the constraints' ``BUFx4``. With a ``BUFx4`` on those two ports and
+``BUFx2`` drivers elsewhere, 14 fabric input setup checks stay optimistic, by
+up to 1.3 ps. On ``fab_in_data[338]`` 0.8 ps of that is the block's 5% late
+derate on the driver. The comparison counts it in the block run only, while
+a real top derates its own driver the same way whether it reads the model or
+the netlist. The other 0.5 ps is the driver's delay into the pin's wire,
+which the model lumps into its pin capacitance.
+
+A top should drive ``test_mode`` and ``scan_en`` with at least a ``BUFx4``.
+A top with weaker drivers should keep 2 ps of margin on the fabric and pixel
+ports and on the forwarded clocks at SS, or time the block flat.
+
+Open for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - State
+   * - Sign-off figures
+     - slack, power, IR drop, DRC and the port registers' mean clock
+       arrivals
+     - to come from the sign-off run
+   * - Models with weaker drivers
+     - up to 1.7 ps optimistic and 2.1 ps on the forwarded clocks with
+       ``BUFx2`` drivers, 1.3 ps with a ``BUFx4`` on the test controls
+     - drive the test controls with a ``BUFx4``, or keep 2 ps of margin
+   * - Models pessimistic at the AXI and PHY outputs
+     - up to 8.7 ps at ``s_axi_rresp[0]`` at FF
+     - flat timing recovers it
+   * - Views not tried in a top
+     - no top was placed, routed or timed with the derivative's abstract
+       and models
+     - open

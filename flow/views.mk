@@ -48,7 +48,8 @@ $(VIEW_LAYOUT) &: $(VIEWS_RUN_DIR)/views.hash
 
 $(VIEWS_DIR)/$(BLOCK).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $< $@.new
+	@mv $@.new $@
 
 # port budgets for a top that reads the Liberty model
 $(VIEWS_DIR)/$(BLOCK)_model.sdc: scripts/model_ports.sdc
@@ -107,6 +108,29 @@ $(VIEWS_DIR)/model_timing_%.rpt: $(VIEWS_DIR)/$(BLOCK)_%.lib $(VIEWS_DIR)/flat_t
 	 if [ -f $@.new ]; then cat $@.new; else tail -20 $(VIEWS_DIR)/model_timing_$*.log; fi; \
 	 [ $$status -eq 0 ] && mv $@.new $@
 
+# The same comparison with weaker port drivers and larger loads than the
+# budgets', as a measurement: a corner fails only without its report.
+# WEAK_HELD_DRIVER gives the held test controls a driver of their own.
+WEAK_DRIVER      ?= BUFx2_ASAP7_75t_R
+WEAK_LOAD        ?= 15
+WEAK_HELD_DRIVER ?= $(WEAK_DRIVER)
+WEAK_VIEWS       ?= $(VIEWS_DIR)/weak
+WEAK_TIMING = PORT_DRIVER=$(WEAK_DRIVER) HELD_DRIVER=$(WEAK_HELD_DRIVER) PORT_LOAD=$(WEAK_LOAD) $(MODEL_TIMING)
+
+.PHONY: views-timing-weak
+views-timing-weak: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK).lef \
+    scripts/model_timing.tcl scripts/model_ports.sdc
+	@mkdir -p $(WEAK_VIEWS)
+	@echo "$(WEAK_DRIVER) drivers ($(WEAK_HELD_DRIVER) on the held test controls), $(WEAK_LOAD) fF loads"
+	@for corner in $(VIEW_CORNERS); do \
+	  flat=$(WEAK_VIEWS)/flat_timing_$$corner; model=$(WEAK_VIEWS)/model_timing_$$corner; rm -f $$flat.rpt $$model.rpt; \
+	  CORNER=$$corner TIMED=block REPORT=$$flat.rpt $(WEAK_TIMING) > $$flat.log 2>&1 \
+	    || { tail -20 $$flat.log; exit 1; }; \
+	  CORNER=$$corner TIMED=model FLAT=$$flat.rpt REPORT=$$model.rpt $(WEAK_TIMING) > $$model.log 2>&1; \
+	  [ -f $$model.rpt ] || { tail -20 $$model.log; echo "weak drivers: no report of $$corner"; exit 1; }; \
+	  echo "$$corner: $$(grep -c '^OPTIMISTIC' $$model.rpt) optimistic, $$(tail -n 1 $$model.rpt)"; \
+	done
+
 # The check must fail on a model with one arc 5 ps fast (px_ready's late
 # arcs), on a block report with a line it can't read and on a missing corner,
 # each for that reason.
@@ -132,13 +156,17 @@ test-views-timing: $(VIEWS_DIR)/$(BLOCK)_SS.lib $(VIEWS_DIR)/flat_timing_SS.rpt 
 	@grep 'no passing report of SS' $(TEST_VIEWS)/corner.log
 
 # the abstract against the final DEF, and the committed pin order against both
-CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table $(PIN_ORDER_DOC)
+# A derivative keeps the base part's pins on the same edges in the same order.
+PIN_ORDER_BASE = $(if $(filter longridge_dptx,$(BLOCK)),,doc/pin_order.rst)
+CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table $(PIN_ORDER_DOC) \
+  $(if $(PIN_ORDER_BASE),--base $(PIN_ORDER_BASE))
 
 check-lef: $(VIEWS_DIR)/$(BLOCK).lef
 	$(CHECK_LEF) --lef $<
 
 # The check must fail on an abstract with one pin moved along its edge, and
-# for that reason.
+# for that reason. A derivative's check must also fail against a base part
+# whose fab_out_data[7] and [8] trade places.
 test-check-lef: $(VIEWS_DIR)/$(BLOCK).lef
 	@mkdir -p $(VIEWS_DIR)/cases
 	@awk '/^  PIN fab_out_data\[7\]$$/ { moved = 1 } moved && /^ *RECT / { $$3 += 0.128; $$5 += 0.128; moved = 0 } { print }' \
@@ -147,3 +175,12 @@ test-check-lef: $(VIEWS_DIR)/$(BLOCK).lef
 	  echo "check_lef passed an abstract with a moved pin"; exit 1; fi
 	@grep MISS $(VIEWS_DIR)/cases/moved_pin.txt
 	@grep -q "MISS pin fab_out_data\[7\]: .* position" $(VIEWS_DIR)/cases/moved_pin.txt
+	@if [ -n "$(PIN_ORDER_BASE)" ]; then \
+	  sed -e 's/fab_out_data\[7\] /fab_out_data[x] /' -e 's/fab_out_data\[8\] /fab_out_data[7] /' \
+	      -e 's/fab_out_data\[x\] /fab_out_data[8] /' $(PIN_ORDER_BASE) > $(VIEWS_DIR)/cases/traded_base.rst; \
+	  if $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table $(PIN_ORDER_DOC) --base $(VIEWS_DIR)/cases/traded_base.rst \
+	      --lef $< > $(VIEWS_DIR)/cases/traded_base.txt 2>&1; then \
+	    echo "check_lef passed a derivative against a base part with two pins traded"; exit 1; fi; \
+	  grep MISS $(VIEWS_DIR)/cases/traded_base.txt; \
+	  grep -q "MISS base: east edge row 8 is ('fab_out_data\[8\]'" $(VIEWS_DIR)/cases/traded_base.txt; \
+	fi

@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--table", help="pin order document to hold against both")
+    parser.add_argument("--base", help="the base part's pin order document, whose pins, edges and order "
+                                       "the abstract must keep")
     args = parser.parse_args()
 
     units, die, def_pins = read_def(args.def_path)
@@ -180,12 +182,33 @@ def main():
                         misses.append(f"table: {edge} edge row {index} is {line}, the {source} gives {row}")
                         break
 
+    # Against the base part, positions move with the die and the west edge's
+    # layers may alternate from the other start, so only names, directions,
+    # edges and order are compared.
+    if args.base:
+        base = read_table(args.base)
+        order = pin_order(units, die, lef_pins)
+        for edge in EDGES:
+            rows = [(name, direction) for _, name, direction, _ in order[edge]]
+            written = [(name, direction) for _, name, direction, _ in base[edge]]
+            missing = sorted({name for name, _ in written} - {name for name, _ in rows})
+            extra = sorted({name for name, _ in rows} - {name for name, _ in written})
+            if missing or extra:
+                misses.append(f"base: {edge} edge lacks {missing[:3]} of the base part and has {extra[:3]} "
+                              f"besides ({len(missing)} and {len(extra)} pins)")
+                continue
+            for index, (row, line) in enumerate(zip(rows, written), 1):
+                if row != line:
+                    misses.append(f"base: {edge} edge row {index} is {line} in the base part, the LEF gives {row}")
+                    break
+
     pins = len([pin for pin in def_pins.values() if pin["use"] not in ("POWER", "GROUND")])
     for miss in misses:
         print(f"MISS {miss}")
     verdict = "MISS" if misses else "pass"
     print(f"{verdict} abstract {args.lef}: {pins} signal pins, {len(top_pins)} {TOP} supply straps, "
-          f"size {size[0] / units} by {size[1] / units} um, {len(misses)} misses")
+          f"size {size[0] / units} by {size[1] / units} um, "
+          f"{f'pins and order of {args.base}, ' if args.base else ''}{len(misses)} misses")
     return 1 if misses else 0
 
 

@@ -71,6 +71,18 @@ if {$::env(TIMED) eq "block"} {
 
 source $script_dir/model_ports.sdc
 
+# other port drivers and loads than the budgets', and another driver of the
+# held test controls
+if {[info exists ::env(PORT_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(PORT_DRIVER) -pin Y [all_inputs]
+}
+if {[info exists ::env(HELD_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(HELD_DRIVER) -pin Y [get_ports {test_mode scan_en}]
+}
+if {[info exists ::env(PORT_LOAD)]} {
+  set_load $::env(PORT_LOAD) [all_outputs]
+}
+
 set interfaces {
   "pixel in"       {px_valid px_data[*] px_sof px_eof}
   "pixel out"      {px_ready}
