@@ -128,10 +128,10 @@ include flow/flow.mk
 # them built, so that no file is written by two makes at once.
 SIGNOFF_ARGS      ?=
 SIGNOFF_CHECKS     = own-checks check-lef views-timing eqcheck-synth eqcheck-routed gls check-spares \
-                     check-floorplan test-ring-ready
+                     check-floorplan test-ring-ready test-full-update-rise test-frozen-start
 SIGNOFF_PARTS_DIR  = $(BUILD)/signoff_parts
 SIGNOFF_PARTS      = $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
-SIGNOFF_INPUTS     = gds views bench-src $(SYNTH_NETLIST) $(PART_TESTS)
+SIGNOFF_INPUTS     = gds views bench-src $(SYNTH_NETLIST) $(PART_TESTS) release-1.1-ports
 
 .PHONY: signoff-command eqcheck-synth eqcheck-routed $(SIGNOFF_PARTS)
 
@@ -142,7 +142,7 @@ signoff: signoff-command $(SIGNOFF_PARTS)
 	 tail -n 1 $(SIGNOFF_PARTS_DIR)/command.log; \
 	 if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every part passed"
 
-signoff-command: $(SIGNOFF_INPUTS) release-1.1-ports
+signoff-command: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_PARTS_DIR)
 	@echo "sign-off command on $(BLOCK_CONFIG): $(SIGNOFF_PARTS_DIR)/command.log"
 	@$(SIGNOFF) run $(BLOCK_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_PARTS_DIR)/command.log 2>&1; \
@@ -155,8 +155,9 @@ $(SIGNOFF_PARTS): signoff-part-%: $(SIGNOFF_INPUTS)
 	@$(MAKE) --no-print-directory $* > $(SIGNOFF_PARTS_DIR)/$*.log 2>&1; \
 	 echo $$? > $(SIGNOFF_PARTS_DIR)/$*.status; tail -n 2 $(SIGNOFF_PARTS_DIR)/$*.log
 
-# The mutant's timed runs share the timed simulation's folder.
+# The mutants' timed runs share the timed simulation's folder.
 signoff-part-test-ring-ready: signoff-part-gls
+signoff-part-test-full-update-rise: signoff-part-gls
 
 # equivalence of the RTL with the synthesized and with the routed netlist
 eqcheck-synth: $(SYNTH_NETLIST)

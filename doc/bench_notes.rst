@@ -331,15 +331,28 @@ fails there. Verilator starts it at 0, and only the link resets with the
 bit set show the fault.
 
 A bit that loads at the lclk edge that is a rising hclk edge (``hclk_phase``
-inverted) can't be seen. It changes half an hclk period later, at the
-rising edge after ``s_axi_bvalid`` rises, where the hclk flops of a
-zero-delay simulation take its new value, as with ``ring_ready`` below. A
-read accepted at that edge then returns the new value in both designs. The
+inverted) can't be seen without delays. It changes half an hclk period
+later, at the rising edge after ``s_axi_bvalid`` rises, where the hclk flops
+of a zero-delay simulation take its new value, as with ``ring_ready`` below.
+A read accepted at that edge then returns the new value in both designs. The
 tracker sees the change one lclk cycle later, which its rules absorb,
 because a cause one cycle later arms the same frames. Only a one-slot
 frame taken in exactly that cycle would differ, and the bench can't place
 a slot to the cycle. All twelve runs pass with this change in both
-simulators, so it is not in the list.
+simulators, so it is not in the list of faults.
+
+With delays it shows. ``make test-full-update-rise`` plants the change in the
+derivative's routed netlist (``scripts/full_update_mutant.py`` moves the
+load term's reading of the divider's complement to the true-phase net that
+18 other gates of the register unit already read, so no cell is added and
+the SDF annotation stays as it is) and runs ``regs`` and ``sendall`` with
+that layout's SDF at SS and FF. The routed netlist passes. With the mutant,
+``regs`` fails at both corners, because ``r_data[2]`` now samples the bit
+at the edge where it changes and takes the old value (the new one arrives
+179 ps after the edge at SS and 76 ps at FF), so the read accepted at that
+edge returns the old bit 2 where the bench expects the new one.
+``sendall`` survives it, since it never reads at that edge
+(``runs/gls_uhd.rst``).
 
 The fast pixel clock
 --------------------

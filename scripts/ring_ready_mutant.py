@@ -4,8 +4,9 @@
 The mutant inverts the output of u_stagectl's ring_ready register at each of
 its two readers: the gearbox's rd_run set term and the register's own hold
 path. In the netlist the register is a scan flop with only a QN pin, followed
-by an inverter whose output is ring_ready. The edit moves both readers from
-the inverter's output to QN and changes nothing else, so every cell keeps its
+by an inverter whose output is ring_ready. The hold path may reach D through
+hold buffers, which are passed. The edit moves both readers from the
+inverter's output to QN and changes nothing else, so every cell keeps its
 place and its SDF entry. The scan input that reads QN is not a reader in the
 RTL and stays where it is.
 """
@@ -124,10 +125,16 @@ def plant(args):
     inverter = inverters[0]
     true_net = netlist.instance(inverter)[1]["Y"][0]
 
-    # ring_ready: the flop's own D logic and the reader in --reader-scope
-    drivers = [(instance, pin) for instance, _, pin, _, _ in netlist.connections(data) if instance != flop]
-    if len(drivers) != 1:
-        raise Mismatch(f"{flop}/D is on {len(drivers)} other pins, its driver alone expected")
+    # ring_ready: the flop's own D logic, behind any hold buffers, and the reader in --reader-scope
+    load, net = flop, data
+    while True:
+        drivers = [(instance, cell) for instance, cell, _, _, _ in netlist.connections(net) if instance != load]
+        if len(drivers) != 1:
+            raise Mismatch(f"{load}'s input {net} is on {len(drivers)} other pins, its driver alone expected")
+        if not drivers[0][1].startswith(("BUF", "HB")):
+            break
+        load = drivers[0][0]
+        net = netlist.instance(load)[1]["A"][0]
     hold_cell = drivers[0][0]
     readers = [entry for entry in netlist.connections(true_net) if entry[0] != inverter]
     names = sorted(f"{instance}/{pin}" for instance, _, pin, _, _ in readers)

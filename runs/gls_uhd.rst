@@ -1,0 +1,270 @@
+Timed runs of the UHD derivative's routed layout
+================================================
+
+The derivative's first routed layout (``build/pnr``, built from commit
+849d6c3, ``eco.v`` sha256 9491c8b1...) was simulated with the delays of its
+extraction for the first time. The timed simulation, the ring_ready mutant
+test and a new mutant test for ``FULL_UPDATE`` ran from the checkout as it
+stands, with ``BLOCK`` at its default (``longridge_dptx_uhd``) and four
+threads::
+
+   make gls
+   make test-ring-ready
+   make test-full-update-rise
+
+None of these targets depends on a layout stage. The SDF is written from
+``eco.v``, the views' SPEF (sha256 a1d045e2... at SS, 1462be46... at FF) and
+the functional constraints, and no stamp of ``build/pnr`` changed. The bench
+is the derivative's copy from ``make bench-src`` with ``eco/tb_timed.patch``
+on top, which applied with line offsets in two hunks and no fuzz.
+
+Timed simulation
+----------------
+
+All twelve runs passed on the first try, so nothing in the bench's timing
+assumptions or the allowed list was changed. ``make gls`` took 35 min 42 s,
+of which writing the two SDF files and the glitch monitor took about two
+minutes. The simulator kept about one core busy although it was given four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 14 16 12 20
+
+   * - Run
+     - Corner
+     - Time (s)
+     - Settling
+     - Synchronizers
+     - Reset
+     - Verdict
+   * - ``regs``
+     - SS
+     - 482
+     - 1,536
+     - 19
+     - 14
+     - pass
+   * - ``reset_lrst``
+     - SS
+     - 80
+     - 1,536
+     - 6
+     - 0
+     - pass
+   * - ``workload``
+     - SS
+     - 153
+     - 1,536
+     - 8
+     - 0
+     - pass
+   * - ``linkloss``
+     - SS
+     - 156
+     - 1,536
+     - 14
+     - 0
+     - pass
+   * - ``sendall``
+     - SS
+     - 139
+     - 1,536
+     - 10
+     - 29
+     - pass
+   * - scan shift
+     - SS
+     - 32
+     - 0
+     - 0
+     - 0
+     - pass, 419 of 419 pins toggled
+   * - ``regs``
+     - FF
+     - 476
+     - 6
+     - 6
+     - 167
+     - pass
+   * - ``reset_lrst``
+     - FF
+     - 71
+     - 6
+     - 2
+     - 12
+     - pass
+   * - ``workload``
+     - FF
+     - 134
+     - 6
+     - 0
+     - 0
+     - pass
+   * - ``linkloss``
+     - FF
+     - 148
+     - 6
+     - 5
+     - 0
+     - pass
+   * - ``sendall``
+     - FF
+     - 132
+     - 6
+     - 3
+     - 4
+     - pass
+   * - scan shift
+     - FF
+     - 24
+     - 0
+     - 0
+     - 0
+     - pass, 419 of 419 pins toggled
+
+No run had a violation at a clock gate or an SRAM, an unexplained
+violation or a pulse shorter than 130 ps on any of the 419 watched clock
+pins (403 clock gates and the SRAMs' clock pins). The settling violations all
+fall before 1.6 ns at SS and 0.7 ns at FF. Of the allowed synchronizers,
+only the slot toggles (``u_segbuf/g_full_sync`` and ``g_free_sync``) and,
+once in ``sendall`` at FF, the first flop of ``u_clkrst/u_lrst_sync`` were
+hit. The reset violations are at flops of the line, the framer, the
+scramblers, the RS encoders and the tracker that an ``lrst_n`` fall reached
+mid-cycle, within the 0.8-ns bound.
+
+Against the base part the runs take longer (``regs`` at SS 482 s against
+306 s), and release 1.3's twelve runs took 30 minutes.
+
+Every bench run reports four changes to unknown on clock pins after the
+first 4 ns, which the verdict counts but does not judge. A probe run of
+``reset_lrst`` at SS with the monitor printing each one named them: the read
+clock gates of both staging SRAMs (``u_stage0``, ``u_stage1``) at 31.98 ns
+and the SRAMs' ``rclk`` 34 ps later. That is the first hclk pulse after the
+first ``lrst_n`` release at 30 ns. The gates' enable is the gearbox's
+``rd_run``, which only an hclk edge under ``h_rst_n`` can reset, and hclk
+stands still until the release, so the enable is still unknown at that
+pulse. After it the pins stay known, and the scan shift has none. In silicon
+the register holds some value at power-up, so that pulse may or may not read
+the staging SRAMs while the hclk side is held in reset. We take that as
+harmless, because the gearbox's read registers are reset at the same edges,
+but it was not checked beyond these runs.
+
+The ring_ready mutant
+---------------------
+
+``scripts/ring_ready_mutant.py`` stopped on the derivative's netlist::
+
+   ring_ready mutant: u_stagectl/_081_/Y (_1983_) is read by ['u_gearbox/_569_/A2',
+   'u_stagectl/_099_/A2'], expected hold11825 and one pin in u_gearbox
+
+The register's hold multiplexer (``u_stagectl/_099_``) now reaches D
+through two hold buffers (``hold10877``, ``hold11825``), and the script took
+the cell driving D for the multiplexer. It now passes buffers on the way
+back from D, each of which must be the only other pin on its net, and keeps
+every other check. The edit then moves the same two pins as before, and
+``make test-ring-ready`` took 2 min 44 s:
+
+::
+
+   routed netlist at SS: passes, as it should
+   mutant at SS: caught, BENCH FAIL at 22946.009 ns: ERR shows a staging overrun or underrun
+   routed netlist at FF: passes, as it should
+   mutant at FF: caught, BENCH FAIL at 22945.885 ns: ERR shows a staging overrun or underrun
+   ring_ready inverted: caught at SS FF
+
+The mutant's annotation line equals the routed netlist's at both corners
+(45,200 of 45,200 cells matched).
+
+FULL_UPDATE loaded at the rising hclk edge
+------------------------------------------
+
+``full_update`` is an lclk register that the hclk read path takes, so its
+load term ANDs in ``hclk_phase`` and the bit changes at the lclk edge that
+is a falling hclk edge, half an hclk period after ``s_axi_bvalid`` rises.
+The mutant inverts ``hclk_phase`` in that term alone, so the bit changes one
+lclk cycle later, at the next rising hclk edge. No run without delays sees
+it (*longridge-dptx testbench*, Full update). In the routed netlist it
+shows where a read of ``CTRL`` is accepted at exactly that rising edge. The
+hclk flop ``u_regs/r_data[2]`` takes its value at the edge, and the bit's
+new value only reaches its D pin afterwards, 179 ps after the clock at SS
+and 76 ps at FF in the timer's hold analysis (slack 162 ps and 61 ps).
+The read returns the old value, as silicon would, where the design returns
+the new one. ``regs`` reads ``CTRL`` at that edge three times (the reads one
+edge after ``s_axi_bvalid`` on writes of bit 2 both ways, and after the
+write with ``LINK_EN`` that follows a link reset), and each read fails.
+``sendall`` reads ``CTRL`` and ``STATUS`` only some cycles after a write, and
+the tracker sees ``link_up`` one lclk cycle later, which its rules absorb,
+so ``sendall`` passes with the mutant.
+
+``scripts/full_update_mutant.py`` plants it in ``eco.v``. The divider flop
+``u_clkrst/u_div/div_q`` has only QN, so QN and the net
+``u_clkrst/u_div/phase`` buffered from it carry the complement of
+``hclk_phase``, which the script confirms by the true phase reaching the
+hclk mux. It collects every net repeated from QN through buffers and
+inverters, with its phase, and walks the combinational cone of
+``full_update``'s D back to flops. Exactly one pin of that cone reads one of
+those nets: ``u_regs/_2375_/B``, an input of the OR4 that makes the inverted
+load term, on ``u_regs/net7162`` (the complement, after hold buffers
+``hold7589`` and ``hold7590``). The other gates of the register unit that
+select by ``hclk_phase`` read that net beside ``u_regs/net7164``, the true
+phase after hold buffers ``hold7594`` and ``hold7592`` (18 gates read both),
+and the script moves the pin to the net of the other phase read most
+often beside it. No cell is added, and the hold padding stays on the path,
+which is about 30 ps longer at SS by the SDF's cell delays. The script
+checks that one line changed, that each net gained or lost only that pin,
+and that the cone then reads the new net alone. It stops on any other shape
+(tried with ``ring_ready`` and ``lvl_run`` as the register, which read two
+phase pins, and with a scan flop as the divider).
+
+``make test-full-update-rise`` (``scripts/full_update.mk``) runs ``regs``
+(seed 11) and ``sendall`` (seed 7) at SS maximum and FF minimum delays on
+both netlists, eight runs side by side with one thread each, in 12 min
+48 s. The routed netlist must pass every run. A mutant run that fails must
+fail on the bench's ``CTRL``, ``FULL_UPDATE``, ``STATUS`` or send-all
+checks alone, with the same annotation line as the routed run, or the
+target fails. A mutant that passes every run is printed as a survivor with
+its reason, and the target still ends with 0, since that is a weakness of
+the bench and not of the design.
+
+=========  ========  ========  =======  ================================================
+Run        Corner    Netlist   Verdict  First failure
+=========  ========  ========  =======  ================================================
+regs       SS        routed    pass
+regs       SS        mutant    FAIL     418.009 ns: ``CTRL`` read 1 edge after
+                                        ``s_axi_bvalid`` on a write of 5 over 1 returned 1
+sendall    SS        routed    pass
+sendall    SS        mutant    pass
+regs       FF        routed    pass
+regs       FF        mutant    FAIL     417.885 ns: the same
+sendall    FF        routed    pass
+sendall    FF        mutant    pass
+=========  ========  ========  =======  ================================================
+
+::
+
+   mutant, SS/regs: caught, 3 bench failures, first: BENCH FAIL at 418.009 ns: CTRL read 1 edges
+     after s_axi_bvalid rose on a write of 00000005 over 00000001 returned 00000001
+   BENCH FAIL at 480.409 ns: CTRL read 1 edges after s_axi_bvalid rose on a write of 00000001 over
+     00000005 returned 00000005
+   BENCH FAIL at 81538.809 ns: CTRL read 1 edges after s_axi_bvalid rose on the LINK_EN write
+     returned 00000001
+   FULL_UPDATE loaded at the rising hclk edge: caught by SS/regs FF/regs, survived SS/sendall FF/sendall
+
+The annotation lines of the mutant's runs equal the routed runs' at both
+corners, so the moved pin keeps its old wire delay. The judging step was
+tried on the same results with the make's sub-make left out: with a failure
+pattern that matches nothing it failed (``it failed but not on the
+FULL_UPDATE checks (0 of 3 bench failures)``), and with ``sendall`` alone it
+printed the survivor and ended with 0.
+
+Open
+----
+
+* ``test-full-update-rise`` is not among the sign-off parts of ``make
+  signoff``, which list ``gls`` and ``test-ring-ready``.
+* As with ring_ready, no proof by the equivalence checker that the edited
+  netlist equals the RTL with the mutant was tried. The argument that it is
+  the mutant rests on the routed netlist's proof and the structure that the
+  script checks.
+* The staging read gates' unknown pulse after the first reset is counted and
+  explained above, not judged by the verdict.
