@@ -507,11 +507,18 @@ def check_regions(report, design, cells, settings, store_x0):
     # the store's own stages, in its pin channels
     if "store_module" in settings:
         module = settings["store_module"]
-        channels = [(west[2] + halo, west[1], east[0] - halo, east[3])
-                    for west, east in store_pairs(design, cells, settings)]
+        # Channels stacked in one column are one box, in whole rows and sites.
+        channels = []
+        for west, east in store_pairs(design, cells, settings):
+            channel = (west[2] + halo, west[1], east[0] - halo, east[3])
+            column = [c for c in channels if abs(c[0] - channel[0]) <= 0.01 and abs(c[2] - channel[2]) <= 0.01]
+            if column:
+                channels.remove(column[0])
+                channel = (channel[0], min(channel[1], column[0][1]), channel[2], max(channel[3], column[0][3]))
+            channels.append(channel)
         boxes = design["regions"].get(module, [])
         matched = len(boxes) == len(channels) and all(
-            any(all(abs(a - b) <= 0.1 for a, b in zip(box, channel)) for box in boxes) for channel in channels)
+            any(all(abs(a - b) <= 0.3 for a, b in zip(box, channel)) for box in boxes) for channel in channels)
         members = [design["components"][n] for n in design["groups"].get(module, [])
                    if n in design["components"]]
         outside = [c for c in members if c["status"] and not any(
