@@ -50,3 +50,20 @@ longridge_dptx_13,setup_slack_ns,0.051148
 longridge_dptx_13,synth_cells,35006
 longridge_dptx_13,timed_endpoints,56840
 longridge_dptx_13,wire_length_um,501021
+longridge_dptx_uhd,bench_lane_bits_per_lclk,16
+longridge_dptx_uhd,bench_px_ready_low_cycles,0
+longridge_dptx_uhd,bench_workload_from_ns,5299
+longridge_dptx_uhd,bench_workload_to_ns,22454.6
+longridge_dptx_uhd,cell_area_um2,8153.94
+longridge_dptx_uhd,core_area_um2,36891.9
+longridge_dptx_uhd,die_area_um2,37731.2
+longridge_dptx_uhd,excepted_endpoints,147
+longridge_dptx_uhd,exceptions,16
+longridge_dptx_uhd,hold_slack_ns,0.008737
+longridge_dptx_uhd,max_delays_ns,3.4
+longridge_dptx_uhd,period_ns,0.8
+longridge_dptx_uhd,power_mw,58.4621
+longridge_dptx_uhd,setup_slack_ns,0.048333
+longridge_dptx_uhd,synth_cells,35605
+longridge_dptx_uhd,timed_endpoints,59244
+longridge_dptx_uhd,wire_length_um,550356
