@@ -479,3 +479,43 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - signoff-10
+     - 2b1e7df (layout), 185a15b (record)
+     - ``signoff run signoff/longridge_dptx_uhd.toml --record`` on the derivative's first routed layout (DEF sha256 6bbd1214...): 29 checks passed, the frozen check failed on a start it could not link (fixed in 67334a9, then passed alone); power 58.46 mW, IR 1.98%
+     - +48.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,154
+     - release.rst
+   * - own-uhd-1
+     - 849d6c3 (layout)
+     - own checks on the same layout: skew, insertion, clock slew, SLVT, hold buffers, utilization, gate enables, scan shift (3,568 bits), four-state reset, V1 corners; spares and floorplan checks; eqcheck of the synthesized and routed netlists: all pass
+     -
+     -
+     -
+     -
+     - 0 V1 corner pairs
+     -
+     - README.rst
+   * - gls-uhd-1
+     - 849d6c3 (layout)
+     - timed simulation: 12 of 12 runs at SS and FF, 36 min; ring_ready mutant caught at SS and FF; FULL_UPDATE loaded at the rising hclk edge caught by regs, not by sendall
+     -
+     -
+     -
+     -
+     -
+     -
+     - gls_uhd.rst
+   * - views-uhd-1
+     - 849d6c3 (layout)
+     - views of the derivative: models within 1 ps at SS, TT and FF; abstract against the base part's pins; weaker drivers 1.74 ps optimistic at SS, traced to the held test controls
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_uhd.rst

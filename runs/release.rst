@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the UHD derivative ``longridge_dptx_uhd``, laid out anew. Its
+figures were recorded by run signoff-10: ``signoff run
+signoff/longridge_dptx_uhd.toml --record -j 6`` on the derivative's first
+routed layout (the layout that commits 2b1e7df to 185a15b build, DEF sha256
+6bbd1214...), beside the timed simulation and the views' runs, in 95 minutes.
+It ran with the frozen check's start as release 1.1's floorplan was written,
+which names the base part's top and SRAM master, and that check alone
+failed::
+
+   ERROR frozen       0 of 1 items passed, 121 s
+           error run: yosys exited with 1: ERROR: Module `longridge_dptx_uhd' not found!
+   PASS  slack        48 of 48 items passed, 337 s
+   PASS  power        5 of 5 items passed, 2392 s
+   PASS  coverage     3 of 3 items passed, 2403 s
+   PASS  bench        18 of 18 items passed, 2432 s
+   PASS  ir           2 of 2 items passed, 2734 s
+   PASS  drc          3 of 3 items passed, 3539 s
+   PASS  mutants      2 of 2 items passed, 4037 s
+   PASS  gatesim      24 of 24 items passed, 4196 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 1331 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=35605 die_area_um2=37731 core_area_um2=36892 cell_area_um2=8153.9
+     wire_length_um=5.5036e+05 power_mw=58.462 period_ns=0.8 setup_slack_ns=0.048333
+     hold_slack_ns=0.008737 timed_endpoints=59244 exceptions=16 excepted_endpoints=147
+   SIGNOFF FAIL longridge_dptx_uhd (not signed off): 29 passed; failed: frozen; not applicable:
+     antenna, rebuilt, levels, record
+
+With the start copied under the derivative's name and store master (commit
+67334a9, ``make release-1.1-ports``), ``--only frozen`` on the same layout
+gave ``PASS  frozen       2 of 2 items passed, 91 s``, and ``make
+test-frozen-start`` gave ``FAIL  frozen`` with ``fail pin_order: 3 changes``
+where two east pins trade places. The mutants check noted one survivor,
+``u_stagectl.ring_ready inverted``, as in the base part.
+
 Earlier releases beside release 2.0
 -----------------------------------
 
