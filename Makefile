@@ -155,9 +155,10 @@ $(SIGNOFF_PARTS): signoff-part-%: $(SIGNOFF_INPUTS)
 	@$(MAKE) --no-print-directory $* > $(SIGNOFF_PARTS_DIR)/$*.log 2>&1; \
 	 echo $$? > $(SIGNOFF_PARTS_DIR)/$*.status; tail -n 2 $(SIGNOFF_PARTS_DIR)/$*.log
 
-# The mutants' timed runs share the timed simulation's folder.
+# The mutants' timed runs share the timed simulation's folder and its SDF
+# stamps, so they run one after the other, after it.
 signoff-part-test-ring-ready: signoff-part-gls
-signoff-part-test-full-update-rise: signoff-part-gls
+signoff-part-test-full-update-rise: signoff-part-test-ring-ready
 
 # equivalence of the RTL with the synthesized and with the routed netlist
 eqcheck-synth: $(SYNTH_NETLIST)

@@ -73,8 +73,8 @@ $(GLS_DIR)/sdf_%.hash: gls-force
 	@mkdir -p $(GLS_DIR)
 	@for file in $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC); do \
 	  if [ ! -f $$file ]; then echo "timed runs: no $$file"; exit 1; fi; done
-	@sha256sum scripts/gls_sdf.tcl scripts/layout_views.tcl $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum scripts/gls_sdf.tcl scripts/layout_views.tcl $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC) > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(GLS_DIR)/$(BLOCK)_%.sdf: $(GLS_DIR)/sdf_%.hash
 	@echo "SDF $*: $(GLS_DIR)/sdf_$*.log"
