@@ -519,3 +519,13 @@ area without the SRAMs.
      -
      -
      - views_uhd.rst
+   * - release-2.0-a
+     - 185a15b
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release``: signoff-10's DEF rebuilt, frozen check passed; the part test-full-update-rise stopped on a race with test-ring-ready over the SDF stamp; stopped at 40 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

@@ -39,6 +39,21 @@ test-frozen-start`` gave ``FAIL  frozen`` with ``fail pin_order: 3 changes``
 where two east pins trade places. The mutants check noted one survivor,
 ``u_stagectl.ring_ready inverted``, as in the base part.
 
+The first release run, release-2.0-a, was ``make -j 8 signoff
+SIGNOFF_ARGS=--release THREADS=6`` in a clean clone of commit 185a15b with an
+empty build folder and HOME. It rebuilt the layout to the same DEF as run
+signoff-10 (sha256 6bbd1214...), and the sign-off command's frozen check
+passed, but the part ``test-full-update-rise`` stopped before its runs::
+
+   rm: cannot remove 'build/gls/sdf_SS.hash.new': No such file or directory
+   make[2]: *** [scripts/gls.mk:76: build/gls/sdf_SS.hash] Error 1
+
+Its make and that of ``test-ring-ready`` both refreshed the timed runs' SDF
+stamps at once, through the same temporary file. The two tests now run one
+after the other, and each make writes the stamp through a file of its own
+(commit 1d11b8f). The run was stopped there, 40 minutes in, and started again
+from 1d11b8f.
+
 Earlier releases beside release 2.0
 -----------------------------------
 
