@@ -529,3 +529,13 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - release 2.0 (release-2.0)
+     - 1d11b8f
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release THREADS=8``: signoff-10's DEF rebuilt, SIGNOFF PASS with the release bars (31 checks) and all eleven parts passing, 66 min
+     - +48.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router, deck and LVS clean, 0 V1 corner pairs
+     - 8,154
+     - release.rst
