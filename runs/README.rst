@@ -539,3 +539,13 @@ area without the SRAMs.
      - 0 router, deck and LVS clean, 0 V1 corner pairs
      - 8,154
      - release.rst
+   * - ci-2.0
+     - 1d11b8f
+     - ``make ci`` alone on a clean clone: 8 of 8 steps pass, 25 min 32 s (derivative's bench step 14 min 31 s, base part's bench 7 min 1 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

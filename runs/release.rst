@@ -95,6 +95,24 @@ caught by ``regs`` at SS and FF and survived ``sendall``, as the target
 reports. The figures equal signoff-10's, so ``runs/signoff.csv`` is that
 run's.
 
+``make ci`` (through ``.ci/run``) then ran alone on a clean clone of commit
+1d11b8f with an empty build folder and HOME. It passed all eight steps in
+25 minutes 32 seconds, over the target of about 20::
+
+   PASS model-ref (0 s)
+   PASS bench (871 s)
+   PASS bench-base (421 s)
+   PASS synth (12 s)
+   PASS place (65 s)
+   PASS eqcheck (8 s)
+   PASS early (146 s)
+   PASS floorplan (9 s)
+   ci: 8 passed, 0 failed
+
+The derivative's bench with coverage and mutants takes 14.5 minutes, since
+each pass of its runs takes 142 s, 134 s of them in ``oversize``, and the
+base part's bench, new in CI with this release, another 7.
+
 Earlier releases beside release 2.0
 -----------------------------------
 
