@@ -48,7 +48,7 @@ synth: $(SYNTH_NETLIST)
 synth-inputs:
 	@mkdir -p $(SYNTH_DIR)
 	@new=$(SYNTH_DIR)/inputs.new.$$$$; \
-	 { sha256sum $(SYNTH_INPUTS); echo "$(BLOCK) $(BLOCK_DEFINES) PACE_DEPTH=$(PACE_DEPTH)"; $(SYNTH) --version; } > $$new; \
+	 { sha256sum $(SYNTH_INPUTS); echo "$(BLOCK) $(BLOCK_DEFINES) PACE_DEPTH=$(PACE_DEPTH) lclk=$(LCLK_PERIOD_PS)"; $(SYNTH) --version; } > $$new; \
 	 if cmp -s $$new $(SYNTH_DIR)/inputs.sha256; then rm $$new; else mv $$new $(SYNTH_DIR)/inputs.sha256; fi
 
 $(SYNTH_DIR)/inputs.sha256: synth-inputs ;
