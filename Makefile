@@ -25,7 +25,41 @@ PICTURE_DIR   = doc/images
 else
 $(error BLOCK must be longridge_dptx_uhd or longridge_dptx)
 endif
-BLOCK_CONFIG  = signoff/$(BLOCK).toml
+# The speed grade: lclk at 1.5 GHz (release 2.1) or 1.25 GHz (release 2.0
+# and the base part's releases). The grade sets lclk's period; hclk and the
+# forwarded clocks are lclk divided by two, and the constraints derive every
+# period-bound exception from it. These are the only lines that hold a
+# grade's period: the constraints, synthesis, the layout flow and the own
+# checks read it from here through the environment, and each grade's
+# sign-off configuration and design description name it for the sign-off
+# command.
+GRADE ?= $(if $(filter longridge_dptx_uhd,$(BLOCK)),1500,1250)
+ifeq ($(GRADE),1500)
+LCLK_PERIOD_PS = 666.7
+LCLK_PERIOD_NS = 0.6667
+GRADE_SUFFIX   = _1500
+GRADE_DESIGN   = design_uhd_1500.json
+FROZEN_START_TARGET = release-2.0-layout
+FROZEN_TEST_TARGET  = test-frozen-start20
+else ifeq ($(GRADE),1250)
+LCLK_PERIOD_PS = 800
+LCLK_PERIOD_NS = 0.8
+GRADE_SUFFIX   =
+GRADE_DESIGN   = $(BLOCK_DESIGN)
+FROZEN_START_TARGET = release-1.1-ports
+FROZEN_TEST_TARGET  = test-frozen-start
+else
+$(error GRADE must be 1500 or 1250)
+endif
+ifeq ($(BLOCK)$(GRADE),longridge_dptx1500)
+$(error the base part has the 1.25 GHz grade alone: GRADE=1250)
+endif
+# hclk, lclk divided by two, and half of lclk's period (its high phase)
+HCLK_PERIOD_PS := $(shell awk "BEGIN { print 2 * $(LCLK_PERIOD_PS) }")
+LCLK_HALF_PS   := $(shell awk "BEGIN { print $(LCLK_PERIOD_PS) / 2 }")
+BLOCK_DESIGN := $(GRADE_DESIGN)
+BLOCK_CONFIG  = signoff/$(BLOCK)$(GRADE_SUFFIX).toml
+export GRADE LCLK_PERIOD_PS
 MACRO_MASTERS = fakeregfile_128x64 $(STORE_MASTER) fakeregfile_64x64
 # the defines as a simulator's file list takes them
 BLOCK_DEFINE_ARGS = $(addprefix +define+,$(addsuffix =1,$(BLOCK_DEFINES)))
@@ -119,6 +153,9 @@ include flow/flow.mk
 # release 1.1's floorplan from its commit, the start of the frozen pin order
 -include scripts/release11.mk
 
+# release 2.0's routed layout from its commit, the start of the 1.5 GHz grade's frozen check
+-include scripts/release20.mk
+
 # Sign-off of the part: the sign-off command on its configuration beside
 # every own check of the same layout. Each part runs to its end and leaves
 # its status and log in the parts folder, so that make -j runs them side by
@@ -128,10 +165,10 @@ include flow/flow.mk
 # them built, so that no file is written by two makes at once.
 SIGNOFF_ARGS      ?=
 SIGNOFF_CHECKS     = own-checks check-lef views-timing eqcheck-synth eqcheck-routed gls check-spares \
-                     check-floorplan test-ring-ready test-full-update-rise test-frozen-start
+                     check-floorplan test-ring-ready test-full-update-rise $(FROZEN_TEST_TARGET)
 SIGNOFF_PARTS_DIR  = $(BUILD)/signoff_parts
 SIGNOFF_PARTS      = $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
-SIGNOFF_INPUTS     = gds views bench-src $(SYNTH_NETLIST) $(PART_TESTS) release-1.1-ports
+SIGNOFF_INPUTS     = gds views bench-src $(SYNTH_NETLIST) $(PART_TESTS) $(FROZEN_START_TARGET)
 
 .PHONY: signoff-command eqcheck-synth eqcheck-routed $(SIGNOFF_PARTS)
 

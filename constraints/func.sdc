@@ -1,8 +1,19 @@
 # longridge_dptx functional mode (ps, fF)
 
+# The speed grade sets lclk's period in ps through the environment: the
+# make's grade settings, or the sign-off configuration's mode variables.
+# hclk and the forwarded clocks are lclk divided by two. Setup uncertainty is
+# 3% of each period, and every exception below that follows a period is
+# derived from these two.
+if {![info exists ::env(LCLK_PERIOD_PS)]} {
+    error "func.sdc: LCLK_PERIOD_PS is not set; the speed grade gives it"
+}
+set lclk_period $::env(LCLK_PERIOD_PS)
+set hclk_period [expr {2.0 * $lclk_period}]
+
 # link clock
-create_clock -name lclk -period 800 [get_ports lclk]
-set_clock_uncertainty -setup 24 [get_clocks lclk]
+create_clock -name lclk -period $lclk_period [get_ports lclk]
+set_clock_uncertainty -setup [expr {0.03 * $lclk_period}] [get_clocks lclk]
 set_clock_uncertainty -hold 10 [get_clocks lclk]
 
 # hclk, lclk divided by two
@@ -10,7 +21,7 @@ set_clock_uncertainty -hold 10 [get_clocks lclk]
 # the tree builder fails on a generated clock at a register output.
 create_generated_clock -name hclk -source [get_ports lclk] -master_clock lclk \
     -divide_by 2 [get_pins u_clkrst/u_div/u_buf/Y]
-set_clock_uncertainty -setup 48 [get_clocks hclk]
+set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # forwarded hclk
@@ -18,16 +29,19 @@ create_generated_clock -name phy_hclk -source [get_pins u_clkrst/u_div/u_buf/Y] 
     -master_clock hclk -divide_by 1 [get_ports phy_hclk]
 create_generated_clock -name s_axi_hclk -source [get_pins u_clkrst/u_div/u_buf/Y] \
     -master_clock hclk -divide_by 1 [get_ports s_axi_hclk]
-set_clock_uncertainty -setup 48 [get_clocks {phy_hclk s_axi_hclk}]
+set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks {phy_hclk s_axi_hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {phy_hclk s_axi_hclk}]
 
 # pixel clock
-create_clock -name pxclk -period 1666.7 [get_ports pxclk]
+# pxclk and fclk keep their periods in both grades
+set pxclk_period 1666.7
+create_clock -name pxclk -period $pxclk_period [get_ports pxclk]
 set_clock_uncertainty -setup 50 [get_clocks pxclk]
 set_clock_uncertainty -hold 10 [get_clocks pxclk]
 
 # fabric clock
-create_clock -name fclk -period 1000 [get_ports fclk]
+set fclk_period 1000
+create_clock -name fclk -period $fclk_period [get_ports fclk]
 set_clock_uncertainty -setup 30 [get_clocks fclk]
 set_clock_uncertainty -hold 10 [get_clocks fclk]
 
@@ -45,9 +59,10 @@ set_case_analysis 0 [get_ports scan_en]
 # scan ports
 # In functional mode scan_in reaches only the held scan input of the first flop
 # of each chain, and scan_out follows the last flop. Neither carries data, so
-# both are bounded like the other static pins and have no hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# both are bounded like the other static pins, to one lclk period, and have no
+# hold check.
+set_max_delay $lclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $lclk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
@@ -98,7 +113,7 @@ set_input_delay {*}$link -max 640 $phy_status
 set_input_delay {*}$link -min 0 $phy_status
 # The PHY status levels change at any time and are synchronized before use, so
 # their paths are bounded to one hclk period, 640 ps of it outside the block.
-set_max_delay 1600 -ignore_clock_latency -from $phy_status
+set_max_delay $hclk_period -ignore_clock_latency -from $phy_status
 
 # fabric bus
 set fabric [at_mean_arrival fclk]
@@ -111,9 +126,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {fab_out_valid fab_out_data[*]}]
 # The resets assert asynchronously and are released through a synchronizer in
 # every domain they reach, so they need no hold check. Each is bounded to the
 # shortest period among those domains, so that an assertion reaches all of them
-# within one cycle.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {lrst_n pxrst_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports frst_n]
+# within one cycle: lclk's period for the link and pixel resets, and fclk's
+# for the fabric reset.
+set_max_delay $lclk_period -ignore_clock_latency -from [get_ports {lrst_n pxrst_n}]
+set_max_delay $fclk_period -ignore_clock_latency -from [get_ports frst_n]
 set_false_path -hold -from [get_ports {lrst_n pxrst_n frst_n}]
 
 # pixel and link crossings
@@ -122,8 +138,8 @@ set_false_path -hold -from [get_ports {lrst_n pxrst_n frst_n}]
 # A bound of one lclk period keeps every descriptor bit ahead of its toggle.
 # Clock groups are not used because they would remove that bound. hclk and pxclk
 # share no path, so they need no exception.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks pxclk] -to [get_clocks lclk]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks pxclk]
+set_max_delay $lclk_period -ignore_clock_latency -from [get_clocks pxclk] -to [get_clocks lclk]
+set_max_delay $lclk_period -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks pxclk]
 # The handshake is asynchronous, so hold between the two clocks means nothing.
 set_false_path -hold -from [get_clocks pxclk] -to [get_clocks lclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks pxclk]

@@ -11,7 +11,7 @@ PYTHON        ?= python3
 
 PNR_ENV = BLOCK=$(BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(PNR_CORNER) THREADS=$(THREADS) \
   PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SDC_SHIFT=$(PNR_SDC_SHIFT)
-PNR_SETTINGS = $(BLOCK) $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN)
+PNR_SETTINGS = $(BLOCK) $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN) lclk=$(LCLK_PERIOD_PS)
 PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
 PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/regions.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
 

@@ -8,9 +8,12 @@ synth = "build/synth/longridge_dptx.v"
 def = "build/pnr/eco.def"
 gds = "build/pnr/final.gds"
 
+# The constraints take lclk's period from the environment, as the make's
+# speed grade gives it.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LCLK_PERIOD_PS = "800" }
 
 [[mode]]
 name = "shift"
