@@ -214,10 +214,12 @@ foreach {name port} {u_clkrst/u_phy_hclk_buf/u_buf phy_hclk u_clkrst/u_axi_hclk_
   set inst [$block findInst $name]
   set port_driver [[[$block findBTerm $port] getNet] getFirstOutput]
   set pin [get_pins [[$port_driver getInst] getName]/[[$port_driver getMTerm] getName]]
+  lassign [[get_clocks $port] waveform] rise fall
+  set high_phase [expr {$fall - $rise}]
   set best ""
   foreach cell $forward_cells {
     $inst swapMaster [[ord::get_db] findMaster $cell]
-    set stretch [expr {abs([get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise] - 800.0)}]
+    set stretch [expr {abs([get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise] - $high_phase)}]
     if {$best eq "" || $stretch < $best_stretch} {
       set best $cell
       set best_stretch $stretch

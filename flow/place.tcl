@@ -72,11 +72,21 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 # The netlist was sized for estimated wires; a setup repair on the placed
-# wires makes the report speak of placement, not of synthesis.
-repair_timing -setup
+# wires makes the report speak of placement, not of synthesis. It keeps a
+# share of lclk's period in hand for the tree and the routes, and takes
+# faster threshold voltages on its own where sizing falls short.
+set place_setup_margin [expr {$place_setup_share * $::env(LCLK_PERIOD_PS)}]
+repair_timing -setup -setup_margin $place_setup_margin
 join_region_groups
 detailed_placement
 optimize_mirroring
+
+# Legalization moves the joined cells and the port buffers, and the repair
+# above timed the cells where they stood before it, so it runs once more on
+# the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose
 
 # checks

@@ -56,6 +56,7 @@ set scan_out_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density  0.62
+set place_setup_share 0.05
 
 # spare cells
 # An island of these cells (master without flavour, count) with a TIELO and a
