@@ -141,6 +141,9 @@ include flow/flow.mk
 # timed simulation of the routed netlist
 -include scripts/gls.mk
 
+# timed runs of release 2.0's netlist at this grade, which must fail
+-include scripts/gls_release20.mk
+
 # the mutant ring_ready inverted, caught by a timed run of the routed netlist
 -include scripts/ring_ready.mk
 

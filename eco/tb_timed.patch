@@ -33,10 +33,10 @@
    int px_run_left = 0;
    bit px_checks = 0;
    int lrst_low_px = 0;
-+  // the constraints give the reset paths 0.8 ns to reach the outputs
-+  wire #0.8 pxrst_settled_n = pxrst_n;
++  // the constraints give the reset paths one lclk period (RESET_BOUND_NS) to reach the outputs
++  wire #(`RESET_BOUND_NS) pxrst_settled_n = pxrst_n;
 +  // lrst_n may reach the first flop of px_lrst_n's synchronizer just after a pxclk edge
-+  wire #0.8 lrst_settled_n = lrst_n;
++  wire #(`RESET_BOUND_NS) lrst_settled_n = lrst_n;
    bit px_measure = 0;
    int unsigned px_low_cycles = 0;
    int unsigned px_measured_cycles = 0;
@@ -62,8 +62,8 @@
      if (cause_pxrst < 0)
        cause_pxrst = cause_open(0);
 +    fork
-+      #0.8 if (px_checks && px_ready !== 1'b0)
-+        fail("px_ready did not fall within 0.8 ns of pxrst_n");
++      #(`RESET_BOUND_NS) if (px_checks && px_ready !== 1'b0)
++        fail("px_ready did not fall within the reset bound of pxrst_n");
 +    join_none
      #0.001;
 -    if (px_checks && px_ready !== 1'b0)

@@ -51,10 +51,16 @@ $(VIEWS_DIR)/$(BLOCK).gds: $(VIEWS_GDS)
 	cp $< $@.new
 	@mv $@.new $@
 
-# port budgets for a top that reads the Liberty model
-$(VIEWS_DIR)/$(BLOCK)_model.sdc: scripts/model_ports.sdc
+# Port budgets for a top that reads the Liberty model. The copy takes the
+# grade's lclk period in place of the environment's, because a top reads it
+# without this make.
+$(VIEWS_DIR)/$(BLOCK)_model.sdc: scripts/model_ports.sdc $(VIEWS_RUN_DIR)/views.hash
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	sed -e '/^if {!\[info exists ::env(LCLK_PERIOD_PS)\]} {$$/,/^}$$/d' \
+	  -e 's/^set lclk_period \$$::env(LCLK_PERIOD_PS)$$/set lclk_period $(LCLK_PERIOD_PS)/' $< > $@.new
+	@if grep -q LCLK_PERIOD_PS $@.new || ! grep -qx 'set lclk_period $(LCLK_PERIOD_PS)' $@.new; then \
+	  echo "model SDC: lclk's period is not written in"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
 
 # edge pin order from the final DEF, named by the commit of its layout
 VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)

@@ -31,7 +31,7 @@ define full_bench
 extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(call full_run,$(2))) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" $(GLS_DESIGN)); \
  $(call gls_run,$(call full_corner,$(2)),$(call gls_test,$(call full_run,$(2))) $(1),\
    $(call gls_seed,$(call full_run,$(2))),$(GLS_DIR)/$(BLOCK)_$(call full_corner,$(2)).sdf,$(4),$(3),longridge_dptx_tb,\
-   +test=$(call gls_test,$(call full_run,$(2))) +seed=$(call gls_seed,$(call full_run,$(2))) $$extra +period_ns=0.8,BENCH PASS)
+   +test=$(call gls_test,$(call full_run,$(2))) +seed=$(call gls_seed,$(call full_run,$(2))) $$extra +period_ns=$(LCLK_PERIOD_NS),BENCH PASS)
 endef
 
 $(FULL_DIR)/routed/%/check.status: $(GLS_DIR)/files.f gls-sdf gls-force

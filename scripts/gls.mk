@@ -23,11 +23,13 @@ GLS_TIMEOUT   ?= 3600
 # Violations in the first 4 ns come from the netlist leaving its unknown
 # start, before any clock has run a cycle, and are counted but not judged.
 GLS_SETTLE_NS ?= 4
-# bounds of the reset ports in the constraints (ps)
-GLS_RESET_BOUNDS ?= lrst_n=800 pxrst_n=800 frst_n=1000
-# A third of lclk's 400 ps high phase, the shortest of any clock, in ps.
-# A pulse this short on a gated clock pin is a glitch.
-GLS_GLITCH_PS ?= 130
+# bounds of the reset ports in the constraints (ps): lclk's period for the
+# link and pixel resets, fclk's for the fabric reset
+GLS_RESET_BOUNDS ?= lrst_n=$(LCLK_PERIOD_PS) pxrst_n=$(LCLK_PERIOD_PS) frst_n=1000
+# A third of lclk's high phase, the shortest of any clock, rounded down to
+# 10 ps (130 at 800 ps, 110 at 666.7 ps). A pulse this short on a gated
+# clock pin is a glitch.
+GLS_GLITCH_PS ?= $(shell awk "BEGIN { print int($(LCLK_HALF_PS) / 30) * 10 }")
 
 GLS_FIELD_SS = max
 GLS_FIELD_FF = min
@@ -61,7 +63,14 @@ $(GLS_SOURCES)/stamp: $(GLS_BENCH_FILES) $(GLS_PATCH)
 # the glitch monitor on every clock gate output and SRAM clock pin of the netlist
 gls-monitor: $(GLS_GLITCH)/pins.sv
 
-$(GLS_GLITCH)/pins.sv $(GLS_GLITCH)/clock_pins.txt &: scripts/gls_glitch.py $(GLS_NETLIST) $(GLS_MACROS) scripts/gls.mk
+# The monitor is written again when its bound changes with the grade.
+$(GLS_GLITCH)/bound: gls-force
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; echo "glitch $(GLS_GLITCH_PS) ps, settle $(GLS_SETTLE_NS) ns" > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(GLS_GLITCH)/pins.sv $(GLS_GLITCH)/clock_pins.txt &: scripts/gls_glitch.py $(GLS_NETLIST) $(GLS_MACROS) scripts/gls.mk \
+    $(GLS_GLITCH)/bound
 	@$(PYTHON) scripts/gls_glitch.py --netlist $(GLS_NETLIST) --macros $(GLS_MACROS) \
 	  --bound-ps $(GLS_GLITCH_PS) --settle-ns $(GLS_SETTLE_NS) \
 	  --monitor $(GLS_GLITCH)/pins.sv --pins $(GLS_GLITCH)/clock_pins.txt
@@ -73,7 +82,8 @@ $(GLS_DIR)/sdf_%.hash: gls-force
 	@mkdir -p $(GLS_DIR)
 	@for file in $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC); do \
 	  if [ ! -f $$file ]; then echo "timed runs: no $$file"; exit 1; fi; done
-	@new=$@.new.$$$$; sha256sum scripts/gls_sdf.tcl scripts/layout_views.tcl $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC) > $$new; \
+	@new=$@.new.$$$$; { sha256sum scripts/gls_sdf.tcl scripts/layout_views.tcl $(GLS_NETLIST) $(GLS_SPEF_$*) $(GLS_SDC) \
+	   && echo "lclk=$(LCLK_PERIOD_PS)"; } > $$new; \
 	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(GLS_DIR)/$(BLOCK)_%.sdf: $(GLS_DIR)/sdf_%.hash
@@ -84,8 +94,10 @@ $(GLS_DIR)/$(BLOCK)_%.sdf: $(GLS_DIR)/sdf_%.hash
 
 gls-force:
 
-$(GLS_DIR)/files.f: $(GLS_CELLS) $(GLS_SOURCES)/stamp $(GLS_GLITCH)/pins.sv scripts/gls.mk
-	@printf '%s\n' $(GLS_FILES) > $@
+# The timed bench's reset bound is the constraints' bound of lrst_n and
+# pxrst_n, one lclk period.
+$(GLS_DIR)/files.f: $(GLS_CELLS) $(GLS_SOURCES)/stamp $(GLS_GLITCH)/pins.sv scripts/gls.mk $(GLS_GLITCH)/bound
+	@printf '%s\n' +define+RESET_BOUND_NS=$(LCLK_PERIOD_NS) $(GLS_FILES) > $@
 
 $(GLS_DIR)/scan_files.f: $(GLS_CELLS) $(GLS_GLITCH)/pins.sv $(PART_TEST_DIR)/scan_tb.sv scripts/gls.mk
 	@printf '%s\n' $(GLS_SCAN_FILES) > $@
@@ -116,7 +128,7 @@ endef
 define gls_bench
 extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(2)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" $(GLS_DESIGN)); \
  $(call gls_run,$(1),$(call gls_test,$(2)),$(call gls_seed,$(2)),$(3),$(4),$(GLS_DIR)/files.f,longridge_dptx_tb,\
-   +test=$(call gls_test,$(2)) +seed=$(call gls_seed,$(2)) $$extra +period_ns=0.8,BENCH PASS)
+   +test=$(call gls_test,$(2)) +seed=$(call gls_seed,$(2)) $$extra +period_ns=$(LCLK_PERIOD_NS),BENCH PASS)
 endef
 
 # The scan shift runs every chain at sclk with scan_en and test_mode high,
@@ -161,7 +173,7 @@ gls: $(GLS_DIR)/files.f $(GLS_DIR)/scan_files.f gls-sdf
 # clipping its low phase, and on an allowed list that covers a clock gate or
 # an SRAM, each for its reason.
 GLS_BAD_FLOP   ?= u_segbuf/g_full_sync[0].u_sync/sync_q$$_DFF_P_
-GLS_BAD_PERIOD ?= 800
+GLS_BAD_PERIOD ?= $(LCLK_PERIOD_PS)
 GLS_BAD_RUN    ?= reset_lrst:2
 # the gate of the first fabric stage, on fclk with its 500 ps low phase
 GLS_BAD_GATE   ?= u_fabpipe/u_fab_a/u_gate/u_icg

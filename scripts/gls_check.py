@@ -181,7 +181,7 @@ def main():
         columns = dict(item.split("=", 1) for item in args.columns.split())
         if set(columns) != {"time", "instance", "check", "event"}:
             raise Unreadable(f"--columns '{args.columns}'")
-        bounds = {port: int(ps) for port, ps in (item.split("=", 1) for item in args.reset_bound)}
+        bounds = {port: float(ps) for port, ps in (item.split("=", 1) for item in args.reset_bound)}
         allowed = read_allowed(args.allowed)
         pins = read_clock_pins(args.clock_pins)
         clocked = {instance: kind for kind, instance, _ in pins}

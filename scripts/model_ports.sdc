@@ -6,8 +6,18 @@ if {![info exists block_model]} {
   set block_model 1
 }
 
+# lclk's period in ps is the speed grade's. The make gives it through the
+# environment, as for the block's constraints, and the hand-off copy has it
+# written in. hclk and the forwarded clocks are lclk divided by two, and the
+# setup uncertainty is 3% of each period.
+if {![info exists ::env(LCLK_PERIOD_PS)]} {
+  error "model_ports.sdc: LCLK_PERIOD_PS is not set; the speed grade gives it"
+}
+set lclk_period $::env(LCLK_PERIOD_PS)
+set hclk_period [expr {2.0 * $lclk_period}]
+
 # clocks
-create_clock -name lclk -period 800 [get_ports lclk]
+create_clock -name lclk -period $lclk_period [get_ports lclk]
 create_clock -name pxclk -period 1666.7 [get_ports pxclk]
 create_clock -name fclk -period 1000 [get_ports fclk]
 if {$block_model} {
@@ -20,17 +30,17 @@ if {$block_model} {
 } else {
   create_generated_clock -name hclk -source [get_ports lclk] -master_clock lclk \
       -divide_by 2 [get_pins u_clkrst/u_div/u_buf/Y]
-  set_clock_uncertainty -setup 48 [get_clocks hclk]
+  set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
   set_clock_uncertainty -hold 10 [get_clocks hclk]
   create_generated_clock -name phy_hclk -source [get_pins u_clkrst/u_div/u_buf/Y] \
       -master_clock hclk -divide_by 1 [get_ports phy_hclk]
   create_generated_clock -name s_axi_hclk -source [get_pins u_clkrst/u_div/u_buf/Y] \
       -master_clock hclk -divide_by 1 [get_ports s_axi_hclk]
 }
-set_clock_uncertainty -setup 24 [get_clocks lclk]
+set_clock_uncertainty -setup [expr {0.03 * $lclk_period}] [get_clocks lclk]
 set_clock_uncertainty -setup 50 [get_clocks pxclk]
 set_clock_uncertainty -setup 30 [get_clocks fclk]
-set_clock_uncertainty -setup 48 [get_clocks {phy_hclk s_axi_hclk}]
+set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks {phy_hclk s_axi_hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {lclk pxclk fclk phy_hclk s_axi_hclk}]
 set_propagated_clock [all_clocks]
 
@@ -88,7 +98,8 @@ set_output_delay -clock fclk -min 0 [get_ports {fab_out_valid fab_out_data[*]}]
 # the edge that both share. The hclk registers behind the inputs keep hclk's
 # setup uncertainty.
 if {$block_model} {
-  set_clock_uncertainty -setup 48 -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
+  set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] -from [get_clocks {phy_hclk s_axi_hclk}] \
+      -to [get_clocks lclk]
   set_multicycle_path 2 -setup -end -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
   set_multicycle_path 1 -hold -end -from [get_clocks {phy_hclk s_axi_hclk}] -to [get_clocks lclk]
   set_multicycle_path 2 -setup -start -from [get_clocks lclk] -to [get_clocks {phy_hclk s_axi_hclk}]

@@ -10,11 +10,15 @@ POWER_DIR       ?= $(BUILD)/power
 POWER_REPORT    ?= $(wildcard $(dir $(patsubst %/,%,$(dir $(POWER_INSTANCES))))report.json)
 POWER_TEST      ?= workload
 POWER_SEED      ?= 1
-POWER_PLUSARGS  ?= +test=$(POWER_TEST) +seed=$(POWER_SEED) +period_ns=0.8
+POWER_PLUSARGS  ?= +test=$(POWER_TEST) +seed=$(POWER_SEED) +period_ns=$(LCLK_PERIOD_NS)
 
 # The window starts at the workload's own measurement start (FIGURE
-# workload_from_ns) and runs to the end of the run.
-POWER_FROM_PS   ?= 5299100
+# workload_from_ns) and runs to the end of the run. That start moves with
+# lclk's period, so each grade has its own, and the run must meet it to
+# the 0.1 ns of the FIGURE line.
+POWER_FROM_PS_1250 = 5299100
+POWER_FROM_PS_1500 = 5292400
+POWER_FROM_PS   ?= $(POWER_FROM_PS_$(GRADE))
 
 POWER_SRC   = $(POWER_DIR)/src
 POWER_SDC   = $(POWER_SRC)/constraints/func.sdc
@@ -50,7 +54,7 @@ power-src:
 	 else \
 	   stamp=$$(find $(POWER_TREE) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-16); \
 	 fi; \
-	 if [ "$$(cat $(POWER_SRC)/stamp 2>/dev/null)" != "$$stamp" ]; then \
+	 if [ "$$(cat $(POWER_SRC)/stamp 2>/dev/null)" != "$$stamp lclk=$(LCLK_PERIOD_PS)" ]; then \
 	   rm -rf $(POWER_SRC) && mkdir -p $(POWER_SRC) && \
 	   if [ -n "$(POWER_REV)" ]; then git archive -o $(POWER_DIR)/src.tar $$stamp $(POWER_TREE); \
 	   else tar -cf $(POWER_DIR)/src.tar $(POWER_TREE); fi && \
@@ -59,7 +63,7 @@ power-src:
 	     if [ -f $(POWER_SRC)/$$patch ]; then patch -s -p1 -d $(POWER_SRC) < $(POWER_SRC)/$$patch || exit 1; \
 	     elif [ -z "$(POWER_REV)" ]; then echo "power-src: no $$patch"; exit 1; fi; \
 	   done && \
-	   echo $$stamp > $(POWER_SRC)/stamp && echo "power-src: $(or $(POWER_REV),the working tree) in $(POWER_SRC)"; \
+	   echo "$$stamp lclk=$(LCLK_PERIOD_PS)" > $(POWER_SRC)/stamp && echo "power-src: $(or $(POWER_REV),the working tree) in $(POWER_SRC)"; \
 	 fi
 
 $(POWER_SRC)/stamp: power-src ;
@@ -80,6 +84,11 @@ $(POWER_COUNTS): $(POWER_SRC)/stamp tests/power_monitor.sv
 	 || { tail -n 20 $(POWER_DIR)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_DIR)/sim.log || { tail -n 20 $(POWER_DIR)/sim.log; echo "power-activity: the bench did not pass"; exit 1; }
 	@test -s $(POWER_ACTIVITY) || { echo "power-activity: no activity written"; exit 1; }
+	@measure=$$(sed -n 's/^measure_ps //p' $(POWER_COUNTS).new); \
+	 if [ "$(POWER_TEST)" = workload ] && \
+	    ! awk -v a="$$measure" -v b=$(POWER_FROM_PS) 'BEGIN { exit !(a != "" && a - b < 50 && b - a < 50) }'; then \
+	   echo "power-activity: the window starts at $(POWER_FROM_PS) ps and the workload's measurement at" \
+	     "$${measure:-no time} ps (POWER_FROM_PS_$(GRADE))"; exit 1; fi
 	@mv $(POWER_COUNTS).new $(POWER_COUNTS)
 
 # every flop, clock cell and SRAM clock pin of the layout with its clock
@@ -136,7 +145,7 @@ power-run-%: $(POWER_SRC)/stamp
 	   ls $(POWER_SRC)/rtl/*.v | LC_ALL=C sort; printf '$(POWER_SRC)/tb/%s\n' $(POWER_BENCH); \
 	   echo tests/power_monitor.sv; } > $$dir/files.f; \
 	 echo "power-run: +test=$* $$plusargs from $(POWER_RUN_FROM_PS) ps, log in $$dir/sim.log"; \
-	 $(call SIM_POWER,$$dir/files.f,$$dir/rtl.saif,$(POWER_RUN_FROM_PS)) +test=$* $$plusargs +period_ns=0.8 \
+	 $(call SIM_POWER,$$dir/files.f,$$dir/rtl.saif,$(POWER_RUN_FROM_PS)) +test=$* $$plusargs +period_ns=$(LCLK_PERIOD_NS) \
 	   +power_from_ps=$(POWER_RUN_FROM_PS) +power_counts=$$dir/counts.txt > $$dir/sim.log 2>&1 \
 	   || { tail -n 20 $$dir/sim.log; exit 1; }; \
 	 grep -q '^BENCH PASS' $$dir/sim.log || { tail -n 20 $$dir/sim.log; echo "power-run: the bench did not pass"; exit 1; }; \

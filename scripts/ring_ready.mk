@@ -27,7 +27,7 @@ define ring_bench
 extra=$$(sed -n "s/^ *\"+test=$(call gls_test,$(RING_RUN)) +seed=[0-9]* *\([^\"]*\)\".*/\1/p" $(GLS_DESIGN)); \
  $(call gls_run,$(1),$(call gls_test,$(RING_RUN)) $(2),$(call gls_seed,$(RING_RUN)),$(GLS_DIR)/$(BLOCK)_$(1).sdf,\
    $(4),$(3),longridge_dptx_tb,\
-   +test=$(call gls_test,$(RING_RUN)) +seed=$(call gls_seed,$(RING_RUN)) $$extra +period_ns=0.8,BENCH PASS)
+   +test=$(call gls_test,$(RING_RUN)) +seed=$(call gls_seed,$(RING_RUN)) $$extra +period_ns=$(LCLK_PERIOD_NS),BENCH PASS)
 endef
 
 # Each run keeps the status of its verdict, so that make -j runs them side

@@ -23,4 +23,4 @@ $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
 
 sim: $(BENCH_DIR)/files.f
 	$(if $(SIM_BENCH),,$(error tools/tools.mk must define SIM_BENCH))
-	$(SIM_BENCH) +test=$(TEST) +seed=$(SEED) $(RUN_PLUSARGS) +period_ns=0.8
+	$(SIM_BENCH) +test=$(TEST) +seed=$(SEED) $(RUN_PLUSARGS) +period_ns=$(LCLK_PERIOD_NS)

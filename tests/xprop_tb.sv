@@ -2,11 +2,16 @@
 
 // Control outputs of the RTL known during and after reset, in four states
 module xprop_tb;
-  // clocks at their rated periods
+  // clocks at their rated periods, lclk's from the speed grade (+period_ns)
   reg lclk = 0;
   reg pxclk = 0;
   reg fclk = 0;
-  always #0.4 lclk = ~lclk;
+  real lclk_period;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", lclk_period) || lclk_period <= 0.0)
+      $fatal(1, "xprop: no lclk period, +period_ns=NS");
+    forever #(lclk_period / 2.0) lclk = ~lclk;
+  end
   always #0.83335 pxclk = ~pxclk;
   always #0.5 fclk = ~fclk;
 
@@ -150,7 +155,7 @@ module xprop_tb;
       end
       begin
         #0.013;
-        while (!(lrst_n && pxrst_n && frst_n) || $realtime < released + 320.0) begin
+        while (!(lrst_n && pxrst_n && frst_n) || $realtime < released + 400 * lclk_period) begin
           samples++;
           for (int index = 0; index < 10; index++) begin
             if ($isunknown(controls[9 - index])) begin
