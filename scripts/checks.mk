@@ -130,7 +130,8 @@ check-xprop: $(CELL_MODELS) $(PART_TEST_DIR)/xprop_tb.sv
 	@printf '%s\n' $(BLOCK_DEFINE_ARGS) $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) $(XPROP_RTL) \
 	  $(PART_TEST_DIR)/xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
 	@failed=0; for hold in 1 4; do \
-	  $(call SIM_CHECK,xprop_tb,$(CHECK_DIR)/xprop/files.f) +hold=$$hold > $(CHECK_DIR)/xprop/hold_$$hold.log 2>&1 || failed=1; \
+	  $(call SIM_CHECK,xprop_tb,$(CHECK_DIR)/xprop/files.f) +hold=$$hold +period_ns=$(LCLK_PERIOD_NS) \
+	    > $(CHECK_DIR)/xprop/hold_$$hold.log 2>&1 || failed=1; \
 	  grep -q '^xprop: PASS' $(CHECK_DIR)/xprop/hold_$$hold.log || failed=1; \
 	  grep -E '^xprop|ERROR|FATAL' $(CHECK_DIR)/xprop/hold_$$hold.log | tail -n 20; done; exit $$failed
 
@@ -160,6 +161,12 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/clock.rpt CASE=tests/cases/clock_late_gate.tcl \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(CASE_DIR)/clock.log 2>&1; \
 	 $(call expect_failure,clock tree,$(CASE_DIR)/clock.log,^MISS $$(sed -n 's/^clock case: .* on \([a-z]*\) made.*/\1/p' $(CASE_DIR)/clock.log) skew)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS MODE=func SDC=constraints/func.sdc DEF=$(CLOCK_LAYOUT) \
+	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/forward.rpt CASE=tests/cases/forward_late.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(CASE_DIR)/forward.log 2>&1; \
+	 $(call expect_failure,forwarded clocks,$(CASE_DIR)/forward.log,^MISS s_axi_hclk high phase)
+	@grep -q '^MISS s_axi_hclk rise at the pin' $(CASE_DIR)/forward.log \
+	  || { echo "forwarded clocks: the late rise was not found"; exit 1; }
 	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS SDC=tests/cases/gate_enables_fast.sdc DEF=$(CLOCK_LAYOUT) \
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/gates.rpt \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/gate_enables.tcl > $(CASE_DIR)/gates.log 2>&1; \
@@ -181,7 +188,8 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/slew.rpt \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl > $(CASE_DIR)/slew.log 2>&1; \
 	 $(call expect_failure,clock slew,$(CASE_DIR)/slew.log,^MISS )
-	@sed -f tests/cases/scan_cut.sed $(SCAN_NETLIST) > $(CASE_DIR)/scan_cut.v
+	@first=$$(awk '/^chain /{getline; gsub(/\\/, ""); print $$1; exit}' $(PNR_DIR)/chains.txt); \
+	 awk -v first="$$first" -f tests/cases/scan_cut.awk $(SCAN_NETLIST) > $(CASE_DIR)/scan_cut.v
 	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard rtl/macros/*.v)) $(CASE_DIR)/scan_cut.v $(PART_TEST_DIR)/scan_tb.sv \
 	  > $(CASE_DIR)/scan.f
 	@$(call SIM_CHECK,scan_tb,$(CASE_DIR)/scan.f) +chains=$(PNR_DIR)/chains.txt > $(CASE_DIR)/scan.log 2>&1; \
@@ -189,7 +197,7 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	@printf '%s\n' $(BLOCK_DEFINE_ARGS) $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS)) \
 	  $(filter-out rtl/dptx_rstsync.v,$(XPROP_RTL)) tests/cases/rstsync_open.v $(PART_TEST_DIR)/xprop_tb.sv \
 	  > $(CASE_DIR)/xprop.f
-	@$(call SIM_CHECK,xprop_tb,$(CASE_DIR)/xprop.f) +hold=1 > $(CASE_DIR)/xprop.log 2>&1; \
+	@$(call SIM_CHECK,xprop_tb,$(CASE_DIR)/xprop.f) +hold=1 +period_ns=$(LCLK_PERIOD_NS) > $(CASE_DIR)/xprop.log 2>&1; \
 	 $(call expect_failure,xprop,$(CASE_DIR)/xprop.log,unknown samples of the control outputs)
 	@$(V1_CHECK) --def tests/cases/v1_corner_pair.def > $(CASE_DIR)/v1.log 2>&1; \
 	 $(call expect_failure,V1 corners,$(CASE_DIR)/v1.log,^MISS V1 corners)

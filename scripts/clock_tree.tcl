@@ -21,6 +21,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 # limits (ps)
 set max_skew 80.0
 set max_insertion {lclk 350.0 hclk 420.0}
+set max_forward_stretch 5.0
 
 # A sink's latency is the middle of its early and late arrival, so that the
 # 5% derates widen no figure.
@@ -192,6 +193,37 @@ foreach group {lclk hclk pxclk fclk crossing sclk} {
   if {$mode eq "func" && [dict exists $max_insertion $group]} {
     set limit [dict get $max_insertion $group]
     judge [expr {$high <= $limit}] [format "%s insertion %.1f ps, limit %.0f (%s)" $group $high $limit $last_pin]
+  }
+}
+
+# forwarded clocks
+# Each forwarded clock's rise must reach its pin within half of lclk's
+# period less forward_reserve at SS, and its high phase may differ from the
+# waveform's by at most max_forward_stretch at SS and FF.
+if {$mode eq "func"} {
+  set forward_bound [expr {$::env(LCLK_PERIOD_PS) / 2.0 - $forward_reserve}]
+  foreach port {phy_hclk s_axi_hclk} {
+    set pin [sta::find_pin $port]
+    lassign [lmap edge [[get_clocks $port] waveform] {sta::time_sta_ui $edge}] rise_edge fall_edge
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] || abs($rise) > 1e9 || abs($fall) > 1e9} {
+      judge 0 "$port: no clock arrival at its pin"
+      continue
+    }
+    set stretch [expr {$fall - $rise - ($fall_edge - $rise_edge)}]
+    set rise [expr {$rise - $rise_edge}]
+    if {$corner eq "SS"} {
+      judge [expr {$rise <= $forward_bound}] [format "%s rise at the pin %.1f ps, bound %.1f" $port $rise $forward_bound]
+    } else {
+      say [format "info %s rise at the pin %.1f ps, bounded at SS" $port $rise]
+    }
+    if {$corner in {SS FF}} {
+      judge [expr {abs($stretch) <= $max_forward_stretch}] [format "%s high phase %+.1f ps off, limit %.0f" \
+        $port $stretch $max_forward_stretch]
+    } else {
+      say [format "info %s high phase %+.1f ps off, judged at SS and FF" $port $stretch]
+    }
   }
 }
 if {$mode ne "func"} {
