@@ -202,34 +202,142 @@ foreach {iterm net} $load_nets {
   puts [format "clock roots: %s beside %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 
-# forwarded clock duty
-# At SS every buffer of the tree delays a falling edge a little more than a
-# rising one, so the forwarded clocks leave with a high phase 10 to 15 ps
-# longer than their low phase, more than the 1% of lclk's period that the
-# bench allows. Each forwarded clock's buffer takes the cell, of these, that
-# leaves the least of it at its port.
-set forward_cells {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-estimate_parasitics -placement
-foreach {name port} {u_clkrst/u_phy_hclk_buf/u_buf phy_hclk u_clkrst/u_axi_hclk_buf/u_buf s_axi_hclk} {
-  set inst [$block findInst $name]
-  set port_driver [[[$block findBTerm $port] getNet] getFirstOutput]
-  set pin [get_pins [[$port_driver getInst] getName]/[[$port_driver getMTerm] getName]]
-  lassign [[get_clocks $port] waveform] rise fall
-  set high_phase [expr {$fall - $rise}]
-  set best ""
-  foreach cell $forward_cells {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    set stretch [expr {abs([get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise] - $high_phase)}]
-    if {$best eq "" || $stretch < $best_stretch} {
-      set best $cell
-      set best_stretch $stretch
+# forwarded clocks
+# Every buffer of the tree delays a falling edge a little more than a rising
+# one, so the forwarded clocks leave with a high phase longer than their low
+# phase, and the bench allows each phase 1% of lclk's period. The rise must
+# also reach the pin within a reserve under half of lclk's period, where the
+# bench takes each forwarded clock. Each forwarded clock's cell may hang on
+# its leaf's input net or on one of the two nets above it, where it stands
+# or on the way from that net's driver to the port buffer, and it and the
+# port buffer take a pair of buffers or a pair of inverters. Two inverters
+# stretch the phase either way, by the balance of their loads and sizes.
+# Of the choices that reach the pin within the aim and keep their slews
+# within forward_slew_aim, we keep one whose stretch at SS and at FF stays within
+# forward_stretch_aim and, of those, the latest, since the AXI inputs timed
+# from s_axi_hclk lose hold as it leaves earlier. Failing that, the one that
+# misses the aims by the least.
+set forward_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set forward_port_buffers {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set forward_inverters {}
+foreach size {1 2 3 4 6 8} {
+  foreach vt {L SL} {
+    lappend forward_inverters INVx${size}_ASAP7_75t_$vt
+  }
+}
+set forward_pairs {}
+foreach cell $forward_buffers {
+  foreach port_cell $forward_port_buffers { lappend forward_pairs $cell $port_cell }
+}
+foreach cell $forward_inverters {
+  foreach port_cell $forward_inverters { lappend forward_pairs $cell $port_cell }
+}
+set forward_aim [expr {$::env(LCLK_PERIOD_PS) / 2.0 - $forward_reserve - $forward_route_reserve}]
+proc score_below {score other} {
+  foreach value $score reference $other {
+    if {$value < $reference} { return 1 }
+    if {$value > $reference} { return 0 }
+  }
+  return 0
+}
+# worst slew among the loads of a cell
+proc tree_slew {inst} {
+  set worst 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+# A forwarded clock's stretch at its pin, walked over the arcs from the
+# divider flop's clock pin, at the late (SS) or early (FF) delays. Both
+# edges leave the flop on one rising lclk edge, and an inverting arc swaps
+# them. The arcs are read one by one, since with both corners loaded the
+# latency of a divided clock mixes them.
+proc forward_path {port} {
+  set block [ord::get_db_block]
+  set pins [list [sta::find_pin $port]]
+  set net [[$block findBTerm $port] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    if {[[$inst getMaster] isSequential]} {
+      return [linsert $pins 0 [get_pins [$inst getName]/CLK] $output]
+    }
+    set input [expr {[$inst getName] eq "u_clkrst/u_hclk_mux/u_mux" ? [$inst findITerm A1] : [$inst findITerm A]}]
+    set pins [linsert $pins 0 [get_pins [$inst getName]/[[$input getMTerm] getName]] $output]
+    set net [$input getNet]
+  }
+}
+proc forward_stretch {pins which} {
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set edge [lindex [get_timing_edges -from [lindex $pins $index] -to [lindex $pins [expr {$index + 1}]]] 0]
+    set rise_delay [get_property $edge delay_${which}_rise]
+    set fall_delay [get_property $edge delay_${which}_fall]
+    if {$index == 0} {
+      lassign [list $rise_delay $fall_delay] rise fall
+    } elseif {[get_property $edge sense] eq "negative_unate"} {
+      lassign [list [expr {$fall + $rise_delay}] [expr {$rise + $fall_delay}]] rise fall
+    } else {
+      lassign [list [expr {$rise + $rise_delay}] [expr {$fall + $fall_delay}]] rise fall
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
-  puts [format "forwarded clock %s: %s, high phase %.1f ps off at SS" $port $best $best_stretch]
+  return [expr {$fall - $rise}]
 }
-join_region_groups
-detailed_placement
+
+# The best tap, place and pair of cells for one forwarded clock, of those
+# given (a share of the way from the tap's driver to the port buffer, or
+# "here" for where the cell stands), which it leaves in place.
+proc forward_choose {name port taps shares} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set pin [sta::find_pin $port]
+  set best ""
+  set here [$inst getLocation]
+  foreach tap $taps {
+    $input disconnect
+    $input connect $tap
+    lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+    lassign [$port_buffer getLocation] port_x port_y
+    foreach share $shares {
+      if {$share eq "here"} {
+        $inst setLocation {*}$here
+      } else {
+        $inst setLocation [expr {round($tap_x + $share * ($port_x - $tap_x))}] \
+          [expr {round($tap_y + $share * ($port_y - $tap_y))}]
+      }
+      foreach {cell port_cell} $::forward_pairs {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        $port_buffer swapMaster [[ord::get_db] findMaster $port_cell]
+        set arrival [get_property $pin arrival_max_rise]
+        set path [forward_path $port]
+        set stretch [forward_stretch $path max]
+        set fast_stretch [forward_stretch $path min]
+        set slew [expr {max([tree_slew [[$tap getFirstOutput] getInst]], [tree_slew $inst], [get_property $pin slew_max])}]
+        set score [list [expr {max(0.0, $arrival - $::forward_aim) + max(0.0, $slew - $::forward_slew_aim)}] \
+          [expr {max(0.0, max(abs($stretch), abs($fast_stretch)) - $::forward_stretch_aim)}] [expr {$::forward_aim - $arrival}]]
+        if {$best eq "" || [score_below $score $best_score]} {
+          set best [list $tap [$inst getLocation] $cell $port_cell $arrival $stretch $fast_stretch $slew]
+          set best_score $score
+        }
+      }
+    }
+  }
+  lassign $best tap location cell port_cell arrival stretch fast_stretch slew
+  $input disconnect
+  $input connect $tap
+  $inst setLocation {*}$location
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  $port_buffer swapMaster [[ord::get_db] findMaster $port_cell]
+  puts [format "forwarded clock %s: on %s, %s and %s at the port, rise at %.1f ps (aim %.1f), high phase %+.1f ps off at SS and %+.1f at FF, slew %.1f ps" \
+    $port [$tap getName] $cell $port_cell $arrival $::forward_aim $stretch $fast_stretch $slew]
+  return $tap
+}
 
 # lclk trunk
 # The tree builder holds every lclk register back until the hclk registers
@@ -268,9 +376,59 @@ while 1 {
   remove_buffers [lindex $padding 0]
 }
 
+# clock slew
+proc size_tree {} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set sized {}
+    foreach inst [$block getInsts] {
+      set size [lsearch -exact $::tree_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $::tree_sizes] - 1 || ![string match clkbuf_* [$inst getName]]} { continue }
+      if {[tree_slew $inst] > $::tree_slew_aim} {
+        lappend sized $inst [lindex $::tree_sizes [expr {$size + 1}]]
+      }
+    }
+    foreach {inst cell} $sized {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    puts "clock slew round $round: [expr {[llength $sized] / 2}] tree buffers sized up"
+    if {[llength $sized] == 0} { break }
+  }
+}
+size_tree
+join_region_groups
+detailed_placement
+
 # constraints against the built tree, at both corners
 add_built_scenes
 set modes {func shift}
+
+# The choice is made once the tree stands at both corners, over the taps
+# and places, and made again over the cells alone once the legalizer has
+# put the cells on rows.
+set forwarded {u_clkrst/u_phy_hclk_buf/u_buf phy_hclk u_clkrst/u_axi_hclk_buf/u_buf s_axi_hclk}
+estimate_parasitics -placement
+set forward_taps {}
+foreach {name port} $forwarded {
+  set taps [list [[[$block findInst $name] findITerm A] getNet]]
+  while {[llength $taps] < 3} {
+    set driver [[[lindex $taps end] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $cts_buffers && [[$driver getMaster] getName] ne $cts_root_buffer} { break }
+    lappend taps [[$driver findITerm A] getNet]
+  }
+  lappend forward_taps [forward_choose $name $port $taps {here 0.0 0.33 0.5 0.67}]
+}
+join_region_groups
+detailed_placement
+estimate_parasitics -placement
+foreach {name port} $forwarded tap $forward_taps {
+  forward_choose $name $port [list $tap] here
+}
+size_tree
+join_region_groups
+detailed_placement
+
 
 # sclk
 # sclk runs from its pin to the B1 pin of the four clock muxes, and the trees

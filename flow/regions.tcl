@@ -16,7 +16,14 @@ proc region_member {inst groups} {
   return ""
 }
 
-proc join_region_groups {} {
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc join_region_groups {{masters {*}}} {
   set block [ord::get_db_block]
   set groups [lmap group [$block getGroups] { $group getName }]
   if {[llength $groups] == 0} { return }
@@ -27,6 +34,7 @@ proc join_region_groups {} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst isFixed]} { continue }
+      if {![matches_any [$master getName] $masters]} { continue }
       set loads {}
       set drivers {}
       foreach iterm [$inst getITerms] {
@@ -84,5 +92,9 @@ proc repair_after_joins {estimate} {
     repair_timing -hold -hold_margin $::hold_margin
     set_dont_use $::hold_cells
   }
+  # The last round's hold cells join too, or the legalizer puts those of the
+  # SRAM pins outside the store's fence, far from their pins. Other cells
+  # would need another repair once moved.
+  join_region_groups $::hold_cells
   detailed_placement
 }

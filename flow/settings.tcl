@@ -77,6 +77,25 @@ set route_adjustment 0.25
 set hold_cells     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set hold_margin    10
 
+# forwarded clocks
+# The specification bounds each forwarded clock's rise at its pin to half of
+# lclk's period less forward_reserve, at SS, and its stretch to 5 ps at SS
+# and FF. The tree stage aims forward_route_reserve under the bound for the
+# routes to come, keeps the stretch within forward_stretch_aim and the
+# slews on the tap net and the two cells within forward_slew_aim.
+set forward_reserve       23
+set forward_route_reserve 5
+set forward_stretch_aim   3
+set forward_slew_aim      70
+
+# clock slew
+# The tree builder sizes each tree buffer for its placement estimate, which
+# can leave a pin over the limit, and the routes added up to 14 ps to the
+# estimate. A buffer whose loads see more than tree_slew_aim takes the next
+# size up.
+set tree_slew_aim  65
+set tree_sizes     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # the part's own settings and store placement
 set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "longridge_dptx_uhd"}]
 source [file join [file dirname [file normalize [info script]]] blocks $block_name.tcl]
