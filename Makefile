@@ -40,14 +40,16 @@ LCLK_PERIOD_NS = 0.6667
 GRADE_SUFFIX   = _1500
 GRADE_DESIGN   = design_uhd_1500.json
 FROZEN_START_TARGET = release-2.0-layout
-FROZEN_TEST_TARGET  = test-frozen-start20
+# the frozen check's bad start, and the timed runs that must fail on release
+# 2.0's netlist at this grade's periods
+GRADE_CHECKS        = test-frozen-start20 test-gls-release20
 else ifeq ($(GRADE),1250)
 LCLK_PERIOD_PS = 800
 LCLK_PERIOD_NS = 0.8
 GRADE_SUFFIX   =
 GRADE_DESIGN   = $(BLOCK_DESIGN)
 FROZEN_START_TARGET = release-1.1-ports
-FROZEN_TEST_TARGET  = test-frozen-start
+GRADE_CHECKS        = test-frozen-start
 else
 $(error GRADE must be 1500 or 1250)
 endif
@@ -168,7 +170,7 @@ include flow/flow.mk
 # them built, so that no file is written by two makes at once.
 SIGNOFF_ARGS      ?=
 SIGNOFF_CHECKS     = own-checks check-lef views-timing eqcheck-synth eqcheck-routed gls check-spares \
-                     check-floorplan test-ring-ready test-full-update-rise $(FROZEN_TEST_TARGET)
+                     check-floorplan test-ring-ready test-full-update-rise $(GRADE_CHECKS)
 SIGNOFF_PARTS_DIR  = $(BUILD)/signoff_parts
 SIGNOFF_PARTS      = $(addprefix signoff-part-,$(SIGNOFF_CHECKS))
 SIGNOFF_INPUTS     = gds views bench-src $(SYNTH_NETLIST) $(PART_TESTS) $(FROZEN_START_TARGET)

@@ -16,8 +16,10 @@ implementation and spare cells), and rows 26 to 29 from a review of the plan
 of release 1.3 (``CTRL`` bit 2, ``FULL_UPDATE``, made in metal alone on the
 spare cells of release 1.2). Rows 30 to 33 come from a review of the plan of
 release 2.0, the UHD derivative ``longridge_dptx_uhd`` with a store of
-16,384 signatures in four 256x256 SRAMs, laid out anew. The bench runs are
-named as in the testbench.
+16,384 signatures in four 256x256 SRAMs, laid out anew. Rows 34 to 37 come
+from a review of the plan of release 2.1, the derivative's 1.5 GHz speed
+grade on release 2.0's outline and pins. The bench runs are named as in the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,55 @@ named as in the testbench.
        gives that step for each release.
      - ``signoff lock`` in worktrees of releases 1.1, 1.2 and 1.3, with and
        without the copy (run record of the derivative).
+   * - 34
+     - Sign-off runs the bench at the design description's first clock and
+       wants the power run at the constraints' period within 1%. With the
+       1.25 GHz description the workload runs at 800 ps against constraints
+       at 666.7 ps, 20% off, so the power check fails and the bench passes
+       at the wrong period.
+     - serious
+     - Each grade has its own design description, and the 1.5 GHz
+       configuration names ``design_uhd_1500.json`` with lclk at 0.6667 ns.
+     - ``signoff run`` of the 1.5 GHz configuration with ``--only
+       design,bench`` (its run logs give lclk at 0.666 ns) and its power
+       check in the release run.
+   * - 35
+     - Synthesis and the layout flow read the constraints without sign-off's
+       mode variables, and the own checks carry 800 ps as a literal, so the
+       layout would be built for 1.25 GHz and the timed runs, mutant tests,
+       views and power record would judge it at 1.25 GHz and pass.
+     - serious
+     - The grade is the make variable ``GRADE``. The constraints read lclk's
+       period from the environment, which the make and the configuration's
+       mode variable set, and stop if it is missing. Every own check takes
+       the period from the make (specification, Speed grades).
+     - Placement and sign-off reports at 666.7 ps (run record of the
+       placement at 1.5 GHz), the timed runs' and views' logs, and the timed
+       runs at the new periods failing on release 2.0's routed netlist
+       (``make test-gls-release20``).
+   * - 36
+     - The tree stage picks each forwarded clock's buffer by the stretch
+       against a fixed 800 ps. At 666.7 ps that picks the buffer with the
+       most stretch, and the bench's 1% (6.7 ps) fails.
+     - serious
+     - The choice reads the clock's waveform, and the forwarded path is
+       designed for at most 5 ps of stretch at SS and FF: a tap on the hclk
+       tree and a pair of buffers or inverters (specification, Forwarded
+       clocks).
+     - The tree stage's log, the clock tree report of the own checks at SS
+       and FF (bad case ``tests/cases/forward_late.tcl``), and the timed
+       runs at SS and FF.
+   * - 37
+     - The timed bench takes each forwarded clock's rise within half an lclk
+       period, 333 ps at 1.5 GHz. Release 2.0's late rises at SS were about
+       321 and 330 ps, so a few ps of tree growth fail the timed runs while
+       the 420-ps hclk insertion target still passes.
+     - serious
+     - The rise at each forwarded pin is bounded at half of lclk's period
+       less 23 ps (310.4 ps) at SS, stated in the specification, and the
+       tree stage aims 10 ps under it.
+     - The clock tree report of the own checks, which gives both pins, and
+       the timed runs at SS.
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261

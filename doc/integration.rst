@@ -475,7 +475,7 @@ register at the AXI and PHY ports to ``lclk``. The top defines ``phy_hclk``
 and ``s_axi_hclk`` as ``lclk`` divided by two at the block's pins, which the
 model's arcs from ``lclk`` then delay, and sets two ``lclk`` cycles for setup,
 with hold at the shared edge, between those clocks and ``lclk``. The hclk
-registers behind the AXI and PHY status inputs keep hclk's 48-ps setup
+registers behind the AXI and PHY status inputs keep hclk's setup
 uncertainty, given from the forwarded clocks to ``lclk``.
 ``longridge_dptx_model.sdc`` does all of this.
 
@@ -1030,3 +1030,55 @@ Open for the derivative
      - no top was placed, routed or timed with the derivative's abstract
        and models
      - open
+
+Speed grades of the derivative
+------------------------------
+
+The derivative comes in two speed grades of one outline. Release 2.0 is the
+1.25 GHz grade (lclk 800 ps) and release 2.1 the 1.5 GHz grade (lclk
+666.7 ps). In both, hclk, ``phy_hclk`` and ``s_axi_hclk`` are lclk divided
+by two, and pxclk, fclk, sclk and the port budgets in picoseconds are the
+same. The ports, the pin shapes, their order along each edge and the die
+outline of release 2.1 are release 2.0's, which sign-off's frozen check
+holds against release 2.0's routed layout rebuilt from its commit. The
+SoC's floorplan can therefore take either GDS in the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.25 GHz grade
+     - 1.5 GHz grade
+   * - Release and commit
+     - 2.0, 1d11b8f
+     - 2.1
+   * - lclk, hclk (ns)
+     - 0.800, 1.600
+     - 0.6667, 1.3334
+   * - Sign-off configuration
+     - ``signoff/longridge_dptx_uhd.toml``
+     - ``signoff/longridge_dptx_uhd_1500.toml``
+   * - Build on the main line
+     - ``make GRADE=1250`` builds the main line's RTL and flow at 800 ps,
+       which is not release 2.0's layout; release 2.0 builds from its
+       commit (README, Earlier releases)
+     - ``make`` (``GRADE`` 1500 is the default for the derivative)
+
+Each GDS is signed off at its own grade only. Release 2.0's layout fails
+the timed bench at 666.7 ps (``make test-gls-release20``), so it must not
+be run at 1.5 GHz. Release 2.1's layout was closed at 666.7 ps and meets
+more than 800 ps needs in setup, but it was not signed off with the
+1.25 GHz configuration, so the SoC takes release 2.0 for that grade.
+
+The views of each grade carry its periods: the Liberty models are written
+from constraints at the grade's period, and ``longridge_dptx_uhd_model.sdc``
+has the grade's lclk period written in, where the source of the block reads
+it from the environment. Its setup uncertainties are 3% of each period
+(20 ps on lclk and 40 ps on hclk at 1.5 GHz).
+
+At 1.5 GHz each forwarded clock's rise reaches its pin within 310.4 ps of
+lclk's edge at its port at SS, and its high phase is within 5 ps of the
+waveform's at SS and FF (specification, Forwarded clocks). The clock tree
+report of the own checks gives both figures, and a top that balances its
+own PHY or AXI clocking against these pins can take them from there.
