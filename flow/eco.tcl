@@ -86,6 +86,103 @@ proc report_limits {file} {
 }
 
 extract_wires
+
+# forwarded clocks
+# The tree stage chose each forwarded clock's pair of cells on placement
+# estimates, and the routed stretch at FF came out 2 to 4 ps over its
+# figure. Here every pair is timed again on the extracted layout, at SS and
+# at FF, each in a session of its own with that corner alone, since with
+# both loaded the latency of a divided clock mixes them. Of the pairs whose
+# rise keeps forward_eco_reserve under the bound at SS and whose slews stay
+# within forward_slew_aim, the one with the least stretch at either corner
+# is kept.
+set forward_names {phy_hclk u_clkrst/u_phy_hclk_buf/u_buf s_axi_hclk u_clkrst/u_axi_hclk_buf/u_buf}
+set forward_kinds [list \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL} \
+  {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
+set forward_inverters {}
+foreach size {1 2 3 4 6 8} {
+  foreach vt {L SL} { lappend forward_inverters INVx${size}_ASAP7_75t_$vt }
+}
+lappend forward_kinds $forward_inverters $forward_inverters
+set pairs [open $reports/forward_pairs.txt w]
+foreach {port name} $forward_names {
+  foreach {cells port_cells} $forward_kinds {
+    foreach cell $cells {
+      foreach port_cell $port_cells { puts $pairs [list $port $name $cell $port_cell] }
+    }
+  }
+}
+close $pairs
+write_db $reports/forward.odb
+write_spef $reports/forward.spef
+set forward_jobs {}
+foreach forward_corner [list $corner FF] {
+  lappend forward_jobs [open "|[list env DB=$reports/forward.odb CORNER=$forward_corner SPEF=$reports/forward.spef \
+    PAIRS=$reports/forward_pairs.txt OUT=$reports/forward_$forward_corner.txt [info nameofexecutable] -no_init -no_splash \
+    -threads 2 -exit $flow_dir/forward_eval.tcl] >& $reports/forward_$forward_corner.log" w]
+}
+foreach job $forward_jobs {
+  close $job
+}
+proc forward_table {file} {
+  set table {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line port cell port_cell rise stretch slew
+    dict set table "$port $cell $port_cell" [list $rise $stretch $slew]
+  }
+  close $handle
+  return $table
+}
+set slow_table [forward_table $reports/forward_$corner.txt]
+set fast_table [forward_table $reports/forward_FF.txt]
+set forward_bound [expr {$::env(LCLK_PERIOD_PS) / 2.0 - $forward_reserve - $forward_eco_reserve}]
+proc score_below {score other} {
+  foreach value $score reference $other {
+    if {$value < $reference} { return 1 }
+    if {$value > $reference} { return 0 }
+  }
+  return 0
+}
+set forward_report [open $reports/forward.rpt w]
+set forward_swaps {}
+foreach {port name} $forward_names {
+  set inst [$block findInst $name]
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set now "$port [[$inst getMaster] getName] [[$port_buffer getMaster] getName]"
+  set best ""
+  dict for {key slow} $slow_table {
+    if {[lindex $key 0] ne $port || ![dict exists $fast_table $key]} { continue }
+    lassign $slow rise stretch slew
+    lassign [dict get $fast_table $key] fast_rise fast_stretch fast_slew
+    set score [list [expr {max(0.0, $rise - $forward_bound) + max(0.0, max($slew, $fast_slew) - $forward_slew_aim)}] \
+      [expr {max(abs($stretch), abs($fast_stretch))}] [expr {$key ne $now}]]
+    if {$best eq "" || [score_below $score $best_score]} {
+      set best $key
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no timing of the forwarded clock $port at both corners ($reports/forward_*.log)"
+  }
+  lassign $best port cell port_cell
+  lappend forward_swaps $inst $cell $port_buffer $port_cell
+  lassign [dict get $slow_table $best] rise stretch slew
+  lassign [dict get $fast_table $best] fast_rise fast_stretch fast_slew
+  if {![dict exists $slow_table $now] || ![dict exists $fast_table $now]} {
+    error "eco: the tree stage's pair of $port, [lrange $now 1 end], is not among those timed"
+  }
+  lassign [dict get $slow_table $now] now_rise now_stretch
+  lassign [dict get $fast_table $now] now_fast_rise now_fast_stretch
+  set line [format "forwarded clock %s: %s and %s, rise %.1f ps at %s (bound less reserve %.1f), high phase %+.1f ps off at %s and %+.1f at FF; the tree stage's %s and %s gave %.1f ps, %+.1f and %+.1f" \
+    $port $cell $port_cell $rise $corner $forward_bound $stretch $corner $fast_stretch \
+    [lindex $now 1] [lindex $now 2] $now_rise $now_stretch $now_fast_stretch]
+  puts $line
+  puts $forward_report $line
+}
+close $forward_report
+
 set setup_before [tcl::mathfunc::min {*}[worst_slack max]]
 set hold_before [tcl::mathfunc::min {*}[worst_slack min]]
 lift_held_ports
@@ -110,6 +207,12 @@ proc net_pins {net} {
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
   set pins_before([$net getName]) [net_pins $net]
+}
+
+# The forwarded clocks' cells change here, so that they count as changed.
+foreach {inst cell port_buffer port_cell} $forward_swaps {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  $port_buffer swapMaster [[ord::get_db] findMaster $port_cell]
 }
 
 # repair

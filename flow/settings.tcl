@@ -86,6 +86,8 @@ set hold_margin    10
 set forward_reserve       23
 set forward_route_reserve 5
 set forward_stretch_aim   3
+# The ECO stage's choice on the extracted layout keeps forward_eco_reserve.
+set forward_eco_reserve   3
 set forward_slew_aim      70
 
 # clock slew
