@@ -43,6 +43,7 @@ FROZEN_START_TARGET = release-2.0-layout
 # the frozen check's bad start, and the timed runs that must fail on release
 # 2.0's netlist at this grade's periods
 GRADE_CHECKS        = test-frozen-start20 test-gls-release20
+PICTURE_DIR  := doc/images/uhd_1500
 else ifeq ($(GRADE),1250)
 LCLK_PERIOD_PS = 800
 LCLK_PERIOD_NS = 0.8

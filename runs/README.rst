@@ -549,3 +549,103 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - bench-1500
+     - 3e6b272
+     - ``signoff run signoff/longridge_dptx_uhd_1500.toml --only lock,design,bench -j 6``: the locked bench at lclk 0.666 ns (its logs), 18 of 18 items pass, 574 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench-base-2.1
+     - 3e6b272
+     - ``make bench-base``: the base part at 800 ps, design and bench pass, 8 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place-1500-a
+     - 3e6b272
+     - placement at 666.7 ps with release 2.0's repair; lclk +5.4 ps at u_stagectl/ev_stage_err
+     - +5.4
+     - 0
+     -
+     -
+     -
+     -
+     - placement_1500.rst
+   * - place-1500-b
+     - 70e2bcb (draft)
+     - placement repair with 5% of lclk in hand; legalization took the gain back
+     - +7.3
+     - 0
+     -
+     -
+     -
+     -
+     - placement_1500.rst
+   * - place-1500-c
+     - 70e2bcb
+     - second repair after legalization; every clock over 5% of its period; SLVT 8.2% of placed cells
+     - +55.2
+     - 0
+     -
+     -
+     -
+     -
+     - placement_1500.rst
+   * - tree-1 to tree-16
+     - 70e2bcb to 97ac9b4
+     - sixteen runs to GDS designing the forwarded clocks, tree slews and the store fence's hold cells (4 to 7 min each); flow setup WNS +10 to +33 ps, hold +7 to +10 ps at FF
+     - +10.1 (tree-16)
+     - 0
+     - +7.1 (FF)
+     -
+     - 0 router
+     -
+     - forward_1500.rst
+   * - test-gls-release20
+     - 1bad3a3
+     - release 2.0's routed netlist in the timed bench at 666.7 ps: regs and workload fail at SS on setup windows (RS encoders, scramblers), as they must, 9 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so14-timing
+     - 40bda18
+     - ``--only slack,clocks,electrical`` on tree-14: slack and electrical pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.1-a
+     - 367473f
+     - clean clone, ``--release --record`` together: the sign-off command refused them; parts ran on tree-14 and were stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - signoff-11
+     - 97ac9b4 (record in 48ab889)
+     - ``make -j 8 signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS (30 checks); every part passed but own-checks (``s_axi_hclk`` stretch +5.1/+5.2 ps); power 63.39 mW, IR 1.72%, 60 min
+     - +7.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,153.8
+     - release.rst

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the derivative ``longridge_dptx_uhd`` at the 1.5 GHz speed
+grade (lclk 666.7 ps), on release 2.0's outline and pins, signed off with
+``signoff/longridge_dptx_uhd_1500.toml``. Its figures were recorded by run
+signoff-11: ``make -j 8 signoff SIGNOFF_ARGS=--record THREADS=8`` in the
+development build on the layout of commit 97ac9b4 (DEF sha256
+9a16e825...), in 60 minutes. The sign-off command gave::
+
+   PASS  frozen       4 of 4 items passed, 128 s
+   PASS  slack        48 of 48 items passed, 153 s
+   PASS  clocks       16 of 16 items passed, 1296 s
+   PASS  bench        18 of 18 items passed, 1329 s
+   PASS  power        5 of 5 items passed, 1545 s
+   PASS  ir           2 of 2 items passed, 1988 s
+   PASS  drc          3 of 3 items passed, 2066 s
+   PASS  mutants      2 of 2 items passed, 2413 s
+   PASS  gatesim      24 of 24 items passed, 2458 s
+   PASS  faults       8 of 8 items passed, 1080 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_uhd_1500: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +7.7 ps and hold +6.2 ps, power 63.39 mW and IR drop 1.72%.
+Every own-check part passed but ``own-checks``, whose clock tree report
+missed ``s_axi_hclk``'s stretch (+5.1 ps at SS, +5.2 ps at FF, against 5 ps;
+``runs/forward_1500.rst``). Commit 48ab889 adds its record, and is the
+release commit.
+
+A first release attempt, release-2.1-a, ran ``make -j 8 signoff
+SIGNOFF_ARGS="--release --record" THREADS=8`` in a clean clone of commit
+367473f. The sign-off command refused the pair of options at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Its other parts ran on tree-14's layout and were stopped when the forwarded
+clocks were chosen again in the ECO stage; its timed ``regs`` at SS and FF
+had passed.
+
+The release run, release-2.1, is ``make -j 8 signoff SIGNOFF_ARGS=--release
+THREADS=8`` in a clean clone of commit 48ab889 with an empty build folder
+and an empty HOME, started at 19:40.
+
 Release 2.0
 -----------
 

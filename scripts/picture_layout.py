@@ -11,7 +11,7 @@ import zlib
 import klayout.db as db
 import klayout.lay as lay
 
-PICTURES = ("placement", "clock_tree", "spares", "routed")
+PICTURES = ("placement", "clock_tree", "spares", "routed", "vt")
 
 # Every macro gets a short label, and a macro that matches none of these
 # stops the picture, so that a new or renamed SRAM is never drawn unnamed.
@@ -42,6 +42,8 @@ SPARE_COLOUR = 0xD62728
 SPARE_FLOP_COLOUR = 0x1F77B4
 ISLAND_COLOUR = 0xFFE680
 LAYER_COLOURS = {"M5": 0x2060C0, "M6": 0x20A040, "M7": 0xD03020}
+VT_COLOURS = {"R": 0xC8C8C8, "L": 0x2060C0, "SL": 0xD03020}
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 PIXELS_PER_UM = 7.0
 TEXT_HEIGHT = 2.6
@@ -711,6 +713,29 @@ def picture_routed(layout, macros, widths, path, source, wire_layers):
             f"({count(round(sum(totals.values())))} um), with the {len(labels)} SRAMs outlined")
 
 
+def picture_vt(layout, macros, path, source):
+    cells = logic_cells(layout, macros)
+    flavours = {}
+    for cell in cells:
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", cell.master)
+        if not match:
+            raise PictureError(f"{cell.name}: no threshold voltage in its master {cell.master}")
+        flavours.setdefault(match.group(1), []).append(cell)
+    canvas = Canvas(layout)
+    draw_die(canvas)
+    for flavour in ("R", "L", "SL"):
+        shapes = canvas.layer(VT_COLOURS[flavour])
+        for cell in flavours.get(flavour, ()):
+            shapes.insert(cell.box)
+        share = 100.0 * len(flavours.get(flavour, ())) / len(cells)
+        canvas.legend(VT_COLOURS[flavour], f"{VT_NAMES[flavour]} {count(len(flavours.get(flavour, ())))} ({share:.1f}%)")
+    labels = draw_macros(canvas, macros, MACRO_FILL)
+    label_macros(canvas, labels)
+    canvas.save(path, source)
+    parts = ", ".join(f"{VT_NAMES[flavour]} {count(len(flavours.get(flavour, ())))}" for flavour in ("R", "L", "SL"))
+    return f"Threshold voltage of the {count(len(cells))} placed cells ({parts}; fill, taps and decaps left out)"
+
+
 def main():
     parser = argparse.ArgumentParser(description="pictures of a layout for the documents")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -747,6 +772,8 @@ def main():
                 caption = picture_clock_tree(layout, macros, widths, path, source, args.clock)
             elif name == "spares":
                 caption = picture_spares(layout, macros, path, source, args.spare_prefix, args.spare_pitch)
+            elif name == "vt":
+                caption = picture_vt(layout, macros, path, source)
             else:
                 caption = picture_routed(layout, macros, widths, path, source, args.wire_layers)
         except PictureError as error:

@@ -7,13 +7,13 @@ PICTURE_DIR     ?= doc/images
 PICTURE_LOGS    ?= $(BUILD)/pictures
 PICTURE_RUN     ?=
 PICTURE_COMMIT  ?= $(shell git rev-parse --short HEAD 2>/dev/null)
-PICTURES        ?= placement clock_tree spares routed
+PICTURES        ?= placement clock_tree spares routed vt
 PICTURE_PYTHON  ?= $(or $(KLAYOUT_PYTHON),$(PYTHON))
 PICTURE_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 PICTURE_MAX_BYTES = 1000000
-LAYOUT_PICTURES  = placement clock_tree spares routed
+LAYOUT_PICTURES  = placement clock_tree spares routed vt
 DRAW_PICTURES    = timeout 900 $(PICTURE_PYTHON) scripts/picture_layout.py --lef $(PICTURE_LEFS)
 
 # Each picture leaves a caption with @RUN@ and @COMMIT@ in the log folder, so
