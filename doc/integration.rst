@@ -1052,7 +1052,7 @@ SoC's floorplan can therefore take either GDS in the same place.
      - 1.5 GHz grade
    * - Release and commit
      - 2.0, 1d11b8f
-     - 2.1
+     - 2.1, 48ab889
    * - lclk, hclk (ns)
      - 0.800, 1.600
      - 0.6667, 1.3334
