@@ -649,3 +649,13 @@ area without the SRAMs.
      - 0 router, deck and LVS clean
      - 8,153.8
      - release.rst
+   * - release 2.1 (release-2.1)
+     - 48ab889
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release THREADS=8``: signoff-11's DEF rebuilt, SIGNOFF PASS with the release bars (31 checks), eleven of twelve parts passing (own-checks: ``s_axi_hclk`` stretch +5.1/+5.2 ps), 71 min
+     - +7.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,153.8
+     - release.rst

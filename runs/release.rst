@@ -42,7 +42,46 @@ had passed.
 
 The release run, release-2.1, is ``make -j 8 signoff SIGNOFF_ARGS=--release
 THREADS=8`` in a clean clone of commit 48ab889 with an empty build folder
-and an empty HOME, started at 19:40.
+and an empty HOME. It synthesized the RTL, laid it out to the same DEF as
+run signoff-11 (sha256 9a16e825...), rebuilt release 2.0's routed layout
+from 1d11b8f for the frozen check, wrote the GDS and views, and ran the
+sign-off command beside the twelve own-check parts. It ended in 71 minutes::
+
+   PASS  frozen       4 of 4 items passed, 160 s
+   PASS  slack        48 of 48 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 2050 s
+   PASS  mutants      2 of 2 items passed, 2406 s
+   PASS  gatesim      24 of 24 items passed, 2807 s
+   PASS  power        5 of 5 items passed, 1579 s
+   PASS  faults       8 of 8 items passed, 1097 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS longridge_dptx_uhd_1500: 31 passed; not applicable: antenna, rebuilt, levels
+   command: 0
+   own-checks: 2
+   check-lef: 0
+   views-timing: 0
+   eqcheck-synth: 0
+   eqcheck-routed: 0
+   gls: 0
+   check-spares: 0
+   check-floorplan: 0
+   test-ring-ready: 0
+   test-full-update-rise: 0
+   test-frozen-start20: 0
+   test-gls-release20: 0
+   failed: own-checks
+
+The sign-off command gave SIGNOFF PASS with the release bars in ``func`` and
+``shift`` at SS, TT and FF. Eleven of the twelve own-check parts passed. The
+part ``own-checks`` failed on one item of its clock tree report, as in run
+signoff-11::
+
+   MISS s_axi_hclk high phase +5.1 ps off, limit 5
+   MISS s_axi_hclk high phase +5.2 ps off, limit 5
+   own checks failed: clock-tree
+
+The stretch target of the forwarded clocks is therefore missed by 0.2 ps
+in release 2.1, and the README lists it (``runs/forward_1500.rst``).
 
 Release 2.0
 -----------
