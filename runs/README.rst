@@ -659,3 +659,13 @@ area without the SRAMs.
      - 0 router, deck and LVS clean
      - 8,153.8
      - release.rst
+   * - ci-2.1
+     - e273d08
+     - ``make ci`` alone on a clean clone: 8 of 8 steps pass, 23 min 45 s (derivative's bench step 845 s, base part's bench 360 s, early check 135 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

@@ -83,6 +83,18 @@ signoff-11::
 The stretch target of the forwarded clocks is therefore missed by 0.2 ps
 in release 2.1, and the README lists it (``runs/forward_1500.rst``).
 
+``make ci`` alone on a clean clone of commit e273d08 (run ci-2.1), with an
+empty build folder and HOME, passed its eight steps in 23 min 45 s::
+
+   PASS model-ref (0 s)
+   PASS bench (845 s)
+   PASS bench-base (360 s)
+   PASS synth (12 s)
+   PASS place (57 s)
+   PASS eqcheck (7 s)
+   PASS early (135 s)
+   PASS floorplan (8 s)
+
 Release 2.0
 -----------
 
