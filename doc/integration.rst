@@ -12,9 +12,11 @@ and the design in *longridge-dptx specification*.
 
 The block comes as two parts from the same RTL. The base part,
 ``longridge_dptx``, is that of releases 1.0 to 1.3. The UHD derivative,
-``longridge_dptx_uhd``, is release 2.0, and its store holds the signatures of
-a 3840x2160 frame. The sections from `Hand-off views`_ to `Known weaknesses`_
-are the base part's and give its figures. `UHD derivative`_ says what differs
+``longridge_dptx_uhd``, is release 2.0 at 1.25 GHz and release 2.1 at
+1.5 GHz, and its store holds the signatures of a 3840x2160 frame. Release
+2.1 is not signed off (`Speed grades of the derivative`_). The sections from
+`Hand-off views`_ to `Known weaknesses`_ are the base part's and give its
+figures. `UHD derivative`_ says what differs
 in the derivative and which of the base part's rules it keeps.
 
 Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
@@ -1053,6 +1055,9 @@ SoC's floorplan can therefore take either GDS in the same place.
    * - Release and commit
      - 2.0, 1d11b8f
      - 2.1, 48ab889
+   * - Signed off
+     - yes
+     - no, one own check misses (below)
    * - lclk, hclk (ns)
      - 0.800, 1.600
      - 0.6667, 1.3334
@@ -1065,11 +1070,18 @@ SoC's floorplan can therefore take either GDS in the same place.
        commit (README, Earlier releases)
      - ``make`` (``GRADE`` 1500 is the default for the derivative)
 
-Each GDS is signed off at its own grade only. Release 2.0's layout fails
-the timed bench at 666.7 ps (``make test-gls-release20``), so it must not
-be run at 1.5 GHz. Release 2.1's layout was closed at 666.7 ps and meets
-more than 800 ps needs in setup, but it was not signed off with the
-1.25 GHz configuration, so the SoC takes release 2.0 for that grade.
+Release 2.1 has SIGNOFF PASS with the release bars, but it is not signed
+off. One of the project's own checks fails on it: the high phase of
+``s_axi_hclk`` is 5.1 ps longer than its low phase at SS and 5.2 ps at FF,
+against the 5 ps that the specification allows (release run release-2.1 on
+commit 48ab889, as in run signoff-11). The sign-off command's checks and
+the other eleven own-check parts passed on that layout.
+
+Each GDS is meant for its own grade only. Release 2.0's layout fails the
+timed bench at 666.7 ps (``make test-gls-release20``), so it must not be run
+at 1.5 GHz. Release 2.1's layout was closed at 666.7 ps and meets more than
+800 ps needs in setup, but it was not signed off with the 1.25 GHz
+configuration, so the SoC takes release 2.0 for that grade.
 
 The views of each grade carry its periods: the Liberty models are written
 from constraints at the grade's period, and ``longridge_dptx_uhd_model.sdc``
@@ -1077,8 +1089,13 @@ has the grade's lclk period written in, where the source of the block reads
 it from the environment. Its setup uncertainties are 3% of each period
 (20 ps on lclk and 40 ps on hclk at 1.5 GHz).
 
-At 1.5 GHz each forwarded clock's rise reaches its pin within 310.4 ps of
-lclk's edge at its port at SS, and its high phase is within 5 ps of the
-waveform's at SS and FF (specification, Forwarded clocks). The clock tree
-report of the own checks gives both figures, and a top that balances its
-own PHY or AXI clocking against these pins can take them from there.
+At 1.5 GHz each forwarded clock's rise must reach its pin within 310.4 ps
+of lclk's edge at its port at SS, and its high phase must be within 5 ps of
+the waveform's at SS and FF (specification, Forwarded clocks). Release 2.1
+meets the rise bound on both clocks (``phy_hclk`` 301.2 ps, ``s_axi_hclk``
+287.3 ps) and the stretch bound on ``phy_hclk`` (+3.8 ps at SS, +4.2 ps at
+FF), but ``s_axi_hclk`` is 0.2 ps over it at both corners (run signoff-11).
+The timed bench passes at SS and FF with it, since it allows 1% of lclk's
+period. The clock tree report of the own checks gives both figures, and a
+top that balances its own PHY or AXI clocking against these pins can take
+them from there.

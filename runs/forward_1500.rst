@@ -78,7 +78,16 @@ reaches 5 ps at both corners by the ECO's timing. A study of the divider's
 cells on tree-14's layout (flop, inverter and buffer in 180 combinations)
 found that an LVT divider flop lowers the stretch by 4 to 5 ps at SS and
 1.5 ps at FF, to +4.8 ps at worst, but delays every forwarded rise by about
-25 ps, past the 310.4-ps bound (336 ps for ``phy_hclk``). The target is
-therefore missed by under 1 ps at FF, and this is listed in the README. The
-timed run ``regs`` at FF on tree-14's layout (s_axi_hclk +5.9 ps at FF by
-the report) passed, the bench's own limit being 1% of lclk's period.
+25 ps, past the 310.4-ps bound (336 ps for ``phy_hclk``). That study ran
+from scratch scripts that were never committed and are now lost, so its
+figures can't be rebuilt from the repository. The target is therefore
+missed by under 1 ps at FF. The timed run ``regs`` at FF on tree-14's layout
+(s_axi_hclk +5.9 ps at FF by the report) passed, the bench's own limit
+being 1% of lclk's period.
+
+On the release layout (run signoff-11 and release run release-2.1, commit
+48ab889) the clock tree report reads ``s_axi_hclk`` at +5.1 ps at SS and
++5.2 ps at FF, and ``phy_hclk`` at +3.8 and +4.2 ps. That one miss fails
+the own checks, so release 2.1 is not signed off although the sign-off
+command gave SIGNOFF PASS with the release bars. The miss stands in the
+pending list as the project's own row ``forwarded_stretch_uhd_1500``.

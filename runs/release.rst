@@ -5,8 +5,9 @@ Release 2.1
 -----------
 
 Release 2.1 is the derivative ``longridge_dptx_uhd`` at the 1.5 GHz speed
-grade (lclk 666.7 ps), on release 2.0's outline and pins, signed off with
-``signoff/longridge_dptx_uhd_1500.toml``. Its figures were recorded by run
+grade (lclk 666.7 ps), on release 2.0's outline and pins, judged with
+``signoff/longridge_dptx_uhd_1500.toml``. It is not signed off, because one
+own check misses (below). Its figures were recorded by run
 signoff-11: ``make -j 8 signoff SIGNOFF_ARGS=--record THREADS=8`` in the
 development build on the layout of commit 97ac9b4 (DEF sha256
 9a16e825...), in 60 minutes. The sign-off command gave::
@@ -82,6 +83,9 @@ signoff-11::
 
 The stretch target of the forwarded clocks is therefore missed by 0.2 ps
 in release 2.1, and the README lists it (``runs/forward_1500.rst``).
+Release 2.1 has SIGNOFF PASS with the release bars but is not signed off on
+account of that miss, which ``signoff/pending`` holds as the project's own
+row ``forwarded_stretch_uhd_1500``.
 
 ``make ci`` alone on a clean clone of commit e273d08 (run ci-2.1), with an
 empty build folder and HOME, passed its eight steps in 23 min 45 s::
