@@ -4,86 +4,109 @@ BUILD    ?= build
 PACE_DEPTH ?= 12
 THREADS  ?= 4
 
-# The part: the UHD derivative, or the base part with BLOCK=longridge_dptx.
-# Both come from the same RTL; the derivative's define names its top and
-# sets its store. A build folder holds one part at a time.
-BLOCK ?= longridge_dptx_uhd
+# The level: one part in one outline at one speed grade. The level selects
+# the part's top module, the layout settings with its outline, pin table and
+# spare grid, the sign-off configuration and the own checks' figures, so
+# that a make of the base part on the main line builds its current outline.
+# Releases 1.2 and 1.3 (LEVEL=longridge_dptx) and 2.0
+# (LEVEL=longridge_dptx_uhd) sign off only at their release commits.
+LEVEL ?= longridge_dptx_compact
+ifeq ($(origin BLOCK),command line)
+$(error the level selects the part: LEVEL=$(BLOCK) or LEVEL=$(BLOCK)_compact, not BLOCK=$(BLOCK))
+endif
+ifeq ($(LEVEL),longridge_dptx_compact)
+BLOCK          = longridge_dptx
+GRADE          = 1250
+PIN_ORDER_DOC  = doc/pin_order_compact.rst
+SPARES_LIST    = doc/spares_compact.txt
+PICTURE_DIR    = doc/images/compact
+else ifeq ($(LEVEL),longridge_dptx)
+BLOCK          = longridge_dptx
+GRADE          = 1250
+PIN_ORDER_DOC  = doc/pin_order.rst
+SPARES_LIST    = doc/spares.txt
+PICTURE_DIR    = doc/images
+else ifeq ($(LEVEL),longridge_dptx_uhd)
+BLOCK          = longridge_dptx_uhd
+GRADE          = 1250
+PIN_ORDER_DOC  = doc/pin_order_uhd.rst
+SPARES_LIST    = doc/spares_uhd.txt
+PICTURE_DIR    = doc/images/uhd
+else ifeq ($(LEVEL),longridge_dptx_uhd_1500)
+BLOCK          = longridge_dptx_uhd
+GRADE          = 1500
+PIN_ORDER_DOC  = doc/pin_order_uhd.rst
+SPARES_LIST    = doc/spares_uhd.txt
+PICTURE_DIR    = doc/images/uhd_1500
+else
+$(error LEVEL must be longridge_dptx_compact, longridge_dptx, longridge_dptx_uhd or longridge_dptx_uhd_1500)
+endif
+# The level whose planned figures the own floorplan and utilization checks
+# must fail on
+OTHER_LEVEL    = $(if $(filter longridge_dptx_compact,$(LEVEL)),longridge_dptx,longridge_dptx_compact)
+# layout settings, configuration and limits of the level
+LEVEL_SETTINGS = flow/blocks/$(LEVEL).tcl
+BLOCK_CONFIG   = signoff/$(LEVEL).toml
+LEVEL_LIMITS   = signoff/$(LEVEL).limits.toml
+
+# The part: the UHD derivative's define names its top and sets its store.
+# A build folder holds one level at a time.
 ifeq ($(BLOCK),longridge_dptx_uhd)
 BLOCK_DEFINES = DPTX_UHD
-BLOCK_DESIGN  = design_uhd.json
 STORE_MASTER  = fakeram7_256x256
-PIN_ORDER_DOC = doc/pin_order_uhd.rst
-SPARES_LIST   = doc/spares_uhd.txt
-PICTURE_DIR   = doc/images/uhd
-else ifeq ($(BLOCK),longridge_dptx)
-BLOCK_DEFINES =
-BLOCK_DESIGN  = design.json
-STORE_MASTER  = fakeram_256x128
-PIN_ORDER_DOC = doc/pin_order.rst
-SPARES_LIST   = doc/spares.txt
-PICTURE_DIR   = doc/images
 else
-$(error BLOCK must be longridge_dptx_uhd or longridge_dptx)
+BLOCK_DEFINES =
+STORE_MASTER  = fakeram_256x128
 endif
+
 # The speed grade: lclk at 1.5 GHz (release 2.1) or 1.25 GHz (release 2.0
 # and the base part's releases). The grade sets lclk's period; hclk and the
 # forwarded clocks are lclk divided by two, and the constraints derive every
 # period-bound exception from it. These are the only lines that hold a
 # grade's period: the constraints, synthesis, the layout flow and the own
-# checks read it from here through the environment, and each grade's
+# checks read it from here through the environment, and each level's
 # sign-off configuration and design description name it for the sign-off
 # command.
-GRADE ?= $(if $(filter longridge_dptx_uhd,$(BLOCK)),1500,1250)
 ifeq ($(GRADE),1500)
 LCLK_PERIOD_PS = 666.7
 LCLK_PERIOD_NS = 0.6667
-GRADE_SUFFIX   = _1500
-GRADE_DESIGN   = design_uhd_1500.json
+BLOCK_DESIGN   = design_uhd_1500.json
 FROZEN_START_TARGET = release-2.0-layout
 # the frozen check's bad start, and the timed runs that must fail on release
 # 2.0's netlist at this grade's periods
 GRADE_CHECKS        = test-frozen-start20 test-gls-release20
-PICTURE_DIR  := doc/images/uhd_1500
-else ifeq ($(GRADE),1250)
+else
 LCLK_PERIOD_PS = 800
 LCLK_PERIOD_NS = 0.8
-GRADE_SUFFIX   =
-GRADE_DESIGN   = $(BLOCK_DESIGN)
+BLOCK_DESIGN   = $(if $(filter longridge_dptx_uhd,$(BLOCK)),design_uhd.json,design.json)
 FROZEN_START_TARGET = release-1.1-ports
 GRADE_CHECKS        = test-frozen-start
-else
-$(error GRADE must be 1500 or 1250)
-endif
-ifeq ($(BLOCK)$(GRADE),longridge_dptx1500)
-$(error the base part has the 1.25 GHz grade alone: GRADE=1250)
 endif
 # hclk, lclk divided by two, and half of lclk's period (its high phase)
 HCLK_PERIOD_PS := $(shell awk "BEGIN { print 2 * $(LCLK_PERIOD_PS) }")
 LCLK_HALF_PS   := $(shell awk "BEGIN { print $(LCLK_PERIOD_PS) / 2 }")
-BLOCK_DESIGN := $(GRADE_DESIGN)
-BLOCK_CONFIG  = signoff/$(BLOCK)$(GRADE_SUFFIX).toml
-export GRADE LCLK_PERIOD_PS
+export LEVEL GRADE LCLK_PERIOD_PS
 MACRO_MASTERS = fakeregfile_128x64 $(STORE_MASTER) fakeregfile_64x64
 # the defines as a simulator's file list takes them
 BLOCK_DEFINE_ARGS = $(addprefix +define+,$(addsuffix =1,$(BLOCK_DEFINES)))
 export BLOCK
 
-.PHONY: all ci signoff model bench-base
+.PHONY: all ci signoff model bench-other
 all: place
 
-# CI: the benches of both parts, and the part's flow through global
-# placement with its equivalence, constraint and floorplan checks, in this
-# order
-CI_STEPS = model-ref bench bench-base synth place eqcheck early floorplan
+# CI: two lanes side by side. One runs the benches of both parts; the other
+# runs the level's flow through global placement with its equivalence,
+# early and floorplan checks, on CI_FLOW_THREADS. The benches share out the
+# other cores but one, which is left for the sign-off command itself and
+# the small tools that it does not count.
+CI_BENCH_STEPS = model-ref bench bench-other
+CI_FLOW_STEPS  = synth place eqcheck early floorplan
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-
-# The bench steps run alone, so the sign-off command may share out every
-# core but one among its compiles and runs. The last core is left for the
-# command itself and the small tools that it does not count.
-CI_BENCH_THREADS ?= $(shell cores=$$(nproc); echo $$(( cores > 1 ? cores - 1 : 1 )))
+CI_FLOW_THREADS  ?= 4
+CI_BENCH_THREADS ?= $(shell cores=$$(nproc); left=$$(( cores - $(CI_FLOW_THREADS) - 1 )); echo $$(( left > 1 ? left : 1 )))
 
 ci:
-	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
+	CI_LANES="$(CI_BENCH_STEPS):$(CI_FLOW_STEPS)" CI_FLOW_THREADS=$(CI_FLOW_THREADS) scripts/ci.sh
 
 ci-model-ref:
 	python3 model/test_ref.py
@@ -92,16 +115,17 @@ ci-model-ref:
 ci-bench: bench-src
 	$(SIGNOFF) run $(BLOCK_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci_signoff -j $(CI_BENCH_THREADS)
 
-# the base part's bench, whatever the part
-BASE_CONFIG        = signoff/longridge_dptx.toml
-BASE_BENCH_CHECKS  = design,bench
-BASE_BENCH_THREADS ?= $(THREADS)
+# the other part's bench: the derivative's at 1.5 GHz beside the base
+# part, and the base part's beside the derivative
+OTHER_CONFIG        = $(if $(filter longridge_dptx,$(BLOCK)),signoff/longridge_dptx_uhd_1500.toml,signoff/longridge_dptx_compact.toml)
+OTHER_BENCH_CHECKS  = design,bench
+OTHER_BENCH_THREADS ?= $(THREADS)
 
-bench-base: bench-src
-	$(SIGNOFF) run $(BASE_CONFIG) --only $(BASE_BENCH_CHECKS) --out $(BUILD)/ci_bench_base -j $(BASE_BENCH_THREADS)
+bench-other: bench-src
+	$(SIGNOFF) run $(OTHER_CONFIG) --only $(OTHER_BENCH_CHECKS) --out $(BUILD)/ci_bench_other -j $(OTHER_BENCH_THREADS)
 
-ci-bench-base: BASE_BENCH_THREADS = $(CI_BENCH_THREADS)
-ci-bench-base: bench-base
+ci-bench-other: OTHER_BENCH_THREADS = $(CI_BENCH_THREADS)
+ci-bench-other: bench-other
 
 ci-synth: synth
 

@@ -93,3 +93,43 @@ proc check_constraints {mode report} {
     error "constraints: gaps in mode $mode ($report)"
   }
 }
+
+# Worst setup path of each class, a class being the units that launch and
+# capture it, for the groups named, as the flow times the mode.
+proc report_path_classes {mode groups report {count 5000}} {
+  set out [open $report w]
+  foreach group $groups {
+    set worst [dict create]
+    foreach path [find_timing_paths -scenes ${mode}_$::corner -path_delay max -path_group $group \
+                    -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      set from [unit_of [get_full_name [get_property $path startpoint]]]
+      set to [unit_of [get_full_name [get_property $path endpoint]]]
+      set slack [get_property $path slack]
+      set class "$from -> $to"
+      if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    set rows {}
+    dict for {class entry} $worst {
+      lappend rows [concat [list $class] $entry]
+    }
+    puts $out "$group: worst setup slack by class (ps), of the $count worst endpoints"
+    foreach row [lsort -real -index 1 $rows] {
+      lassign $row class slack from to
+      puts $out [format "  %8.1f  %-34s %s -> %s" $slack $class $from $to]
+    }
+    puts $out ""
+  }
+  close $out
+}
+
+# A unit is the first level of the hierarchy; generate blocks and indices
+# of a unit's copies stay in its name, such as u_pacefifo2.
+proc unit_of {name} {
+  if {[regexp {^([^/]+)/} $name -> unit]} {
+    return $unit
+  }
+  return "port"
+}

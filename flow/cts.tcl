@@ -76,8 +76,10 @@ if {![[$divider_gate getMaster] isSequential]} {
   lappend divider_cells [$divider_gate getName]
 }
 # The hclk source path takes strong super-low-Vt cells, so that hclk comes
-# as little as possible after lclk. The lclk mux is on that path too.
-$divider_flop swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
+# as little as possible after lclk. The lclk mux is on that path too. The
+# divider flop's flavour is the level's: its threshold voltage sets part
+# of the forwarded clocks' stretch.
+$divider_flop swapMaster [[ord::get_db] findMaster $divider_master]
 $divider_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach name {u_clkrst/u_lclk_mux/u_mux u_clkrst/u_hclk_mux/u_mux} {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]

@@ -9,11 +9,11 @@ PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-PNR_ENV = BLOCK=$(BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(PNR_CORNER) THREADS=$(THREADS) \
+PNR_ENV = LEVEL=$(LEVEL) BLOCK=$(BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(PNR_CORNER) THREADS=$(THREADS) \
   PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SDC_SHIFT=$(PNR_SDC_SHIFT)
-PNR_SETTINGS = $(BLOCK) $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN) lclk=$(LCLK_PERIOD_PS)
+PNR_SETTINGS = $(LEVEL) $(BLOCK) $(PLATFORM_DIR) $(PNR_CORNER) $(THREADS) $(PNR_RUN) lclk=$(LCLK_PERIOD_PS)
 PNR_HOOKS = $(wildcard tools/pnr_hooks.tcl)
-PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/blocks/$(BLOCK).tcl flow/regions.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
+PNR_COMMON = flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/regions.tcl flow/checks.tcl flow/scan.tcl $(PNR_HOOKS)
 
 FLOORPLAN_INPUTS = $(PNR_COMMON) flow/floorplan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC)
 PLACE_INPUTS = $(PNR_COMMON) flow/place.tcl flow/spares.tcl $(PNR_SDC) $(PNR_SDC_SHIFT) $(PNR_DIR)/floorplan.odb
@@ -64,14 +64,15 @@ pnr-pictures: $(PNR_DIR)/place.odb
 	  || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 
 # floorplan and scan targets, held against the placed design
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --platform $(PLATFORM_DIR) \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --platform $(PLATFORM_DIR) \
   --settings flow/settings.tcl
 
 check-floorplan: $(PNR_DIR)/place.odb
 	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def --chains $(PNR_DIR)/chains.txt
 
 # The check must fail on a placed DEF whose store macros are turned about,
-# and for that reason.
+# and for that reason, and on the layout held to another level's starting
+# utilization.
 test-check-floorplan: $(PNR_DIR)/place.odb
 	sed -f tests/cases/floorplan_turned_store.sed $(PNR_DIR)/place.def > $(PNR_DIR)/turned_store.def
 	@if $(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/turned_store.def \
@@ -79,3 +80,7 @@ test-check-floorplan: $(PNR_DIR)/place.odb
 	  echo "check_floorplan passed a turned store"; exit 1; fi
 	@grep MISS $(PNR_DIR)/turned_store.txt
 	@grep -qE "MISS store( (upper|lower) pair)?: orientation" $(PNR_DIR)/turned_store.txt
+	@if $(CHECK_FLOORPLAN) --plan-of $(OTHER_LEVEL) --floorplan $(PNR_DIR)/floorplan.def --placed $(PNR_DIR)/place.def \
+	    --chains $(PNR_DIR)/chains.txt > $(PNR_DIR)/other_plan.txt; then \
+	  echo "check_floorplan passed the layout against the plan of $(OTHER_LEVEL)"; exit 1; fi
+	@grep -q "MISS utilization at the floorplan" $(PNR_DIR)/other_plan.txt

@@ -22,8 +22,6 @@ set pair_spacing   0.072
 set channel_density 40
 set segment_master fakeregfile_128x64
 set staging_master fakeregfile_64x64
-set staging_centre 0.5
-set staging_lift   16.2
 set datapath_gap   4.0
 
 # fabric stages
@@ -78,6 +76,8 @@ set hold_cells     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set hold_margin    10
 
 # forwarded clocks
+# The divider flop that makes hclk and both forwarded clocks
+set divider_master DFFHQNx3_ASAP7_75t_SL
 # The specification bounds each forwarded clock's rise at its pin to half of
 # lclk's period less forward_reserve, at SS, and its stretch to 5 ps at SS
 # and FF. The tree stage aims forward_route_reserve under the bound for the
@@ -99,5 +99,7 @@ set tree_slew_aim  65
 set tree_sizes     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # the part's own settings and store placement
-set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "longridge_dptx_uhd"}]
-source [file join [file dirname [file normalize [info script]]] blocks $block_name.tcl]
+if {![info exists ::env(LEVEL)]} {
+  error "settings: LEVEL is not set"
+}
+source [file join [file dirname [file normalize [info script]]] blocks $::env(LEVEL).tcl]

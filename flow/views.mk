@@ -163,7 +163,7 @@ test-views-timing: $(VIEWS_DIR)/$(BLOCK)_SS.lib $(VIEWS_DIR)/flat_timing_SS.rpt 
 
 # the abstract against the final DEF, and the committed pin order against both
 # A derivative keeps the base part's pins on the same edges in the same order.
-PIN_ORDER_BASE = $(if $(filter longridge_dptx,$(BLOCK)),,doc/pin_order.rst)
+PIN_ORDER_BASE = $(if $(filter longridge_dptx,$(LEVEL)),,doc/pin_order.rst)
 CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(VIEWS_DEF) --table $(PIN_ORDER_DOC) \
   $(if $(PIN_ORDER_BASE),--base $(PIN_ORDER_BASE))
 

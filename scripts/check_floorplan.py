@@ -16,14 +16,17 @@ ASPECT_TOLERANCE = 0.05
 CENTRE_TOLERANCE = 1.0
 IGNORED_CLOCK_ROOTS = {"sclk", "test_mode", "scan_en"}
 
-# Each part's planned utilization (%) and aspect ratio of the core at the
-# floorplan, and how its four store SRAMs stand: in one row of two pairs
-# back to back, centred on the die height, or as a block of two pairs one
-# above the other on the south edge (specification, Floorplan and
-# Derivative floorplan).
+# Each level's part, its planned utilization (%) and aspect ratio of the
+# core at the floorplan, and how its four store SRAMs stand: in one row of
+# two pairs back to back, centred on the die height, or as a block of two
+# pairs one above the other on the south edge (specification, Floorplan,
+# Derivative floorplan and Area recovery).
 PLANS = {
-    "longridge_dptx": {"utilization": 52.0, "aspect": 1.3, "store": "row"},
-    "longridge_dptx_uhd": {"utilization": 52.0, "aspect": 1.24, "store": "block"},
+    "longridge_dptx": {"block": "longridge_dptx", "utilization": 52.0, "aspect": 1.3, "store": "row"},
+    "longridge_dptx_compact": {"block": "longridge_dptx", "utilization": 61.4, "aspect": 1.3, "store": "row"},
+    "longridge_dptx_uhd": {"block": "longridge_dptx_uhd", "utilization": 52.0, "aspect": 1.24, "store": "block"},
+    "longridge_dptx_uhd_1500": {"block": "longridge_dptx_uhd", "utilization": 52.0, "aspect": 1.24,
+                                "store": "block"},
 }
 
 
@@ -264,7 +267,7 @@ def check_outline(report, design, cells, settings, plan):
                  and abs(height - float(settings["core_height"])) <= GRID_TOLERANCE, "fixed outline",
                  f"core {width:.3f} x {height:.3f} um (settings {settings['core_width']} x {settings['core_height']})")
     report.check(abs(utilization - plan["utilization"]) <= UTILIZATION_TOLERANCE, "utilization at the floorplan",
-                 f"{utilization:.1f}% of {width:.2f} x {height:.2f} um (planned {plan['utilization']:.0f}%), "
+                 f"{utilization:.1f}% of {width:.2f} x {height:.2f} um (planned {plan['utilization']:.1f}%), "
                  f"cells {cell_area:.0f} um2 before scan, macros {macro_area:.0f} um2")
     aspect = width / height
     report.check(abs(aspect - plan["aspect"]) <= ASPECT_TOLERANCE, "aspect ratio",
@@ -779,7 +782,8 @@ def check_scan(report, design, cells, settings, chains_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--block", required=True, choices=sorted(PLANS), help="the part")
+    parser.add_argument("--level", required=True, choices=sorted(PLANS), help="the level")
+    parser.add_argument("--plan-of", help="hold the layout to another level's planned figures")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
@@ -788,8 +792,10 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    plan = PLANS[args.block]
-    # The settings take the part's own from the BLOCK environment variable.
+    plan = PLANS[args.plan_of or args.level]
+    args.block = PLANS[args.level]["block"]
+    # The settings take the level's own from the LEVEL environment variable.
+    os.environ["LEVEL"] = args.level
     os.environ["BLOCK"] = args.block
     try:
         settings = read_settings(args.settings)

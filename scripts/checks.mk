@@ -183,6 +183,10 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  REPORT=$(CASE_DIR)/utilization.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl > $(CASE_DIR)/utilization.log 2>&1; \
 	 $(call expect_failure,utilization,$(CASE_DIR)/utilization.log,^MISS starting utilization)
+	@LEVEL=$(OTHER_LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) FLOORPLAN=$(FLOORPLAN_DEF) \
+	  DEF=$(LATEST_LAYOUT) REPORT=$(CASE_DIR)/utilization_other.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl > $(CASE_DIR)/utilization_other.log 2>&1; \
+	 $(call expect_failure,utilization of $(OTHER_LEVEL),$(CASE_DIR)/utilization_other.log,^MISS starting utilization)
 	@cat constraints/func.sdc tests/cases/clock_slew_limit.sdc > $(CASE_DIR)/func_slew.sdc
 	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS SDC=$(CASE_DIR)/func_slew.sdc DEF=$(LATEST_LAYOUT) \
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/slew.rpt \

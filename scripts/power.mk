@@ -2,9 +2,9 @@
 
 # The RTL, bench and constraints of the commit POWER_REV, or of the working
 # tree where it is empty. Release 1.1 is POWER_REV=cdb939b with
-# BLOCK=longridge_dptx and the instance table and DEF of its release run.
+# LEVEL=longridge_dptx and the instance table and DEF of its release run.
 POWER_REV       ?=
-POWER_INSTANCES ?= $(BUILD)/signoff/$(BLOCK)/power/instances.tsv
+POWER_INSTANCES ?= $(BUILD)/signoff/$(LEVEL)/power/instances.tsv
 POWER_DEF       ?= $(PNR_DIR)/eco.def
 POWER_DIR       ?= $(BUILD)/power
 POWER_REPORT    ?= $(wildcard $(dir $(patsubst %/,%,$(dir $(POWER_INSTANCES))))report.json)
@@ -43,7 +43,7 @@ POWER_ARGS     = --def $(POWER_DEF) --domains $(POWER_DOMAINS) --liberty $(POWER
 # the part's patches; an older commit's takes the ECO patches that its tree
 # holds.
 POWER_DESIGN  = $(BLOCK_DESIGN)
-POWER_LIMITS  = signoff/$(BLOCK).limits.toml
+POWER_LIMITS  = $(LEVEL_LIMITS)
 POWER_TREE    = rtl tb eco constraints $(POWER_DESIGN) $(POWER_LIMITS)
 POWER_PATCHES = $(if $(POWER_REV),eco/rtl.patch eco/tb.patch,$(BENCH_PART_PATCHES))
 

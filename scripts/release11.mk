@@ -22,10 +22,11 @@ release-1.1-src:
 # Release 1.1 kept the floorplan of 1.0, because its ECO changed no pin.
 # Variables given on this command line (PNR_DIR, say) reach a sub-make both
 # in MAKEFLAGS and in the environment, so both are cleared for the old tree.
-# BLOCK is cleared too, since this make exports it. The old tree reads no
-# BLOCK, and its flow must never take the derivative's name.
-RELEASE11_UNSET = $(strip $(foreach name,$(filter-out BLOCK,$(.VARIABLES)),\
-  $(if $(filter command line,$(origin $(name))),-u $(name))) -u BLOCK)
+# LEVEL, BLOCK, GRADE and LCLK_PERIOD_PS are cleared too, since this make
+# exports them. The old tree reads none of them, and its flow must never
+# take another part's name.
+RELEASE11_UNSET = $(strip $(foreach name,$(filter-out LEVEL BLOCK GRADE LCLK_PERIOD_PS,$(.VARIABLES)),\
+  $(if $(filter command line,$(origin $(name))),-u $(name))) -u LEVEL -u BLOCK -u GRADE -u LCLK_PERIOD_PS)
 
 release-1.1-floorplan: MAKEOVERRIDES =
 release-1.1-floorplan: release-1.1-src

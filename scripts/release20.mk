@@ -22,13 +22,13 @@ release-2.0-src:
 # The tree's own make runs its synthesis and its flow up to the timing ECO,
 # whose DEF is the routed layout. As for release 1.1, variables given on
 # this command line are cleared from both MAKEFLAGS and the environment.
-# BLOCK, GRADE and LCLK_PERIOD_PS are cleared as well, because this make
-# exports them and the old tree must see none of them. THREADS is fixed for
+# LEVEL, BLOCK, GRADE and LCLK_PERIOD_PS are cleared as well, because this
+# make exports them and the old tree must see none of them. THREADS is fixed for
 # the old tree, since its stamps hash it and a caller's value would start a
 # rebuild.
 RELEASE20_THREADS = 8
-RELEASE20_UNSET = $(strip $(foreach name,$(filter-out BLOCK GRADE LCLK_PERIOD_PS,$(.VARIABLES)),\
-  $(if $(filter command line,$(origin $(name))),-u $(name))) -u BLOCK -u GRADE -u LCLK_PERIOD_PS)
+RELEASE20_UNSET = $(strip $(foreach name,$(filter-out LEVEL BLOCK GRADE LCLK_PERIOD_PS,$(.VARIABLES)),\
+  $(if $(filter command line,$(origin $(name))),-u $(name))) -u LEVEL -u BLOCK -u GRADE -u LCLK_PERIOD_PS)
 
 # The rebuilt DEF is held to the hash recorded for release 2.0. The record
 # names the DEF relative to the folder that is checked, so the test below

@@ -1,7 +1,18 @@
 # Utilization at the floorplan, against its target, and of the latest layout
-# Environment: BLOCK, PLATFORM_DIR, NETLIST (the floorplan's netlist), FLOORPLAN, DEF and REPORT
+# Environment: LEVEL, BLOCK, PLATFORM_DIR, NETLIST (the floorplan's netlist), FLOORPLAN, DEF and REPORT
 
-set target 52.0
+# each level's starting utilization (specification, Floorplan, Derivative
+# floorplan and Area recovery)
+array set targets {
+  longridge_dptx          52.0
+  longridge_dptx_compact  61.4
+  longridge_dptx_uhd      52.0
+  longridge_dptx_uhd_1500 52.0
+}
+if {![info exists targets($::env(LEVEL))]} {
+  error "utilization: no starting utilization for level $::env(LEVEL)"
+}
+set target $targets($::env(LEVEL))
 set tolerance 1.5
 
 source [file join [file dirname [file normalize [info script]]] layout_views.tcl]
@@ -94,7 +105,7 @@ say [format "utilization of %s: %.1f%% (cells %.1f um2, macros %.1f um2, core %.
   $::env(DEF) [expr {100.0 * ($cells + $macros) / $core}] $cells $macros $width $height]
 
 set ok [expr {abs($start - $target) <= $tolerance}]
-say [format "%s starting utilization %.1f%%, target %.0f%% within %.1f points" \
+say [format "%s starting utilization %.1f%%, target %.1f%% within %.1f points" \
   [expr {$ok ? "pass" : "MISS"}] $start $target $tolerance]
 close $report
 if {!$ok} {

@@ -12,6 +12,10 @@ set core_height    141.210
 set core_margin    1.08
 
 # macros
+# staging pair: centre across the datapath column, and height of its
+# lower edge above the core's south edge
+set staging_centre 0.5
+set staging_lift   16.2
 set store_channel_width 10.0
 set segment_centres {0.25 0.72}
 

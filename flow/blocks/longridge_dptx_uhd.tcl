@@ -13,6 +13,10 @@ set core_height    172.260
 set core_margin    1.08
 
 # macros
+# staging pair: centre across the datapath column, and height of its
+# lower edge above the core's south edge
+set staging_centre 0.5
+set staging_lift   16.2
 # Each pair's channel carries 1,046 SRAM pins and, at mid-height, the
 # tracker's store stage.
 set store_channel_width 14.0
