@@ -11,7 +11,8 @@ import zlib
 import klayout.db as db
 import klayout.lay as lay
 
-PICTURES = ("placement", "clock_tree", "spares", "routed", "vt")
+DEFAULT_PICTURES = ("placement", "clock_tree", "spares", "routed", "vt")
+PICTURES = DEFAULT_PICTURES + ("congestion",)
 
 # Every macro gets a short label, and a macro that matches none of these
 # stops the picture, so that a new or renamed SRAM is never drawn unnamed.
@@ -44,6 +45,11 @@ ISLAND_COLOUR = 0xFFE680
 LAYER_COLOURS = {"M5": 0x2060C0, "M6": 0x20A040, "M7": 0xD03020}
 VT_COLOURS = {"R": 0xC8C8C8, "L": 0x2060C0, "SL": 0xD03020}
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+REGION_COLOUR = 0x000000
+BAND_COLOUR = 0x505050
+# overflow of 1, 2, 3 and 4 or more tracks, light to dark
+OVERFLOW_COLOURS = (0xF7B500, 0xF06A00, 0xC81E1E, 0x5C0010)
+DASHED = 2
 
 PIXELS_PER_UM = 7.0
 TEXT_HEIGHT = 2.6
@@ -199,6 +205,7 @@ class Layout:
         self.nets = {}
         self.port_nets = {}
         self.ports = {}
+        self.regions = {}
 
 
 def read_def(path, macros, wire_layers):
@@ -218,6 +225,13 @@ def read_def(path, macros, wire_layers):
                 layout.die = db.Box(min(xs), min(ys), max(xs), max(ys))
             elif key == "ROW":
                 rows.append((int(words[3]), int(words[4])))
+            elif key == "REGIONS":
+                for words in statements(handle, "REGIONS"):
+                    points = [int(word) for word in words if word.lstrip("-").isdigit()]
+                    if len(points) < 4 or len(points) % 4:
+                        raise PictureError(f"region {words[1]}: no rectangles in '{' '.join(words)}'")
+                    layout.regions[unescape(words[1])] = [db.Box(*points[index:index + 4])
+                                                          for index in range(0, len(points), 4)]
             elif key == "COMPONENTS":
                 read_components(handle, layout, macros)
             elif key == "NETS":
@@ -305,10 +319,10 @@ class Canvas:
         self.legend_x = die.right + round(6 * layout.dbu)
         self.legend_y = die.top - round(2 * layout.dbu)
 
-    def layer(self, fill, frame=None, width=0, hollow=False):
+    def layer(self, fill, frame=None, width=0, hollow=False, style=0):
         """A new drawing layer. Layers drawn later lie on top."""
         index = self.cell_layout.layer(len(self.layers) + 1, 0)
-        self.layers.append((index, fill, fill if frame is None else frame, width, hollow))
+        self.layers.append((index, fill, fill if frame is None else frame, width, hollow, style))
         return self.top.shapes(index)
 
     def um(self, value):
@@ -326,12 +340,16 @@ class Canvas:
         shapes.insert(region)
         return region
 
-    def legend(self, colour, string, frame=None, hollow=False):
-        swatch = self.layer(colour, frame, 1, hollow)
+    def legend(self, colour, string, frame=None, hollow=False, width=1, style=0):
+        swatch = self.layer(colour, frame, width, hollow, style)
         x, y = self.legend_x, self.legend_y
         swatch.insert(db.Box(x, y - self.um(TEXT_HEIGHT), x + self.um(4.0), y))
         words = self.layer(BLACK)
         self.text(words, string, x + self.um(5.5), y - self.um(TEXT_HEIGHT))
+        self.legend_y -= self.um(TEXT_HEIGHT * 1.75)
+
+    def legend_text(self, string):
+        self.text(self.layer(BLACK), string, self.legend_x, self.legend_y - self.um(TEXT_HEIGHT))
         self.legend_y -= self.um(TEXT_HEIGHT * 1.75)
 
     def legend_gap(self):
@@ -346,13 +364,15 @@ class Canvas:
             view.set_config(key, value)
         view.show_layout(self.cell_layout, False)
         view.clear_layers()
-        for index, fill, frame, width, hollow in self.layers:
+        for index, fill, frame, width, hollow, style in self.layers:
             node = lay.LayerPropertiesNode()
             node.source_layer_index = index
             node.fill_color = fill
             node.frame_color = frame
             node.width = width
             node.dither_pattern = 1 if hollow else 0
+            if style:
+                node.line_style = style
             view.insert_layer(view.end_layers(), node)
         view.max_hier()
         # the die and the legend, and whatever lies outside the die
@@ -435,6 +455,54 @@ def count(number):
     return f"{number:,}"
 
 
+def fabric_band(layout, stage_regions):
+    """The rows that the fabric stages' fences span, across the die, or None without the fences."""
+    present = [name for name in stage_regions if name in layout.regions]
+    if not present:
+        return None
+    if len(present) < len(stage_regions):
+        missing = ", ".join(name for name in stage_regions if name not in present)
+        raise PictureError(f"the layout has fences for {', '.join(present)} but none for {missing}")
+    boxes = [box for name in stage_regions for box in layout.regions[name]]
+    return db.Box(layout.die.left, min(box.bottom for box in boxes), layout.die.right, max(box.top for box in boxes))
+
+
+def draw_regions(canvas, stage_regions):
+    """The fabric band dashed and the module regions as frames, named above, with their legend.
+    Returns their names for the caption."""
+    layout = canvas.layout
+    if not layout.regions:
+        return []
+    band = fabric_band(layout, stage_regions)
+    if band is not None:
+        canvas.layer(WHITE, BAND_COLOUR, 2, hollow=True, style=DASHED).insert(band)
+    frames = canvas.layer(WHITE, REGION_COLOUR, 3, hollow=True)
+    for boxes in layout.regions.values():
+        for box in boxes:
+            frames.insert(box)
+
+    # names above the top rectangle of each region
+    plates = canvas.layer(WHITE)
+    words = canvas.layer(BLACK)
+    for name, boxes in layout.regions.items():
+        box = max(boxes, key=lambda box: box.top)
+        text = canvas.text(words, name.split("/")[-1], box.left + canvas.um(0.4), box.top + canvas.um(1.0), 2.0)
+        plates.insert(text.bbox().enlarged(canvas.um(0.4), canvas.um(0.4)))
+
+    canvas.legend_gap()
+    canvas.legend(WHITE, f"fences {len(layout.regions)}", REGION_COLOUR, hollow=True, width=3)
+    fences = [f"the {len(layout.regions)} module fences"]
+    if band is None:
+        return fences
+    height = band.height() / layout.dbu
+    canvas.legend(WHITE, f"fabric band {height:g} um", BAND_COLOUR, hollow=True, width=2, style=DASHED)
+    return fences + [f"the {height:g}-um fabric band (dashed)"]
+
+
+def listed(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
 def logic_cells(layout, macros):
     return [component for component in layout.components.values()
             if not physical(macros, component) and not block(macros, component)]
@@ -444,7 +512,7 @@ def unit_group(unit):
     return re.sub(r"\d+$", "", unit)
 
 
-def picture_placement(layout, macros, path, source, spare_prefix):
+def picture_placement(layout, macros, path, source, spare_prefix, stage_regions):
     cells = logic_cells(layout, macros)
     spares = [cell for cell in cells if cell.name.startswith(spare_prefix)]
     cells = [cell for cell in cells if not cell.name.startswith(spare_prefix)]
@@ -483,9 +551,11 @@ def picture_placement(layout, macros, path, source, spare_prefix):
     label_macros(canvas, labels)
     canvas.legend_gap()
     canvas.legend(MACRO_FILL, f"SRAM {len(labels)}", BLACK)
+    fences = draw_regions(canvas, stage_regions)
     canvas.save(path, source)
     spare_note = f" and {count(len(spares))} spare cells in black" if spares else ""
-    return (f"Placement of {count(len(cells))} cells coloured by unit{spare_note}, with the {len(labels)} SRAMs "
+    outlined = listed([f"the {len(labels)} SRAMs"] + fences)
+    return (f"Placement of {count(len(cells))} cells coloured by unit{spare_note}, with {outlined} "
             f"outlined (top level: buffers, inverters and delay cells that the layout flow added)")
 
 
@@ -624,9 +694,8 @@ def picture_clock_tree(layout, macros, widths, path, source, port):
     canvas.legend(FAINT, "other cells")
     if flylines:
         canvas.legend_gap()
-        canvas.text(canvas.layer(BLACK), "not routed: lines", canvas.legend_x, canvas.legend_y - canvas.um(TEXT_HEIGHT))
-        canvas.legend_y -= canvas.um(TEXT_HEIGHT * 1.75)
-        canvas.text(canvas.layer(BLACK), "from driver to loads", canvas.legend_x, canvas.legend_y - canvas.um(TEXT_HEIGHT))
+        canvas.legend_text("not routed: lines")
+        canvas.legend_text("from driver to loads")
     canvas.save(path, source)
     unrouted = ", not routed, so each net is drawn as lines from its driver to its loads" if flylines else ""
     return (f"The {port} tree from its port: {count(len(tree_nets))} nets and {count(len(tree_cells))} buffers, "
@@ -736,17 +805,121 @@ def picture_vt(layout, macros, path, source):
     return f"Threshold voltage of the {count(len(cells))} placed cells ({parts}; fill, taps and decaps left out)"
 
 
+# global route congestion
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+BLOCK_START = re.compile(r"violation type: (Horizontal|Vertical) congestion")
+BLOCK_COMMENT = re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)")
+BLOCK_BOX = re.compile(rf"bbox = \({NUMBER}, {NUMBER}\) - \({NUMBER}, {NUMBER}\) on Layer \S+")
+
+
+def read_congestion(path):
+    """Gcell edges over capacity in the router's report, as (direction, overflow, box in um)."""
+    edges = []
+    block = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            where = f"{path} line {number}"
+            start = BLOCK_START.fullmatch(text)
+            comment = BLOCK_COMMENT.fullmatch(text)
+            box = BLOCK_BOX.fullmatch(text)
+            if start:
+                if block is not None:
+                    raise PictureError(f"{where}: a new block, but the one above has no bbox")
+                block = {"direction": start.group(1)}
+            elif block is None:
+                raise PictureError(f"{where}: '{text[:60]}' outside a block")
+            elif text.startswith("srcs:"):
+                continue
+            elif comment:
+                # The router's own overflow, not usage less capacity: the two differ on a few
+                # edges, and only the overflow adds up to the total in the router's log.
+                block["overflow"] = int(comment.group(3))
+            elif box:
+                if "overflow" not in block:
+                    raise PictureError(f"{where}: a bbox in a block without its comment line")
+                if block["overflow"] < 1:
+                    raise PictureError(f"{where}: a block with no overflow")
+                edges.append((block["direction"], block["overflow"], tuple(float(value) for value in box.groups())))
+                block = None
+            else:
+                raise PictureError(f"{where}: '{text[:60]}' is no line of a congestion block")
+    if block is not None:
+        raise PictureError(f"{path} ends inside a block, before its bbox")
+    if not edges:
+        raise PictureError(f"{path} holds no congestion blocks, so there is no map to draw")
+    return edges
+
+
+def picture_congestion(layout, macros, path, source, report, stage_regions):
+    if report is None:
+        raise PictureError("no congestion report given (--congestion)")
+    edges = read_congestion(report)
+    die = layout.die
+    worst = {}
+    for direction, overflow, (x0, y0, x1, y1) in edges:
+        box = db.Box(round(x0 * layout.dbu), round(y0 * layout.dbu), round(x1 * layout.dbu), round(y1 * layout.dbu))
+        if not die.contains(box.p1) or not die.contains(box.p2):
+            raise PictureError(f"{report}: gcell ({x0}, {y0}) - ({x1}, {y1}) lies outside the die")
+        worst[box] = max(worst.get(box, 0), overflow)
+    shades = {}
+    for box, overflow in worst.items():
+        shades.setdefault(min(overflow, len(OVERFLOW_COLOURS)), []).append(box)
+
+    canvas = Canvas(layout)
+    draw_die(canvas)
+    faint = canvas.layer(FAINT)
+    for cell in logic_cells(layout, macros):
+        faint.insert(cell.box)
+    labels = draw_macros(canvas, macros, MACRO_FILL)
+    for shade, colour in enumerate(OVERFLOW_COLOURS, 1):
+        shapes = canvas.layer(colour)
+        for box in shades.get(shade, ()):
+            shapes.insert(box)
+    # outlines again, over the gcells
+    draw_macros(canvas, macros)
+    label_macros(canvas, labels, 2.6)
+
+    canvas.legend_text("gcells over capacity")
+    for shade, colour in enumerate(OVERFLOW_COLOURS, 1):
+        tracks = f"{shade}+ tracks" if shade == len(OVERFLOW_COLOURS) else f"{shade} track{'s' if shade > 1 else ''}"
+        canvas.legend(colour, f"{tracks} {count(len(shades.get(shade, ())))}")
+    horizontal = sum(1 for direction, _, _ in edges if direction == "Horizontal")
+    canvas.legend_gap()
+    canvas.legend_text(f"gcell edges {count(len(edges))}")
+    canvas.legend_text(f"H {count(horizontal)}, V {count(len(edges) - horizontal)}")
+    canvas.legend_gap()
+    canvas.legend(FAINT, "cells")
+    canvas.legend(MACRO_FILL, f"SRAM {len(labels)}", BLACK)
+    fences = draw_regions(canvas, stage_regions)
+    canvas.save(path, source)
+    worst_overflow = max(worst.values())
+    fence_note = f", with {listed(fences)} outlined" if fences else ""
+    return (f"Congestion of the global route ({os.path.basename(report)}): {count(len(worst))} gcells over "
+            f"the adjusted capacity on {count(len(edges))} edges ({count(horizontal)} horizontal, "
+            f"{count(len(edges) - horizontal)} vertical), "
+            f"shaded by the overflow in tracks of the worse direction (at most {worst_overflow}), "
+            f"over the cells and SRAMs{fence_note}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="pictures of a layout for the documents")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the pictures")
     parser.add_argument("--captions", required=True, help="folder of the caption templates")
-    parser.add_argument("--pictures", nargs="+", choices=PICTURES, default=list(PICTURES))
+    parser.add_argument("--pictures", nargs="+", choices=PICTURES, default=list(DEFAULT_PICTURES))
     parser.add_argument("--clock", default="lclk")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--spare-pitch", type=float, default=30.0)
     parser.add_argument("--wire-layers", nargs="+", default=["M5", "M6", "M7"])
+    parser.add_argument("--stage-regions", nargs="+", default=["u_fab_a", "u_fab_b", "u_fab_c"],
+                        help="fences that span the fabric band")
+    parser.add_argument("--congestion", help="congestion report of the global route")
+    parser.add_argument("--stage", help="stage of the layout, for the captions")
     args = parser.parse_args()
 
     try:
@@ -767,21 +940,24 @@ def main():
                 os.remove(stale)
         try:
             if name == "placement":
-                caption = picture_placement(layout, macros, path, source, args.spare_prefix)
+                caption = picture_placement(layout, macros, path, source, args.spare_prefix, args.stage_regions)
             elif name == "clock_tree":
                 caption = picture_clock_tree(layout, macros, widths, path, source, args.clock)
             elif name == "spares":
                 caption = picture_spares(layout, macros, path, source, args.spare_prefix, args.spare_pitch)
             elif name == "vt":
                 caption = picture_vt(layout, macros, path, source)
+            elif name == "congestion":
+                caption = picture_congestion(layout, macros, path, source, args.congestion, args.stage_regions)
             else:
                 caption = picture_routed(layout, macros, widths, path, source, args.wire_layers)
-        except PictureError as error:
+        except (OSError, PictureError) as error:
             print(f"picture failed: {name}: {error}")
             failed.append(name)
             continue
+        stage = f" ({args.stage})" if args.stage else ""
         with open(caption_path, "w") as handle:
-            handle.write(f"{caption}, from {source} of run @RUN@ at commit @COMMIT@.\n")
+            handle.write(f"{caption}, from {source}{stage} of run @RUN@ at commit @COMMIT@.\n")
     return 1 if failed else 0
 
 
