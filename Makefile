@@ -20,6 +20,8 @@ GRADE          = 1250
 PIN_ORDER_DOC  = doc/pin_order_compact.rst
 SPARES_LIST    = doc/spares_compact.txt
 PICTURE_DIR    = doc/images/compact
+# the trial placement's pass mark by region
+TRIAL_CHECKS   = region-density test-region-density
 else ifeq ($(LEVEL),longridge_dptx)
 BLOCK          = longridge_dptx
 GRADE          = 1250
@@ -94,13 +96,14 @@ export BLOCK
 .PHONY: all ci signoff model bench-other
 all: place
 
-# CI: two lanes side by side. One runs the benches of both parts; the other
-# runs the level's flow through global placement with its equivalence,
-# early and floorplan checks, on CI_FLOW_THREADS. The benches share out the
-# other cores but one, which is left for the sign-off command itself and
-# the small tools that it does not count.
-CI_BENCH_STEPS = model-ref bench bench-other
-CI_FLOW_STEPS  = synth place eqcheck early floorplan
+# CI: two lanes side by side. One runs the level's bench with coverage and
+# mutants; the other runs the level's flow through global placement with
+# its equivalence, early and floorplan checks on CI_FLOW_THREADS, and then
+# the other part's bench. The benches share out the other cores but one,
+# which is left for the sign-off command itself and the small tools that it
+# does not count.
+CI_BENCH_STEPS = model-ref bench
+CI_FLOW_STEPS  = synth place eqcheck early floorplan bench-other
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FLOW_THREADS  ?= 4
 CI_BENCH_THREADS ?= $(shell cores=$$(nproc); left=$$(( cores - $(CI_FLOW_THREADS) - 1 )); echo $$(( left > 1 ? left : 1 )))
@@ -135,7 +138,7 @@ ci-eqcheck: eqcheck
 
 ci-early: early
 
-ci-floorplan: check-floorplan test-check-floorplan
+ci-floorplan: check-floorplan test-check-floorplan $(TRIAL_CHECKS)
 
 # tool names and the synthesis recipe
 include tools/tools.mk
@@ -176,6 +179,9 @@ include flow/flow.mk
 
 # the mutant FULL_UPDATE loaded at the rising hclk edge, in timed runs of the routed netlist
 -include scripts/full_update.mk
+
+# density of the trial placement by region
+-include scripts/region_density.mk
 
 # power of a layout by unit, domain and SRAM
 -include scripts/power.mk
