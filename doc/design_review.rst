@@ -18,8 +18,9 @@ spare cells of release 1.2). Rows 30 to 33 come from a review of the plan of
 release 2.0, the UHD derivative ``longridge_dptx_uhd`` with a store of
 16,384 signatures in four 256x256 SRAMs, laid out anew. Rows 34 to 37 come
 from a review of the plan of release 2.1, the derivative's 1.5 GHz speed
-grade on release 2.0's outline and pins. The bench runs are named as in the
-testbench.
+grade on release 2.0's outline and pins. Rows 38 to 42 come from a review
+of the plan of release 1.4, the base part laid out again in a smaller outline
+at 1.25 GHz. The bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +444,91 @@ testbench.
        tree stage aims 10 ps under it.
      - The clock tree report of the own checks, which gives both pins, and
        the timed runs at SS.
+   * - 38
+     - The first cut puts 13,424 um2 of cells and SRAM in a core of about
+       21,300 um2, 63%. The utilization and floorplan checks hold the base
+       part to 52.0% within 1.5 points, so CI's floorplan step and the own
+       checks fail, and no die under the goal can reach 52% by the project's
+       measure.
+     - serious
+     - The starting utilization is the level's own figure, stated in the
+       specification (61.4% on the main line's first synthesis), and the
+       checks hold each level to its own figure. The base part's outline of
+       release 1.2 and the derivative keep 52%. The measure is unchanged
+       (specification, Compact floorplan).
+     - The floorplan check (``make check-floorplan``) and the utilization
+       check of the own checks on the compact level, each seen to fail on
+       the other level's figure (``make test-check-floorplan``, ``make
+       test-own-checks``).
+   * - 39
+     - After the macros and their halos, about 7,100 um2 of routed cells
+       would stand on about 8,600 um2 of rows outside the fabric band (83%).
+       The pacing FIFO doesn't fit south of the band, and the draft's die had
+       42 um2 of headroom under its goal.
+     - serious
+     - Die goal at most 23,000 um2 with a first cut of 22,406 um2. The
+       fabric-stage fences are sized to their cells and the rest of the band
+       is placement area. The specification gives a budget by region and a
+       pass mark for the trial placement: no region over 75% after repair,
+       the open rows under 70%, no global-route overflow without free
+       tracks, and 5% of each clock's period in hand.
+     - Trial placement and global route, with densities by region (``make
+       region-density``, bad case ``tests/cases/region_pile.sed``), the
+       congestion map and the placed timing by class (run record of the
+       compact placement). CI's floorplan step runs the density check.
+   * - 40
+     - The staging pair's lift (16.2 um) is one value for both parts. At the
+       new height its halo reaches 0.35 um into the band, no rows are left
+       between the pair and the band, and stage B's fence sits on the halo.
+     - serious
+     - The lift and the pair's place across the datapath column are settings
+       of each part. The compact pair stands on the core's south edge with
+       the gearbox beside it along the PHY pins, which leaves about 15 um of
+       rows under the band. The derivative keeps 16.2 um.
+     - The floorplan check with each part's value, and the trial placement
+       picture.
+   * - 41
+     - A copy of the divider at each forwarded pin would keep the divider
+       flop, carry sclk/2 in shift mode where the constraints declare sclk,
+       need its own test mux, rise at 347 to 394 ps at SS against the
+       377-ps bound, and take the PHY data off its shared clock path.
+       Release 1.2's layouts showed 8 to 10 ps of stretch at SS before its
+       cells were chosen.
+     - serious
+     - Both forwarded clocks stay on the hclk tree behind its test mux,
+       tapped as high as the rise bound allows, with an LVT divider flop.
+       hclk insertion and the crossing skew are read again.
+     - The clock tree report (rise and stretch at SS and FF) on the
+       extracted compact layout, and the timed runs at SS and FF.
+   * - 42
+     - The new limits file is not in the project, so ``signoff lock`` and CI
+       fail on the main line, and in worktrees of releases 2.1, 2.0, 1.3,
+       1.2 and 1.1 made with the README's steps, which gave no step for 2.1.
+     - serious
+     - The file was copied in unchanged before any other work landed. The
+       README gives every release's worktree steps with each locked file
+       that the release lacks, 2.1 included.
+     - ``signoff lock`` on the main line and in each release worktree,
+       before and after the copies (run record of the release worktrees).
 
 The review also found sound: the macro area (7,210 um2), the cell table, the
 north and south pin counts, the line arithmetic (8.42 lclk cycles a row, 261
 against 267 a segment), the signature addressing and forwarding, SRAM timing
 with the 10% derate, the RS and CRC loops at SS, the lclk and hclk edge
 pairing, scan shift at 100 MHz and the hold buffer estimate.
+
+The review of release 1.4 also had three moderate findings. A grid on M8
+and M9 scaled to the outline would bring back the M8 straps that failed
+static IR drop, so the grid keeps its pitches and M9-only straps, and
+sign-off's IR drop check covers it. CI placed only the derivative, so it now
+places the level of the release in work, with the derivative's flow in
+``make signoff``, and CI was timed alone. The make chose settings,
+configuration, pin table and spare list by the top module alone, so it now
+selects the level, and the base part's outline of release 1.2 signs off
+only at the commits of releases 1.2 and 1.3. Not taken: ``PACE_DEPTH`` 8,
+since the release keeps release 1.3's function and burst figures, and a
+utilization measured over the open rows alone, since that changes the
+measure to fit a figure.
 
 The bench run ``regs`` covers register access and the requests that meet on
 one register, which no finding names.

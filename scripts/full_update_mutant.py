@@ -99,18 +99,24 @@ def plant(args):
     if not reader.startswith(args.scope + "/"):
         raise Mismatch(f"{reader} reads the divider for {args.flop}, a cell in {args.scope} expected")
 
-    # The complement is the net of the other phase that the most gates read
-    # beside old_net. The hand-over multiplexers of the register unit read
-    # the two hold-buffered phases side by side, so the moved pin keeps the
-    # hold padding that the router gave this path.
-    beside = {instance for instance, _, _, _, _ in netlist.connections(old_net)}
+    # The complement is the net of the other phase that the most gates of the
+    # register unit read beside old_net, and of those the one that the unit
+    # reads most. The hand-over multiplexers of the register unit read the
+    # hold-buffered phases, so the moved pin keeps the hold padding that the
+    # router gave this path. The divider's own repeaters don't count, since
+    # each of them reads one phase and drives the other.
+    def scope_readers(net):
+        return {instance for instance, _, pin, _, _ in netlist.connections(net)
+                if instance.startswith(args.scope + "/") and pin not in OUTPUTS}
+    beside = scope_readers(old_net)
     shared = {}
     for net, phase in phases.items():
         if phase != phases[old_net]:
-            shared[net] = len(beside & {instance for instance, _, _, _, _ in netlist.connections(net)})
-    ranked = sorted(shared.items(), key=lambda entry: -entry[1])
-    if not ranked or ranked[0][1] == 0 or len(ranked) > 1 and ranked[1][1] == ranked[0][1]:
-        raise Mismatch(f"no single net of the other phase is read beside {old_net}: {ranked[:3]}")
+            readers = scope_readers(net)
+            shared[net] = (len(beside & readers), len(readers))
+    ranked = sorted(shared.items(), key=lambda entry: (-entry[1][0], -entry[1][1]))
+    if not ranked or ranked[0][1][1] == 0 or len(ranked) > 1 and ranked[1][1] == ranked[0][1]:
+        raise Mismatch(f"no single net of the other phase is read in {args.scope} beside {old_net}: {ranked[:3]}")
     complement = ranked[0][0]
 
     # the edit
@@ -124,7 +130,8 @@ def plant(args):
     text = netlist.text[:start] + written + netlist.text[end:]
     print(f"{args.flop}: load term reads {'hclk_phase' if phases[old_net] else 'its complement'} "
           f"at {reader}/{reader_pin} ({reader_cell})")
-    print(f"{reader}/{reader_pin}: {old_net} -> {complement} ({shared[complement]} gates read both)")
+    print(f"{reader}/{reader_pin}: {old_net} -> {complement} ({shared[complement][0]} gates of {args.scope} read both, "
+          f"{shared[complement][1]} read {complement})")
 
     # the result: one changed line, the pin moved, both nets' other loads kept
     before = netlist.text.splitlines()
