@@ -95,30 +95,33 @@ proc check_constraints {mode report} {
 }
 
 # Worst setup path of each class, a class being the units that launch and
-# capture it, for the groups named, as the flow times the mode.
-proc report_path_classes {mode groups report {count 5000}} {
+# capture it, for the clocks named, as the flow times the mode. The clock is
+# the endpoint's.
+proc report_path_classes {mode clocks report {count 3000}} {
+  set paths [find_timing_paths -scenes ${mode}_$::corner -path_delay max -group_path_count $count \
+               -endpoint_path_count 1 -sort_by_slack]
   set out [open $report w]
-  foreach group $groups {
+  foreach clock $clocks {
     set worst [dict create]
-    foreach path [find_timing_paths -scenes ${mode}_$::corner -path_delay max -path_group $group \
-                    -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-      set from [unit_of [get_full_name [get_property $path startpoint]]]
-      set to [unit_of [get_full_name [get_property $path endpoint]]]
+    foreach path $paths {
+      set endpoint_clock [get_property $path endpoint_clock]
+      if {$endpoint_clock eq "" || [get_name $endpoint_clock] ne $clock} { continue }
+      set from [get_full_name [get_property $path startpoint]]
+      set to [get_full_name [get_property $path endpoint]]
+      set class "[unit_of $from] -> [unit_of $to]"
       set slack [get_property $path slack]
-      set class "$from -> $to"
       if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-        dict set worst $class [list $slack [get_full_name [get_property $path startpoint]] \
-          [get_full_name [get_property $path endpoint]]]
+        dict set worst $class [list $slack $from $to]
       }
     }
     set rows {}
     dict for {class entry} $worst {
       lappend rows [concat [list $class] $entry]
     }
-    puts $out "$group: worst setup slack by class (ps), of the $count worst endpoints"
+    puts $out "$clock: worst setup slack by class (ps), of the $count worst endpoints of each group"
     foreach row [lsort -real -index 1 $rows] {
       lassign $row class slack from to
-      puts $out [format "  %8.1f  %-34s %s -> %s" $slack $class $from $to]
+      puts $out [format "  %8.1f  %-28s %s -> %s" $slack $class $from $to]
     }
     puts $out ""
   }

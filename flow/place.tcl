@@ -115,7 +115,7 @@ foreach mode $modes {
   report_checks -scenes $scene -path_delay max -group_path_count 1 -format end > $reports/slack_${mode}.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 1 -format end >> $reports/slack_${mode}.rpt
 }
-report_path_classes func {lclk hclk pxclk fclk} $reports/classes_func.rpt 3000
+report_path_classes func {lclk hclk pxclk fclk phy_hclk s_axi_hclk} $reports/classes_func.rpt 3000
 
 # congestion estimate
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
