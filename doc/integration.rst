@@ -19,6 +19,11 @@ The block comes as two parts from the same RTL. The base part,
 figures. `UHD derivative`_ says what differs
 in the derivative and which of the base part's rules it keeps.
 
+Release 1.4 lays the base part out again in a smaller die for the SoC's
+next floorplan (`Compact outline of the base part`_). The sections from
+`Hand-off views`_ to `Known weaknesses`_ give release 1.2's outline and
+figures, and that section says what release 1.4 changes.
+
 Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
 included, and gates the clocks of the ten SRAMs and of the pacing FIFO's
 entries for power: 58.0 mW at TT on the bench's workload, against 98.5 mW in
@@ -739,6 +744,62 @@ The views of run signoff-1 (commit 14691c4) are superseded. Its grid had
 straps on M8 and failed the IR drop limit, so its abstract and models must
 not be used.
 
+Compact outline of the base part
+--------------------------------
+
+Release 1.4 is the base part laid out again in a die of 170.748 by
+131.22 um (22,406 um2), where releases 1.2 and 1.3 take 184.95 by
+143.37 um (26,516 um2). It saves 4,110 um2 a part, 15.5%, and 8,220 um2 for
+the SoC's two base parts. Its function is release 1.3's, with ``CTRL``
+bit 2 (``FULL_UPDATE``) as an ordinary register, and lclk stays at
+1.25 GHz. The SoC's next floorplan, with the two base parts in the smaller
+outline, takes release 1.4's GDS and views. A floorplan built around
+release 1.2's or 1.3's die keeps those releases, which still build from
+their commits.
+
+Every port keeps its name, its edge and its place in the order along the
+edge, which sign-off's frozen check holds against release 1.1's floorplan,
+and the abstract's check against release 1.2's pin table. The pin
+coordinates change with the shorter edges, and the PHY group moves east
+along the south edge, so a top must route to the new positions in
+*longridge-dptx edge pin order, compact outline* (``doc/pin_order_compact.rst``).
+The abstract, the Liberty models at SS, TT and FF, the SPEF, the netlist,
+the SDC of each mode and the model SDC are made by ``make signoff`` in
+``build/pnr/views``, as for release 1.2, and the supply grid keeps its
+pitches with M9 straps alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - Die (um)
+     - 184.95 x 143.37
+     - 170.748 x 131.22
+   * - Pins (south edge, PHY group)
+     - x 19.068 to 87.228
+     - x 66.636 to 132.684
+   * - Power, TT, workload
+     - 58.0 mW
+     - 57.70 mW
+   * - Setup at SS, hold at FF (block alone)
+     - +51.1 ps, +9.4 ps
+     - +64.4 ps, +8.4 ps
+   * - Static IR drop
+     - 1.59%
+     - 1.82%
+   * - Forwarded clocks' stretch, SS and FF
+     - not bounded then
+     - ``phy_hclk`` -1.3 / +2.6 ps, ``s_axi_hclk`` -0.1 / +1.0 ps
+   * - Sign-off
+     - signoff-8 (1.2), signoff-9 (1.3)
+     - signoff-12 (record) and release-1.4 (release)
+
+These figures rest on the record run signoff-12 on commit aabf174 (DEF
+sha256 17f6401b...) and on the release run release-1.4, which rebuilt the same DEF from a clean clone of commit 450fb9b and gave SIGNOFF PASS with the release bars, with every own check passing in the same make run.
+
 UHD derivative
 --------------
 
@@ -872,7 +933,9 @@ height of the core, the store included. The first ``VSS`` strap is centred at
 x = 2.280 um and the first ``VDD`` strap at 4.980 um, as in the base part.
 The block's share of the IR drop budget is the base part's 3% on each rail.
 
-Power: to come from the sign-off run.
+Power at TT on the bench's workload is 58.46 mW at 1.25 GHz (release 2.0,
+run signoff-10) and 63.39 mW at 1.5 GHz (release 2.1, run signoff-11), with
+a static IR drop of 1.72% at worst in release 2.1.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1017,10 +1080,6 @@ Open for the derivative
    * - Item
      - Figure
      - State
-   * - Sign-off figures
-     - slack, power, IR drop, DRC and the port registers' mean clock
-       arrivals
-     - to come from the sign-off run
    * - Models with weaker drivers
      - up to 1.7 ps optimistic and 2.1 ps on the forwarded clocks with
        ``BUFx2`` drivers, 1.3 ps with a ``BUFx4`` on the test controls
@@ -1065,10 +1124,11 @@ SoC's floorplan can therefore take either GDS in the same place.
      - ``signoff/longridge_dptx_uhd.toml``
      - ``signoff/longridge_dptx_uhd_1500.toml``
    * - Build on the main line
-     - ``make GRADE=1250`` builds the main line's RTL and flow at 800 ps,
-       which is not release 2.0's layout; release 2.0 builds from its
-       commit (README, Earlier releases)
-     - ``make`` (``GRADE`` 1500 is the default for the derivative)
+     - ``make LEVEL=longridge_dptx_uhd`` builds the main line's RTL and
+       flow at 800 ps, which is not release 2.0's layout; release 2.0 builds
+       from its commit (README, Earlier releases)
+     - ``make LEVEL=longridge_dptx_uhd_1500``, which rebuilds release 2.1's
+       routed DEF on the main line
 
 Release 2.1 has SIGNOFF PASS with the release bars, but it is not signed
 off. One of the project's own checks fails on it: the high phase of

@@ -669,3 +669,43 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - place-14-a
+     - 71d2a23
+     - placement of the compact outline (level ``longridge_dptx_compact``, 478 rows by 3,122 sites, 61.4%), ``make place THREADS=8``: pass mark met, worst region 69.9%, open rows 63.1%
+     - +93.3 (lclk)
+     - 0
+     - n/a
+     - 4,152 edges, all with free tracks
+     - n/a
+     - 7,673 (with taps, spares and port buffers)
+     - placement_compact.rst
+   * - signoff-12
+     - aabf174
+     - ``make -j 8 signoff SIGNOFF_ARGS=--record THREADS=8`` on the compact outline (DEF sha256 17f6401b...): SIGNOFF PASS (30 checks); power 57.70 mW, IR 1.82%; parts test-frozen-start (no frozen-start variable) and test-full-update-rise (the mutant planter stopped on a tie) failed and passed when run again after their fixes (79577f2, 6cfc76b), 47 min
+     - +64.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,915.8
+     - release.rst
+   * - release 1.4 (release-1.4)
+     - 450fb9b
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release THREADS=8``: signoff-12's DEF rebuilt, SIGNOFF PASS with the release bars (31 checks), all eleven parts passing, 48 min
+     - +64.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,915.8
+     - release.rst
+   * - ci-1.4
+     - 450fb9b
+     - ``make ci`` (``.ci/run``) alone on a clean clone with an empty HOME: 8 of 8 steps pass in two lanes, 12 min 38 s (level's bench 570 s; synthesis, placement, equivalence, early and floorplan checks 224 s, then the derivative's bench 534 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst

@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the base part ``longridge_dptx`` laid out again in the
+compact outline (die 170.748 by 131.22 um, 22,406 um2), judged with
+``signoff/longridge_dptx_compact.toml``. Its figures were recorded by run
+signoff-12: ``make -j 8 signoff SIGNOFF_ARGS=--record THREADS=8`` in the
+development build on the layout of commit aabf174 (DEF sha256
+17f6401b...), in 47 minutes. The sign-off command gave::
+
+   PASS  frozen       2 of 2 items passed, 79 s
+   PASS  slack        48 of 48 items passed, 129 s
+   PASS  bench        18 of 18 items passed, 1176 s
+   PASS  power        5 of 5 items passed, 1219 s
+   PASS  ir           2 of 2 items passed, 1261 s
+   PASS  drc          3 of 3 items passed, 1286 s
+   PASS  clocks       16 of 16 items passed, 1309 s
+   PASS  mutants      2 of 2 items passed, 1605 s
+   PASS  gatesim      24 of 24 items passed, 1636 s
+   PASS  faults       10 of 10 items passed, 885 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +64.4 ps at SS, hold +8.4 ps at FF, power 57.70 mW and IR drop
+1.82%. Two own-check parts failed in that make run, each on a fault of its
+own test and not of the layout. ``test-frozen-start`` gave the sign-off
+command a ``frozen_start`` variable that the new configuration did not
+have (``SIGNOFF ERROR: -D frozen_start: [vars] has no such entry``), and
+``test-full-update-rise`` stopped before it ran, because the mutant planter
+found two candidate nets tied on this netlist (``no single net of the
+other phase is read beside net666``). The configuration now names its
+frozen start as a variable (79577f2), and the planter picks among the
+register unit's own readers of the other phase, which gives the same net
+as before on release 2.1's netlist (6cfc76b). Run again on the same
+layout, the first failed on the swapped pins as it should, and the second
+caught the mutant with ``regs`` at SS and FF (``sendall`` passes with it,
+as before). The other ten parts passed. ``make test-own-checks`` also
+needed a later bad case for the forwarded clocks, since the 60 ps that it
+added left the compact layout's ``s_axi_hclk`` at 320 ps of its 377-ps
+bound, and now adds 150 ps (79577f2).
+
+The release run, release-1.4, is ``make -j 8 signoff SIGNOFF_ARGS=--release
+THREADS=8`` in a clean clone of commit 450fb9b with an empty build folder
+and an empty HOME. It synthesized the RTL, laid it out to the same DEF as
+run signoff-12 (sha256 17f6401b...), rebuilt release 1.1's floorplan from
+cdb939b for the frozen check, wrote the GDS and views, and ran the sign-off
+command beside the eleven own-check parts. It ended in 48 minutes (2,893 s)::
+
+   PASS  frozen       2 of 2 items passed, 87 s
+   PASS  slack        48 of 48 items passed, 136 s
+   PASS  clocks       16 of 16 items passed, 630 s
+   PASS  power        5 of 5 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 1410 s
+   PASS  ir           2 of 2 items passed, 1413 s
+   PASS  bench        18 of 18 items passed, 1443 s
+   PASS  mutants      2 of 2 items passed, 1638 s
+   PASS  gatesim      24 of 24 items passed, 1714 s
+   PASS  faults       10 of 10 items passed, 890 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS longridge_dptx_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   command: 0
+   own-checks: 0
+   check-lef: 0
+   views-timing: 0
+   eqcheck-synth: 0
+   eqcheck-routed: 0
+   gls: 0
+   check-spares: 0
+   check-floorplan: 0
+   test-ring-ready: 0
+   test-full-update-rise: 0
+   test-frozen-start: 0
+   every part passed
+
+``make ci`` (through ``.ci/run``) ran alone on a clean clone of commit
+450fb9b with an empty HOME, after the release run (run ci-1.4). It runs in
+two lanes: the reference model's self-test and the compact level's bench
+with coverage and mutants (570 s) in one, and synthesis (11 s), placement
+on four threads (51 s), equivalence (7 s), the early check (141 s), the
+floorplan and density checks (14 s) and the derivative's bench (534 s) in
+the other. All eight steps passed in 12 minutes 38 seconds, against 23
+minutes 45 seconds for release 2.1's steps run one after another.
+
+Release 1.4 is therefore signed off: SIGNOFF PASS with the release bars and
+every own check passing in the same make run. Commit 450fb9b is the release
+commit; later commits change records, documents and a comment in release
+2.0's configuration only.
+
 Release 2.1
 -----------
 

@@ -1,4 +1,6 @@
 # longridge_dptx_uhd, the UHD derivative: the RTL with DPTX_UHD, laid out anew
+# at 1.25 GHz. It signs off only at release 2.0's commit (1d11b8f) and is not
+# run on the main line, whose derivative is the 1.5 GHz grade.
 include = "signoff/longridge_dptx_uhd.limits.toml"
 design = "design_uhd.json"
 
