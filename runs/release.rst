@@ -42,6 +42,12 @@ needed a later bad case for the forwarded clocks, since the 60 ps that it
 added left the compact layout's ``s_axi_hclk`` at 320 ps of its 377-ps
 bound, and now adds 150 ps (79577f2).
 
+On the same layout, ``make test-own-checks``, ``test-check-floorplan``,
+``test-region-density``, ``test-check-lef``, ``test-check-spares``,
+``test-views-timing``, ``test-pictures``, ``test-gls`` and
+``test-frozen-start`` each saw their checks fail on the bad cases, the
+utilization and floorplan checks among them on the other level's 52%.
+
 The release run, release-1.4, is ``make -j 8 signoff SIGNOFF_ARGS=--release
 THREADS=8`` in a clean clone of commit 450fb9b with an empty build folder
 and an empty HOME. It synthesized the RTL, laid it out to the same DEF as
