@@ -1128,7 +1128,7 @@ SoC's floorplan can therefore take either GDS in the same place.
        flow at 800 ps, which is not release 2.0's layout; release 2.0 builds
        from its commit (README, Earlier releases)
      - ``make LEVEL=longridge_dptx_uhd_1500``, which rebuilds release 2.1's
-       routed DEF on the main line
+       routed DEF on the main line (run signoff-13)
 
 Release 2.1 has SIGNOFF PASS with the release bars, but it is not signed
 off. One of the project's own checks fails on it: the high phase of

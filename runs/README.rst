@@ -709,3 +709,13 @@ area without the SRAMs.
      -
      -
      - release.rst
+   * - signoff-13
+     - 130182f
+     - clean clone, ``make -j 8 signoff LEVEL=longridge_dptx_uhd_1500 THREADS=8``: release 2.1's DEF rebuilt on the main line, SIGNOFF PASS (31 checks, record compared with signoff-11), eleven of twelve parts passing (own-checks: ``s_axi_hclk`` stretch +5.1/+5.2 ps), 74 min
+     - +7.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,153.8
+     - release.rst

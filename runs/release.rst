@@ -193,6 +193,18 @@ empty build folder and HOME, passed its eight steps in 23 min 45 s::
    PASS early (135 s)
    PASS floorplan (8 s)
 
+On the main line, run signoff-13 is ``make -j 8 signoff
+LEVEL=longridge_dptx_uhd_1500 THREADS=8`` in a clean clone of commit
+130182f, whose make selects the level and whose placement writes the class
+report. It synthesized the RTL and laid it out to release 2.1's DEF
+(sha256 9a16e825...), and the sign-off command gave SIGNOFF PASS
+longridge_dptx_uhd_1500 with 31 checks, its record compared with
+signoff-11's figures (``PASS record 19 of 19 items``). Eleven of the twelve
+own-check parts passed. The own checks failed on ``s_axi_hclk``'s stretch,
++5.1 ps at SS and +5.2 ps at FF as before, so the derivative at 1.5 GHz
+stays not signed off. It took 74 minutes, with the compact level's
+bad-case runs beside it for part of that time.
+
 Release 2.0
 -----------
 
