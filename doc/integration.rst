@@ -229,7 +229,7 @@ Clocks
      - asynchronous to the rest
    * - ``fclk``
      - west pin, from the memory fabric
-     - 1.0 GHz
+     - 1 GHz at most
      - asynchronous, pass-through flops only
    * - ``sclk``
      - west pin, from the test controller

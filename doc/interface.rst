@@ -222,7 +222,7 @@ Ports
      - 1
      -
      - west
-     - fabric clock, 1 GHz
+     - fabric clock, 1 GHz at most
    * - ``frst_n``
      - in
      - 1
@@ -310,9 +310,10 @@ oversize on both parts.
 
 ``px_ready`` is low while both segment slots are with the link side, and for
 one cycle after a ``px_sof`` beat that closes a partly filled slot. A
-sustained full update at 600 MHz runs with ``px_ready`` high apart from that
-one cycle. ``px_ready`` is also low while the pixel logic or its half of the
-slot handshake is in reset.
+sustained full update at 600 MHz (``FULL_UPDATE`` set, ``px_valid`` high on
+every pxclk cycle of frames of whole segments, at least 64 idle pxclk cycles
+between frames) runs with ``px_ready`` high. ``px_ready`` is also low while
+the pixel logic or its half of the slot handshake is in reset.
 
 Register port
 -------------
@@ -330,8 +331,8 @@ Writes
    ``s_axi_bvalid`` stays high until ``s_axi_bready``. ``CTRL`` bit 2 alone
    changes half a cycle later, at the falling edge that follows, which reads
    can't see, because they sample at rising edges. ``s_axi_awready`` and
-   ``s_axi_wready`` stay low from their own handshake until the B
-   handshake, so one write is open at a time.
+   ``s_axi_wready`` are high while no write is open, and each stays low from
+   its own handshake until the B handshake, so one write is open at a time.
 
 Reads
    ``s_axi_arready`` is high while no read response is waiting. The block
@@ -347,7 +348,7 @@ Responses
    are never given.
 
 Strobes
-   A byte whose ``s_axi_wstrb`` bit is 0 is left unchanged. The fields of
+   A byte whose ``s_axi_wstrb`` bit is 0 is not written. The fields of
    ``CTRL``, ``ERR`` and ``IRQ_EN`` lie in byte 0, so only strobe bit 0 counts
    there. A write with no strobe bit set changes nothing and gets OKAY.
 
@@ -407,7 +408,7 @@ Registers
      - ``FRAMES``
      - RW
      - 0x00000000
-     - frame start rows sent
+     - frame starts
    * - 0x01C
      - ``SEG_SENT``
      - RW
@@ -422,7 +423,7 @@ Registers
      - ``FRAME_NUM``
      - RO
      - 0x00000000
-     - bits 15:0 number of the last frame start row
+     - bits 15:0 number of the last frame start
    * - 0x028
      - ``SCRATCH``
      - RW
@@ -433,12 +434,16 @@ Bits not listed read 0 and ignore writes. The reset values hold after
 ``lrst_n``, and no other reset touches the registers. Software reads ``ID``
 to tell the two parts, and with them the store sizes, apart.
 
-``STATUS`` bits 0 to 4 show the PHY inputs registered on hclk. Send-all is
-armed after reset, and it stays armed while the line is held, while a PHY
-input is low and while ``CTRL`` bit 2 is set. Bit 5 reads 1 while send-all
-is armed, which after reset lasts until the first complete send-all frame,
-and bit 6 reads 1 while a send-all frame runs. Bit 7 is set while the line
-runs after ``LINK_EN``.
+``STATUS`` bits 0 to 4 show the PHY inputs. They pass a two-flop
+synchronizer on hclk, so a read accepted two hclk edges after the edge that
+first samples a change, or later, returns it. Send-all is armed after reset,
+and it stays armed while the line is held, while a PHY input is low and while
+``CTRL`` bit 2 is set. Bit 5 reads 1 while send-all is armed, which after
+reset lasts until the first complete send-all frame, and bit 6 reads 1 while
+a send-all frame runs. Bit 7 is set while the line runs after ``LINK_EN``.
+After a write of ``LINK_EN``, bit 7 follows it, and after a write of
+``SENDALL`` or ``FULL_UPDATE`` that arms send-all, bit 5 reads 1, each for a
+read accepted two edges after ``s_axi_bvalid`` rises, or later.
 
 ``ERR`` bits are set by their events and cleared by writing 1. ``irq`` is the
 OR of ``ERR & IRQ_EN``, registered on hclk, so it follows a change of either
@@ -515,21 +520,23 @@ while each of them runs. If bit 2 is written between two frames instead, the
 send-all frames move with it: a write of 1 before frame n starts makes frame n
 a send-all frame, and after a write of 0 between frames n+1 and n+2, frame n+2
 is the last send-all frame. For a write within eight hclk cycles of a frame
-start, the frame that it first applies to is free, as for ``REFRESH``.
+start (its cycle is given below), the frame that it first applies to is free,
+as for ``REFRESH``.
 
 Bit 2 is loaded while ``s_axi_bvalid`` is high and changes at the falling
 edge of ``s_axi_hclk`` that follows the edge where ``s_axi_bvalid`` rises.
 Reads sample at rising edges, so a read accepted at the edge where
 ``s_axi_bvalid`` rises, or earlier, returns the old bits 0 and 2, and a read
 accepted one edge later returns both new, as for any other register. The
-tracker arms send-all at that next rising edge. After a write of 1 that
-arms send-all, ``STATUS`` bit 5 reads 1 for a read accepted two edges after
-``s_axi_bvalid`` rises, or later. A write of ``CTRL`` with strobe bit 0
-writes bits 0 and 2 together, so software that writes ``LINK_EN`` or
-``SENDALL`` writes bit 2 with the value that it wants kept.
+tracker arms send-all at that next rising edge. A write of ``CTRL`` with
+strobe bit 0 writes bits 0 and 2 together, so software that writes
+``LINK_EN`` or ``SENDALL`` writes bit 2 with the value that it wants kept.
 
 The counters add one per event and wrap from 0xFFFFFFFF to 0. A dropped slot
-counts neither as sent nor as skipped. Every event reaches its counter, its
+counts neither as sent nor as skipped. A frame starts in some lclk cycle
+between the close of its ``px_sof`` slot and its frame start row reaching
+``phy_tx_data``, and ``FRAMES`` and ``FRAME_NUM`` take it in that cycle, even
+when a ``LINK_EN`` clear cuts the row. Every event reaches its counter, its
 ``ERR`` bit or ``FRAME_NUM`` within eight hclk cycles of the lclk cycle in
 which it happens. An event happens before its rows reach ``phy_tx_data``, so a
 testbench compares the counters once the rows are out and eight more cycles
@@ -543,8 +550,9 @@ PHY captures it at the rising edge of ``phy_hclk``. Lane n carries two lane
 words per cycle, the earlier in bits 32n+15:32n. While the line is held,
 ``phy_tx_data`` is zero, and once ``LINK_EN`` is set the first word that isn't
 zero is words 0 and 1 of the first FEC frame. Clearing ``LINK_EN`` cuts the
-current FEC frame short, and ``phy_tx_data`` is zero again once the staging
-ring has drained.
+current FEC frame short and abandons the staging ring. ``phy_tx_data`` is
+zero from the first hclk edge after the one where the write's
+``s_axi_bvalid`` rises, so the PHY captures zero from the second.
 
 ``phy_pll_locked`` and ``phy_lane_ready`` are levels sampled on hclk. They go
 to ``STATUS``, and while any of them is low send-all stays armed. They don't
@@ -588,8 +596,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``s_axi_hclk`` restarts within four lclk cycles. Its first two rising
        edges are reset edges, and a request held from the restart on is
        accepted at the third at the earliest and then handled normally.
-       ``phy_tx_data`` is zero from the third rising edge of ``phy_hclk``.
-       Registers hold their reset values
+       The PHY captures zero on ``phy_tx_data`` from the third rising edge
+       of ``phy_hclk``. Registers hold their reset values
    * - ``pxrst_n``
      - ``px_ready`` falls at once. The line runs on
      - ``px_ready`` rises no earlier than the third pxclk edge after the rise.
@@ -616,9 +624,10 @@ Requests that meet
        any later edge returns the written value. This holds for ``CTRL``
        bit 2 as well, although it changes half a cycle later
    * - A write to a counter in the cycle it counts
-     - The written value is stored and that event is lost. Because the edge
-       of an event isn't visible at the ports, for each event within eight
-       hclk cycles of the write the counter may end with or without it
+     - The bytes whose strobe bit is set take the written value, and the
+       event still counts in the other bytes. Because the edge of an event
+       isn't visible at the ports, for each event within eight hclk cycles
+       of the write the counter may end with or without it
    * - A clear of an ``ERR`` bit in the cycle it sets (for bit 4, the cycle
        of the fall)
      - The bit stays set
@@ -633,12 +642,15 @@ Requests that meet
        send-all frame too. Further requests while armed change nothing
    * - ``REFRESH`` written while traffic runs
      - N is latched at each frame start, so the new value applies from the
-       next frame. For a write within eight hclk cycles of a frame start the
-       frame it first applies to is free
+       next frame. For a write within eight hclk cycles of a frame start (its
+       cycle is given under `Registers`_) the frame it first applies to is
+       free
    * - ``LINK_EN`` cleared while traffic runs
-     - The line stops within a few cycles and the FEC frame in flight is cut
-       short. Slots are given back without their rows reaching the line,
-       send-all is armed, and ``STATUS`` bit 7 clears
+     - The FEC frame in flight is cut short, and ``phy_tx_data`` goes to zero
+       as under `PHY ports`_. Slots are given back without their rows
+       reaching the line, send-all is armed, and ``STATUS`` bit 7 clears. A
+       slot that the tracker took before the clear keeps its count and its
+       new signature
    * - ``LINK_EN`` set while the line is held
      - The line starts at FEC frame 0 with fill, and segments are sent from
        the next ``px_sof`` on. Writing 1 while the line runs changes nothing
@@ -663,7 +675,7 @@ Requests that meet
        no frame end row and counts as incomplete for send-all
    * - Beats after ``px_eof`` and before the next ``px_sof``
      - They are accepted, and their slots are dropped. ``ERR`` bit 3 is set
-       while the line runs
+       while the line runs and has not been held since the ``px_eof``
    * - ``px_sof`` and ``px_eof`` on one beat
      - A frame of one segment of one beat: frame start, SU header and 30 rows
        (if sent) and frame end
