@@ -42,9 +42,7 @@ module dptx_framer #(
   output wire         push,
   output reg  [3:0]   lane_push,
   output wire         push_ctrl,
-  output wire [511:0] push_row,
-
-  output reg          ev_frame
+  output wire [511:0] push_row
 );
 
   localparam [2:0] ST_IDLE  = 3'd0;
@@ -78,7 +76,6 @@ module dptx_framer #(
   reg [511:0] row;
   reg         row_full;
   reg         row_ctrl;
-  reg         row_frame;
   reg         row_last;
   reg         row_slot;
   reg         room;
@@ -237,17 +234,14 @@ module dptx_framer #(
     if (!l_rst_n) begin
       busy         <= 2'b00;
       slot_release <= 2'b00;
-      ev_frame     <= 1'b0;
     end else if (!run) begin
       busy         <= 2'b00;
       slot_release <= busy | (accept ? job_slot_mask : 2'b00);
-      ev_frame     <= 1'b0;
     end else begin
       busy         <= (busy & ~(release_last ? last_slot_mask : 2'b00)) |
                       (accept & job_send ? job_slot_mask : 2'b00);
       slot_release <= (release_now ? job_slot_mask : 2'b00) |
                       (release_last ? last_slot_mask : 2'b00);
-      ev_frame     <= push_full & row_frame;
     end
   end
 
@@ -268,24 +262,20 @@ module dptx_framer #(
     if (!l_rst_n || !run) begin
       row_full  <= 1'b0;
       row_ctrl  <= 1'b1;
-      row_frame <= 1'b0;
       row_last  <= 1'b0;
       row_slot  <= 1'b0;
     end else if (data_load) begin
       row_full  <= 1'b1;
       row_ctrl  <= 1'b0;
-      row_frame <= 1'b0;
       row_last  <= s3_last;
       row_slot  <= job_slot_q;
     end else if (ctrl_load) begin
       row_full  <= 1'b1;
       row_ctrl  <= 1'b1;
-      row_frame <= state == ST_START;
       row_last  <= 1'b0;
     end else if (push_full) begin
       row_full  <= 1'b0;
       row_ctrl  <= 1'b1;
-      row_frame <= 1'b0;
       row_last  <= 1'b0;
     end
   end

@@ -287,9 +287,15 @@ module dptx_regs #(
   end
 
   // event counters
+  // A write replaces only its strobed bytes, and the cycle's count still goes
+  // into the others.
   reg [31:0] frames;
   reg [31:0] seg_sent;
   reg [31:0] seg_skip;
+
+  wire [31:0] frames_mask = wr_frames ? wr_mask : 32'd0;
+  wire [31:0] sent_mask   = wr_sent ? wr_mask : 32'd0;
+  wire [31:0] skip_mask   = wr_skip ? wr_mask : 32'd0;
 
   always @(posedge hclk) begin
     if (!h_rst_n) begin
@@ -297,20 +303,9 @@ module dptx_regs #(
       seg_sent <= 32'd0;
       seg_skip <= 32'd0;
     end else begin
-      if (wr_frames)
-        frames <= (frames & ~wr_mask) | (w_data & wr_mask);
-      else
-        frames <= frames + {30'd0, hand_frame};
-
-      if (wr_sent)
-        seg_sent <= (seg_sent & ~wr_mask) | (w_data & wr_mask);
-      else
-        seg_sent <= seg_sent + {30'd0, hand_sent};
-
-      if (wr_skip)
-        seg_skip <= (seg_skip & ~wr_mask) | (w_data & wr_mask);
-      else
-        seg_skip <= seg_skip + {30'd0, hand_skip};
+      frames   <= ((frames + {30'd0, hand_frame}) & ~frames_mask) | (w_data & frames_mask);
+      seg_sent <= ((seg_sent + {30'd0, hand_sent}) & ~sent_mask) | (w_data & sent_mask);
+      seg_skip <= ((seg_skip + {30'd0, hand_skip}) & ~skip_mask) | (w_data & skip_mask);
     end
   end
 

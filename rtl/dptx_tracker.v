@@ -44,6 +44,7 @@ module dptx_tracker #(
   output wire         ev_seg_skip,
   output wire         ev_oversize,
   output wire         ev_slot_drop,
+  output reg          ev_frame,
   output wire         st_sendall_armed,
   output wire         st_sendall_run,
   output wire [15:0]  frame_num
@@ -104,6 +105,8 @@ module dptx_tracker #(
   reg        over_frame;
   reg [15:0] seg_count;
   reg [15:0] frame;
+  reg        numbered;
+  reg        drop_counts;
   reg [13:0] refresh_n;
   reg [13:0] seg_phase;
   reg [13:0] frame_phase;
@@ -113,7 +116,7 @@ module dptx_tracker #(
   reg        toggle_seen;
   reg [INDEX_BITS:0] mark;
 
-  // frame phase: (frame + 1) mod N, one quotient bit a cycle
+  // frame phase: (next frame number) mod N, one quotient bit a cycle
   reg        div_busy;
   reg        div_done;
   reg [3:0]  div_step;
@@ -123,6 +126,7 @@ module dptx_tracker #(
 
   wire        head_hold  = ~cfg_link_en;
   wire        head_drop  = ~head_hold & ~in_frame & ~head_sof;
+  wire [15:0] sof_frame  = numbered ? frame + 16'd1 : 16'd0;
   wire        head_frame = ~head_hold & ~head_drop;
   wire        div_start  = head_valid & head_frame & head_sof & ~div_busy & ~div_done;
   wire [14:0] div_shift  = {div_rem, div_dividend[15]};
@@ -133,22 +137,21 @@ module dptx_tracker #(
     if (!rst_n) begin
       div_busy <= 1'b0;
       div_done <= 1'b0;
+    end else if (s0_take & head_sof) begin
+      div_busy <= 1'b0;
+      div_done <= 1'b0;
     end else if (div_start) begin
       div_busy <= 1'b1;
-    end else if (div_busy) begin
-      if (div_step == 4'd15) begin
-        div_busy <= 1'b0;
-        div_done <= 1'b1;
-      end
-    end else if (s0_take & head_sof) begin
-      div_done <= 1'b0;
+    end else if (div_busy && div_step == 4'd15) begin
+      div_busy <= 1'b0;
+      div_done <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
     if (div_start) begin
       div_step     <= 4'd0;
-      div_dividend <= frame + 16'd1;
+      div_dividend <= sof_frame;
       div_rem      <= 14'd0;
       div_n        <= cfg_refresh;
     end else if (div_busy) begin
@@ -170,7 +173,7 @@ module dptx_tracker #(
   wire [13:0] cur_n      = head_sof ? div_n : refresh_n;
   wire [13:0] cur_phase  = head_sof ? 14'd0 : seg_phase;
   wire [13:0] cur_fphase = head_sof ? div_rem : frame_phase;
-  wire [15:0] cur_frame  = head_sof ? frame + 16'd1 : frame;
+  wire [15:0] cur_frame  = head_sof ? sof_frame : frame;
   wire        cur_hit    = (cur_n != 14'd0) & (cur_phase == cur_fphase);
   wire [13:0] next_phase = (cur_phase + 14'd1 == cur_n) ? 14'd0 : cur_phase + 14'd1;
 
@@ -191,6 +194,7 @@ module dptx_tracker #(
       over_frame  <= 1'b0;
       seg_count   <= 16'd0;
       frame       <= 16'd0;
+      numbered    <= 1'b0;
       refresh_n   <= 14'd0;
       seg_phase   <= 14'd0;
       frame_phase <= 14'd0;
@@ -206,11 +210,10 @@ module dptx_tracker #(
         over_frame  <= cur_over;
         seg_count   <= next_seg;
         frame       <= cur_frame;
+        numbered    <= numbered | head_sof;
         refresh_n   <= cur_n;
         seg_phase   <= next_phase;
         frame_phase <= cur_fphase;
-      end else if (s0_take & head_hold) begin
-        in_frame    <= 1'b0;
       end
 
       // send-all clears only after a clean frame
@@ -227,10 +230,31 @@ module dptx_tracker #(
         dirty   <= dirty | cause;
       end
 
-      // a pixel-side reset waits for the next frame start
-      if (!pxrst_n)
+      // A hold of the line or a pixel-side reset ends the frame, and the
+      // tracker waits for the next frame start.
+      if (head_hold | ~pxrst_n) begin
         in_frame <= 1'b0;
+        running  <= 1'b0;
+      end
     end
+  end
+
+  // Drops count as errors only while the wait comes from a frame end or a
+  // pixel-side reset with the line running. A hold, a link start or lrst_n
+  // starts a wait whose drops are normal.
+  always @(posedge clk) begin
+    if (!rst_n || head_hold)
+      drop_counts <= 1'b0;
+    else if (!pxrst_n || (take_frame & head_eof))
+      drop_counts <= 1'b1;
+  end
+
+  // frame start event, in the cycle that frame takes its number
+  always @(posedge clk) begin
+    if (!rst_n)
+      ev_frame <= 1'b0;
+    else
+      ev_frame <= take_frame & head_sof;
   end
 
   // high-water mark of the signature store
@@ -282,7 +306,8 @@ module dptx_tracker #(
   // An s1 read waits while s4 writes the same SRAM. The flag is formed a cycle
   // early from the next s1 and from s3, which becomes s4, to keep the SRAM compare
   // off the take path.
-  wire [1:0] head_kind    = head_hold ? KIND_HOLD : (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
+  wire [1:0] head_kind    = (head_hold | (head_drop & ~drop_counts)) ? KIND_HOLD :
+                            (head_drop ? KIND_DROP : (cur_over ? KIND_OVER : KIND_RMW));
   wire       read_next    = s1_free ? (s0_take & (head_kind == KIND_RMW)) : s1_read;
   wire [1:0] sram_next    = s1_free ? cur_seg[INDEX_BITS-1 -: 2] : s1_sram;
   wire       blocked_next = read_next & s3_rmw & (s3_sram == sram_next);

@@ -256,6 +256,7 @@ module longridge_dptx #(
     .ev_seg_skip      (ev_seg_skip),
     .ev_oversize      (ev_oversize),
     .ev_slot_drop     (ev_slot_drop),
+    .ev_frame         (ev_frame),
     .st_sendall_armed (st_sendall_armed),
     .st_sendall_run   (st_sendall_run),
     .frame_num        (frame_num)
@@ -341,8 +342,7 @@ module longridge_dptx #(
     .push         (line_push),
     .lane_push    (lane_push),
     .push_ctrl    (lane_push_ctrl),
-    .push_row     (lane_push_row),
-    .ev_frame     (ev_frame)
+    .push_row     (lane_push_row)
   );
 
   // lane 0
