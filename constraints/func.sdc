@@ -71,10 +71,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views exist at the typical corner only, so their arcs get twice the
-# derate of the standard cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+# The SRAM views exist at the typical corner only. Their delays take the kit's
+# widest corner spread of a register's clock-to-output delay on top of the
+# standard cells' derate: SS is up to 1.585 times TT and FF down to 0.673
+# (DFFHQNx1 and SDFHx1, RVT, every table point), so late 1.585 x 1.05 and early
+# 0.673 x 0.95. Their setup checks grow by the SS ratio. scripts/sram_derate.py
+# holds these values to the kit's tables.
+set_timing_derate -early 0.63 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.67 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.59 -cell_check [get_lib_cells */fake*]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

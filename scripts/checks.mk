@@ -4,7 +4,7 @@
 CHECK_DIR     = $(BUILD)/checks
 CHECK_CORNERS = SS TT FF
 CHECK_MODES   = func shift
-OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew gate-enables scan-shift xprop v1-corners
+OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew gate-enables scan-shift xprop v1-corners sram-derate
 
 # Clock figures need a clock tree, so they come from the routed layout with
 # extracted parasitics, or until it exists from the clock tree's layout with
@@ -143,6 +143,14 @@ check-v1-corners:
 	@mkdir -p $(CHECK_DIR)
 	@$(V1_CHECK) --def $(FINAL_DEF) --out $(CHECK_DIR)/v1_pairs.txt
 
+# SRAM derate of both modes against the kit's corner spread of a register's
+# clock-to-output delay
+SEQ_LIBS = $(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
+SRAM_DERATE_CHECK = $(PYTHON) scripts/sram_derate.py --lib $(SEQ_LIBS)
+
+check-sram-derate:
+	@$(SRAM_DERATE_CHECK) $(addprefix constraints/,$(addsuffix .sdc,$(CHECK_MODES)))
+
 # Each check must fail on its bad case in tests/cases, and for its reason.
 CASE_DIR = $(CHECK_DIR)/cases
 
@@ -171,6 +179,9 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/gates.rpt \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/gate_enables.tcl > $(CASE_DIR)/gates.log 2>&1; \
 	 $(call expect_failure,gate enables,$(CASE_DIR)/gates.rpt,^fail worst enable slack)
+	@sed -f tests/cases/sram_derate_typical.sed constraints/func.sdc > $(CASE_DIR)/sram_derate.sdc
+	@$(SRAM_DERATE_CHECK) $(CASE_DIR)/sram_derate.sdc > $(CASE_DIR)/sram_derate.log 2>&1; \
+	 $(call expect_failure,sram derate,$(CASE_DIR)/sram_derate.log,^MISS .* macro late derate 1.100)
 	@sed -f tests/cases/slvt_swap.sed $(LATEST_LAYOUT) > $(CASE_DIR)/slvt.def
 	@tclsh scripts/slvt_share.tcl $(CASE_DIR)/slvt.def > $(CASE_DIR)/slvt.log 2>&1; \
 	 $(call expect_failure,slvt share,$(CASE_DIR)/slvt.log,^MISS SLVT)
