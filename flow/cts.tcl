@@ -378,6 +378,42 @@ while 1 {
   remove_buffers [lindex $padding 0]
 }
 
+# store SRAM clocks
+# The tree builder balances each store SRAM's clock gate with the flops, so
+# the SRAM is clocked a gate's delay after the tracker flops that take its
+# read data, on the block's longest paths. Each gate takes its clock from a
+# net nearer the root instead. The writes into the SRAMs, launched from
+# flops, pay for it out of their margin.
+foreach inst [$block getInsts] {
+  if {![string match u_tracker/u_store/g_sig*/u_gate/* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  for {set level 0} {$level < $store_clock_lift} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $cts_buffers} {
+      error "store clocks: [$inst getName] is [expr {$level + 1}] nets below [$driver getName], not a tree buffer"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set leaf [$clock getNet]
+  if {$net eq $leaf} { continue }
+  $clock disconnect
+  $clock connect $net
+  puts "store clocks: [$inst getName] on [$net getName], $store_clock_lift nets up"
+
+  # a leaf buffer left without loads goes
+  while {[llength [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 0} {
+    set driver [[$leaf getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    puts "store clocks: [$driver getName] has no loads left and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    set leaf $above
+  }
+}
+
 # clock slew
 proc size_tree {} {
   set block [ord::get_db_block]

@@ -98,6 +98,11 @@ set forward_slew_aim      70
 set tree_slew_aim  65
 set tree_sizes     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# store SRAM clocks
+# Each store SRAM gate takes its clock store_clock_lift tree nets above its
+# leaf buffer, to bring the SRAM's clock forward to its read paths.
+set store_clock_lift 0
+
 # the part's own settings and store placement
 if {![info exists ::env(LEVEL)]} {
   error "settings: LEVEL is not set"
