@@ -98,13 +98,14 @@ each with its own seed.
        strobe, reads of ``CTRL`` in the cycle of its write, and
        ``FULL_UPDATE`` written with ``LINK_EN`` after a link reset.
    * - ``fabric``
-     - The fabric pass-through in its four traffic patterns, with resets.
+     - The fabric pass-through in its four traffic patterns, with resets,
+       and then the cases of frame numbers, frame state and counters across
+       ``lrst_n``, a ``LINK_EN`` clear and ``pxrst_n`` (Restarts, below).
 
 ``make bench`` runs all twelve in Verilator through the ``signoff`` command,
 as CI does. ``make sim TEST=reset_min SEED=5`` runs one in the simulator,
-with that run's other plusargs. All twelve take about 14 s in Verilator,
-12 s of it in ``oversize``. The mutants check repeats them for each mutant,
-so we keep the total under 20 s.
+with that run's other plusargs. The mutants check repeats every run for
+each mutant, so every run but ``oversize`` is kept to a few seconds.
 
 PHY lost
 --------
@@ -353,6 +354,96 @@ at the edge where it changes and takes the old value (the new one arrives
 edge returns the old bit 2 where the bench expects the new one.
 ``sendall`` survives it, since it never reads at that edge
 (``runs/gls_uhd.rst``).
+
+Restarts
+--------
+
+The cases of the tracker's frame state and the counters when the line or
+the pixel side starts again run at the end of ``fabric``, after a link
+reset, since sign-off takes twelve runs at most. ``make sim TEST=restart``
+runs them alone. Each group of cases begins
+after ``lrst_n`` and a write of ``LINK_EN``, so a failure in one group
+doesn't carry into the next.
+
+The bench models a ``LINK_EN`` clear, which no other run makes. Once the
+write that clears the bit is answered, the line receiver lets the line stop,
+and the first all-zero PHY word ends it. The PHY words are zero from the
+first hclk edge after the one where the write's ``s_axi_bvalid`` rises, so
+the receiver first captures zero one edge after the master has seen the
+response. The scoreboard takes the stop as it takes a line reset. Every slot
+in flight may or may not have reached the line, the check of successive
+frame numbers starts again, and the next frame must be a send-all frame.
+Send-all counts as armed from the start of the clearing write to 30 ns after
+the write that sets the bit again. Slots that close in between, or before
+the next ``px_sof``, are drops that set no ``ERR`` bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Input
+     - Expected
+   * - First frame after ``lrst_n``
+     - ``lrst_n`` released, ``LINK_EN``, a frame of 5 beats
+     - Frame 0 in its frame start, SU and frame end rows, ``FRAME_NUM`` 0
+   * - Rest of a frame after a ``LINK_EN`` clear
+     - ``REFRESH`` 0, a frame of 3 segments, segment 0 of the next frame,
+       ``LINK_EN`` clear for 20 hclk cycles, then segments 1 (changed) and 2
+     - No row until the next ``px_sof``
+   * - Drops after a ``LINK_EN`` clear
+     - The same with 4 segments, segment 1 sent while the line is held and
+       segments 2 and 3 after ``LINK_EN`` is set
+     - No row, ``ERR`` 0
+   * - ``STATUS`` after a ``LINK_EN`` clear
+     - ``SENDALL`` written before segment 0, then the clear as above
+     - 0xFF while segment 0 is sent, 0x3F 20 hclk cycles after the clear,
+       0xBF once ``LINK_EN`` is set
+   * - ``STATUS`` after ``pxrst_n``
+     - ``SENDALL`` written before segment 0, then a ``pxrst_n`` pulse of the
+       minimum length
+     - 0xBF 40 hclk cycles after the pulse
+   * - Drop after ``lrst_n``
+     - ``lrst_n``, ``LINK_EN``, one beat with ``px_eof`` and no ``px_sof``
+     - ``ERR`` 0
+   * - ``REFRESH`` before a ``LINK_EN`` clear
+     - ``REFRESH`` 2, then for each offset a frame of 4 segments, where
+       ``REFRESH`` 7 and the clear are written back to back 3 to 11 cycles
+       after the ``px_sof`` slot closes, then ``LINK_EN`` and a frame of 4
+       segments
+     - The refresh flags of that frame follow N = 7
+   * - ``LINK_EN`` clear at a frame start
+     - ``REFRESH`` 0, frames of 2 segments, the clear 20 to 30 cycles after
+       the ``px_sof`` slot closes, then ``LINK_EN`` and a whole frame
+     - ``FRAMES`` and ``FRAME_NUM`` grow alike, and the next frame start row
+       carries ``FRAME_NUM`` + 1
+   * - Counter write without strobes
+     - ``REFRESH`` 0, repeated frames of 4 segments, a write of 0xFFFFFFFF to
+       ``SEG_SKIP`` under ``WSTRB`` 0 from -4 to 24 cycles after the close of
+       slot 1, 2 or 3
+     - ``SEG_SKIP`` grows by one for each skipped segment
+
+The offsets count lclk cycles from the close of a slot at the pixel port,
+the pxclk edge that takes its last beat, which the bench predicts from the
+frame's ``px_sof`` beat. A write takes effect at the first hclk edge from the
+planned time on, up to two cycles late, and a failure gives the offset as it
+fell. The tracker takes a ``px_sof`` slot about 24 cycles after its close,
+once it has worked out the frame's refresh phase, and pushes the frame start
+row about 6 cycles later, hence the sweep of the clear from 20 to 30 cycles.
+A skip reaches ``SEG_SKIP`` 12 to 14 cycles after its slot closes. Each sweep
+stops at its first failure, because the bench stops at 20 errors and the
+scoreboard adds its own for some of these faults.
+
+A frame start that the tracker has taken counts in ``FRAMES`` even when the
+clear cuts its row, but the final checks compare ``FRAMES`` with the frame
+start rows that the line showed. The two rules disagree only when a clear
+cuts a frame start row, so after each clear at a frame start the run writes
+``FRAMES`` with the line's count. The numbers on the line may skip one
+there, which the scoreboard accepts because its check of successive numbers
+starts again at the stop.
+
+The cases take about 40 us of simulated time, a few seconds in Verilator
+and in the simulator.
 
 The fast pixel clock
 --------------------

@@ -3,7 +3,7 @@
 
 BENCH_SRC_DIR      = $(BUILD)/src
 BENCH_UHD_SRC_DIR  = $(BUILD)/src_uhd
-BENCH_PATCHES      = eco/tb.patch eco/tb13.patch
+BENCH_PATCHES      = eco/tb.patch eco/tb13.patch eco/tb32.patch
 BENCH_UHD_PATCHES  = $(BENCH_PATCHES) eco/tb_uhd.patch
 BENCH_NAMES        = dptx_tb_pkg.sv dptx_line_rx.sv dptx_fab_check.sv longridge_dptx_tb.sv
 BENCH_SRC_FILES    = $(addprefix $(BENCH_SRC_DIR)/tb/,$(BENCH_NAMES))
