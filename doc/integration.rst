@@ -653,9 +653,11 @@ Corners and sign-off figures
 ----------------------------
 
 Setup is signed off in both modes at SS (0.63 V, 100 C) and hold at SS, TT
-and FF, with 5% OCV. The SRAMs and register files have typical views only and
-are timed with a 10% derate at every corner, so every figure that passes
-through them is an estimate. The views exist at the same three corners.
+and FF, with 5% OCV. The SRAMs and register files have typical views only. Their
+delays are derated by the kit's widest corner spread of a register's
+clock-to-output delay on top of the 5% OCV (late 1.67 at every corner, early
+0.63), their setup checks by 1.59, so every figure that passes through them
+is an estimate. The views exist at the same three corners.
 
 .. list-table::
    :header-rows: 1
@@ -725,8 +727,8 @@ Known weaknesses
        row 18)
      - shows no timing; timing is signed off at 600 MHz
    * - SRAM views
-     - typical timing only, 10% derate; power and IR drop from the Liberty
-       views and a 2-mW allowance
+     - typical timing only, derated late 1.67 and early 0.63; power and IR
+       drop from the Liberty views and a 2-mW allowance
      - estimate
    * - DRC coverage
      - the sign-off deck ran on 57 of the die's 285 windows in run
