@@ -290,6 +290,20 @@ proc forward_stretch {pins which} {
   return [expr {$fall - $rise}]
 }
 
+# A forwarded clock's late rise at its pin in func at the flow's corner. The
+# pin's arrival property takes the latest over every scene, and shift's,
+# timed from sclk through the clock muxes before its branches are balanced,
+# comes later than func's by up to 300 ps at this stage.
+proc forward_rise {port} {
+  with_output_to_variable text {report_arrival -scene func_$::corner [sta::find_pin $port]}
+  set head "($port ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "forwarded clocks: no rise of $port in func_$::corner"
+  }
+  return $late
+}
+
 # The best tap, place and pair of cells for one forwarded clock, of those
 # given (a share of the way from the tap's driver to the port buffer, or
 # "here" for where the cell stands), which it leaves in place.
@@ -316,7 +330,7 @@ proc forward_choose {name port taps shares} {
       foreach {cell port_cell} $::forward_pairs {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         $port_buffer swapMaster [[ord::get_db] findMaster $port_cell]
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [forward_rise $port]
         set path [forward_path $port]
         set stretch [forward_stretch $path max]
         set fast_stretch [forward_stretch $path min]

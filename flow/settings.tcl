@@ -100,7 +100,10 @@ set tree_sizes     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx
 
 # store SRAM clocks
 # Each store SRAM gate takes its clock store_clock_lift tree nets above its
-# leaf buffer, to bring the SRAM's clock forward to its read paths.
+# leaf buffer, to bring the SRAM's clock forward to its read paths. One net
+# up, the gates share a net that spans the store, and the derivative's gate
+# clock pins saw up to 102 ps of slew at SS on the routed layout, over the
+# 80-ps clock-path limit; no level lifts them.
 set store_clock_lift 0
 
 # the part's own settings and store placement
