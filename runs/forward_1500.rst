@@ -91,3 +91,47 @@ On the release layout (run signoff-11 and release run release-2.1, commit
 the own checks, so release 2.1 is not signed off although the sign-off
 command gave SIGNOFF PASS with the release bars. The miss stands in the
 pending list as the project's own row ``forwarded_stretch_uhd_1500``.
+
+The tree stage's reading of the rise
+------------------------------------
+
+The layout of this round's mended RTL and SRAM derate (commit c2b9adc, with
+the store gates one net up) missed wider: ``s_axi_hclk`` +6.3 ps at SS and
++7.3 ps at FF by the own checks' clock tree report, in a ``--record`` run
+that the machine's shutdown cut off after its own checks (run
+signoff-1500-cut). The tree stage's log gave the cause. Every
+choice it tried read a rise of 525 to 593 ps against its aim of 305.4, so
+it took the earliest tap, the root of the hclk tree, and the stretch never
+counted. The routed layout's rise was 297 ps. A probe of the tree stage's
+layout (``report_arrival`` in each scene) showed why: the port's arrival
+property is the latest over every scene, and shift's, timed from sclk
+through the clock muxes, comes later than func's (276.0 against 200.8 ps
+for ``phy_hclk`` on the finished tree; more before sclk's branches are
+balanced). The tree stage now reads the rise in func at the flow's corner
+(commit bcb5e3c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit, eight threads
+     - Taps
+     - ``phy_hclk``: rise, stretch SS / FF (ECO stage)
+     - ``s_axi_hclk``: rise, stretch SS / FF (ECO stage)
+   * - tree-17, 72f5944, store gates one net up
+     - both on the hclk root net
+     - 222.1, -1.4 / +1.7
+     - 294.2, +6.4 / +7.3
+   * - tree-18, bcb5e3c with the gates one net up
+     - a leaf input net and a net two levels below the root
+     - 284.5, +3.4 / +3.7
+     - 294.7, +4.1 / +4.2
+   * - tree-19, bcb5e3c
+     - the same
+     - 284.0, +3.4 / +3.8
+     - 277.0, +4.1 / +4.2
+
+With the gates one net up, their clock pins saw 102 ps of slew at SS on
+the routed layout (80 allowed), and setup at SS was +13.6 ps against +15.8
+with the gates on their leaf nets, so no level lifts them now. Sign-off's
+and the own checks' figures of the last layout are in the release record.
+

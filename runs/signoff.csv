@@ -54,19 +54,19 @@ longridge_dptx_compact,bench_lane_bits_per_lclk,16
 longridge_dptx_compact,bench_px_ready_low_cycles,0
 longridge_dptx_compact,bench_workload_from_ns,5299
 longridge_dptx_compact,bench_workload_to_ns,22454.6
-longridge_dptx_compact,cell_area_um2,7915.77
+longridge_dptx_compact,cell_area_um2,8002.1
 longridge_dptx_compact,core_area_um2,21758
 longridge_dptx_compact,die_area_um2,22405.6
 longridge_dptx_compact,excepted_endpoints,147
 longridge_dptx_compact,exceptions,16
-longridge_dptx_compact,hold_slack_ns,0.008413
+longridge_dptx_compact,hold_slack_ns,0.009713
 longridge_dptx_compact,max_delays_ns,3.4
 longridge_dptx_compact,period_ns,0.8
-longridge_dptx_compact,power_mw,57.7038
-longridge_dptx_compact,setup_slack_ns,0.064385
-longridge_dptx_compact,synth_cells,34562
-longridge_dptx_compact,timed_endpoints,57128
-longridge_dptx_compact,wire_length_um,488823
+longridge_dptx_compact,power_mw,57.9162
+longridge_dptx_compact,setup_slack_ns,0.032048
+longridge_dptx_compact,synth_cells,34806
+longridge_dptx_compact,timed_endpoints,57132
+longridge_dptx_compact,wire_length_um,480871
 longridge_dptx_uhd,bench_lane_bits_per_lclk,16
 longridge_dptx_uhd,bench_px_ready_low_cycles,0
 longridge_dptx_uhd,bench_workload_from_ns,5299
