@@ -257,6 +257,49 @@ pattern that matches nothing it failed (``it failed but not on the
 FULL_UPDATE checks (0 of 3 bench failures)``), and with ``sendall`` alone it
 printed the survivor and ended with 0.
 
+Reset assertion at 1.5 GHz, run signoff-15
+------------------------------------------
+
+On the derivative's layout of commit bcb5e3c (DEF sha256 0857cdd5...), the
+timed simulation of ``make signoff`` (run signoff-15) passed eleven of its
+twelve runs and failed ``reset_lrst`` at SS: 14 timing-check violations
+that the verdict does not explain, taken from ``violations.tsv`` of that run:
+
+.. code-block:: text
+
+   lrst_n fell at 9363.954 ns (the run's fourth link reset)
+   data event   check   instance                                 clock edge
+   9364.647     setup   u_scrambler2/state_copy[3][5]            9364.670
+   9364.668     setup   u_scrambler3/state_copy[1][4]            9364.683
+   9364.669     hold    u_scrambler3/state_copy[2][4], [3][4]    9364.682
+   9364.671     setup   u_rsenc3/a1[6]                           9364.677
+   9364.680     hold    u_rsenc3/a1[1]                           9364.677
+   9364.683     hold    u_rsenc3/a2[3]                           9364.677
+   9364.684     hold    u_rsenc3/a1[5]                           9364.678
+   (each row twice, once for each of the cell's two checks)
+
+Each data event lies 693 to 730 ps after ``lrst_n`` fell, and the verdict
+explains data-pin violations only within one lclk period (666.7 ps) of a
+reset's fall. No violation lies between the fall and these events, so they
+are not the tail of earlier ones. All these flops take a synchronous reset
+from the link reset synchronizer. A probe on the same layout and extraction
+at SS (``report_checks`` in the timer) read 349.0 ps from ``lrst_n`` to the
+synchronizer's reset pin, through the port buffer and six repair buffers,
+three of them hold cells, and found no timed path from ``lrst_n`` through
+the synchronizer's asynchronous clear to these flops: the constraints bound
+the assertion to the synchronizers' reset pins alone, so the rest of its
+way is not timed, although the constraints' comment on the resets says
+that an assertion reaches every domain within one cycle. The rest of the
+way took over 300 ps here, and the assertion met the flops' clock edge.
+
+Whether a flop takes its reset a cycle later makes no difference while
+``lrst_n`` is held for its minimum length, but the timed run's verdict
+holds the project to its one-period bound, and this layout misses it. The
+fix that this record leaves open is to time the assertion to every flop
+that it resets and to give its path strong buffers, then lay out again;
+the bound of the verdict was not widened. The base part's runs at 800 ps
+passed (run signoff-14).
+
 Open
 ----
 

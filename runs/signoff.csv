@@ -88,16 +88,16 @@ longridge_dptx_uhd_1500,bench_lane_bits_per_lclk,16
 longridge_dptx_uhd_1500,bench_px_ready_low_cycles,0
 longridge_dptx_uhd_1500,bench_workload_from_ns,5292
 longridge_dptx_uhd_1500,bench_workload_to_ns,22447.9
-longridge_dptx_uhd_1500,cell_area_um2,8153.76
+longridge_dptx_uhd_1500,cell_area_um2,8155.56
 longridge_dptx_uhd_1500,core_area_um2,36891.9
 longridge_dptx_uhd_1500,die_area_um2,37731.2
 longridge_dptx_uhd_1500,excepted_endpoints,147
 longridge_dptx_uhd_1500,exceptions,16
-longridge_dptx_uhd_1500,hold_slack_ns,0.006205
+longridge_dptx_uhd_1500,hold_slack_ns,0.009015
 longridge_dptx_uhd_1500,max_delays_ns,3.0001
 longridge_dptx_uhd_1500,period_ns,0.6667
-longridge_dptx_uhd_1500,power_mw,63.3939
-longridge_dptx_uhd_1500,setup_slack_ns,0.007669
-longridge_dptx_uhd_1500,synth_cells,35789
-longridge_dptx_uhd_1500,timed_endpoints,59244
-longridge_dptx_uhd_1500,wire_length_um,567529
+longridge_dptx_uhd_1500,power_mw,63.5124
+longridge_dptx_uhd_1500,setup_slack_ns,0.016942
+longridge_dptx_uhd_1500,synth_cells,36059
+longridge_dptx_uhd_1500,timed_endpoints,59248
+longridge_dptx_uhd_1500,wire_length_um,586503
