@@ -20,9 +20,11 @@ figures. `UHD derivative`_ says what differs
 in the derivative and which of the base part's rules it keeps.
 
 Release 1.4 lays the base part out again in a smaller die for the SoC's
-next floorplan (`Compact outline of the base part`_). The sections from
-`Hand-off views`_ to `Known weaknesses`_ give release 1.2's outline and
-figures, and that section says what release 1.4 changes.
+next floorplan (`Compact outline of the base part`_), and release 1.5 lays
+that outline out again with five faults of the replay tracker and the
+register unit mended. The sections from `Hand-off views`_ to `Known
+weaknesses`_ give release 1.2's outline and figures, and that section says
+what releases 1.4 and 1.5 change.
 
 Release 1.2 has the function of release 1.1, ``ERR`` bit 4 (PHY lost)
 included, and gates the clocks of the ten SRAMs and of the pacing FIFO's
@@ -755,9 +757,20 @@ Release 1.4 is the base part laid out again in a die of 170.748 by
 the SoC's two base parts. Its function is release 1.3's, with ``CTRL``
 bit 2 (``FULL_UPDATE``) as an ordinary register, and lclk stays at
 1.25 GHz. The SoC's next floorplan, with the two base parts in the smaller
-outline, takes release 1.4's GDS and views. A floorplan built around
+outline, takes release 1.5's GDS and views. A floorplan built around
 release 1.2's or 1.3's die keeps those releases, which still build from
 their commits.
+
+Release 1.5 keeps release 1.4's die, ports, pin positions and supply grid.
+Its RTL mends the tracker's frame number after ``lrst_n``, its frame state
+and ``ERR`` bit 3 after a ``LINK_EN`` clear or ``pxrst_n``, its refresh
+division at a held frame start, ``FRAMES`` against ``FRAME_NUM``, and a
+counter write without strobes, as *longridge-dptx interface* and
+*longridge-dptx specification* state them. Its constraints time the SRAM
+views at SS and FF with the derate that the specification derives from the
+kit's corner spread, so every SRAM-launched path is an estimate. The
+netlist, SPEF and models change with the new layout, and a top must take
+them with the GDS.
 
 Every port keeps its name, its edge and its place in the order along the
 edge, which sign-off's frozen check holds against release 1.1's floorplan,
@@ -777,30 +790,47 @@ pitches with M9 straps alone.
    * - Item
      - Releases 1.2 and 1.3
      - Release 1.4
+     - Release 1.5
    * - Die (um)
      - 184.95 x 143.37
+     - 170.748 x 131.22
      - 170.748 x 131.22
    * - Pins (south edge, PHY group)
      - x 19.068 to 87.228
      - x 66.636 to 132.684
+     - x 66.636 to 132.684
    * - Power, TT, workload
      - 58.0 mW
      - 57.70 mW
+     - 57.92 mW (estimate)
    * - Setup at SS, hold at FF (block alone)
      - +51.1 ps, +9.4 ps
      - +64.4 ps, +8.4 ps
+     - +32.0 ps (store reads +35.6 ps, estimate), +9.7 ps
    * - Static IR drop
      - 1.59%
      - 1.82%
+     - 2.16% (estimate)
    * - Forwarded clocks' stretch, SS and FF
      - not bounded then
      - ``phy_hclk`` -1.3 / +2.6 ps, ``s_axi_hclk`` -0.1 / +1.0 ps
+     - ``phy_hclk`` -0.2 / +1.7 ps, ``s_axi_hclk`` -1.8 / +0.7 ps
+   * - Forwarded clocks' rise at the pin, SS
+     - not bounded then
+     - ``phy_hclk`` 292.5 ps, ``s_axi_hclk`` 260.7 ps
+     - ``phy_hclk`` 314.8 ps, ``s_axi_hclk`` 289.7 ps
    * - Sign-off
      - signoff-8 (1.2), signoff-9 (1.3)
      - signoff-12 (record) and release-1.4 (release)
+     - signoff-14 (record) and release-1.5 (release)
 
-These figures rest on the record run signoff-12 on commit aabf174 (DEF
-sha256 17f6401b...) and on the release run release-1.4, which rebuilt the same DEF from a clean clone of commit 450fb9b and gave SIGNOFF PASS with the release bars, with every own check passing in the same make run.
+Release 1.4's figures rest on the record run signoff-12 on commit aabf174
+(DEF sha256 17f6401b...) and on the release run release-1.4 from a clean
+clone of commit 450fb9b. Release 1.5's rest on the record run signoff-14 on
+commit bcb5e3c (DEF sha256 7c72146e...) and on the release run release-1.5,
+which rebuilt the same DEF from a clean clone of commit da83e8a. Each gave
+SIGNOFF PASS with the release bars, with every own check passing in the
+same make run.
 
 UHD derivative
 --------------
@@ -937,7 +967,9 @@ The block's share of the IR drop budget is the base part's 3% on each rail.
 
 Power at TT on the bench's workload is 58.46 mW at 1.25 GHz (release 2.0,
 run signoff-10) and 63.39 mW at 1.5 GHz (release 2.1, run signoff-11), with
-a static IR drop of 1.72% at worst in release 2.1.
+a static IR drop of 1.72% at worst in release 2.1; the main line's layout at
+1.5 GHz draws 63.51 mW with 1.92% (run signoff-15), both estimates, since
+the SRAM views are typical only.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1115,10 +1147,10 @@ SoC's floorplan can therefore take either GDS in the same place.
      - 1.5 GHz grade
    * - Release and commit
      - 2.0, 1d11b8f
-     - 2.1, 48ab889
+     - 2.1, 48ab889; the main line's layout of commit bcb5e3c since
    * - Signed off
      - yes
-     - no, one own check misses (below)
+     - no, one own check misses on each (below)
    * - lclk, hclk (ns)
      - 0.800, 1.600
      - 0.6667, 1.3334
@@ -1129,15 +1161,21 @@ SoC's floorplan can therefore take either GDS in the same place.
      - ``make LEVEL=longridge_dptx_uhd`` builds the main line's RTL and
        flow at 800 ps, which is not release 2.0's layout; release 2.0 builds
        from its commit (README, Earlier releases)
-     - ``make LEVEL=longridge_dptx_uhd_1500``, which rebuilds release 2.1's
-       routed DEF on the main line (run signoff-13)
+     - ``make LEVEL=longridge_dptx_uhd_1500``, which lays out the main
+       line's RTL with the tracker and register mends (run signoff-15);
+       release 2.1 builds from its commit
 
 Release 2.1 has SIGNOFF PASS with the release bars, but it is not signed
 off. One of the project's own checks fails on it: the high phase of
 ``s_axi_hclk`` is 5.1 ps longer than its low phase at SS and 5.2 ps at FF,
 against the 5 ps that the specification allows (release run release-2.1 on
-commit 48ab889, as in run signoff-11). The sign-off command's checks and
-the other eleven own-check parts passed on that layout.
+commit 48ab889, as in run signoff-11). The main line's layout of commit
+bcb5e3c meets the stretch (``s_axi_hclk`` +3.6 ps at SS and +4.3 ps at FF),
+and the sign-off command passes on it (run signoff-15), but the timed
+simulation fails on one run: ``reset_lrst`` at SS shows 14 timing-check
+violations 693 to 730 ps after an ``lrst_n`` assertion, past the one-period
+bound that the project holds a reset's assertion to. It is not signed off
+either, and no GDS of the 1.5 GHz grade is ready for the SoC.
 
 Each GDS is meant for its own grade only. Release 2.0's layout fails the
 timed bench at 666.7 ps (``make test-gls-release20``), so it must not be run
@@ -1157,7 +1195,8 @@ the waveform's at SS and FF (specification, Forwarded clocks). Release 2.1
 meets the rise bound on both clocks (``phy_hclk`` 301.2 ps, ``s_axi_hclk``
 287.3 ps) and the stretch bound on ``phy_hclk`` (+3.8 ps at SS, +4.2 ps at
 FF), but ``s_axi_hclk`` is 0.2 ps over it at both corners (run signoff-11).
-The timed bench passes at SS and FF with it, since it allows 1% of lclk's
-period. The clock tree report of the own checks gives both figures, and a
+The main line's layout meets both (``phy_hclk`` 283.4 ps, +3.1 / +3.4 ps;
+``s_axi_hclk`` 274.0 ps, +3.6 / +4.3 ps; run signoff-15). The timed bench
+allows 1% of lclk's period. The clock tree report of the own checks gives both figures, and a
 top that balances its own PHY or AXI clocking against these pins can take
 them from there.

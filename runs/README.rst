@@ -719,3 +719,103 @@ area without the SRAMs.
      - 0 router, deck and LVS clean
      - 8,153.8
      - release.rst
+   * - signoff-compact-cut
+     - 72f5944
+     - compact outline, mended RTL and SRAM derate, ``make -j 6 signoff SIGNOFF_ARGS=--record THREADS=8``: the checks up to the SDC's and both equivalence runs passed (setup +46.7 ps at SS), then the machine's shutdown cut the run off; no record written
+     - +46.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 
+     - 
+     - sram_derate.rst
+   * - signoff-1500-cut
+     - c2b9adc
+     - derivative at 1.5 GHz, store gates one net up, the same make line with ``LEVEL=longridge_dptx_uhd_1500``: sign-off's checks up to slack passed (setup +4.0 ps at SS), the own checks missed ``s_axi_hclk``'s stretch (+6.3/+7.3 ps), then the shutdown cut the run off
+     - +4.0
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 
+     - 
+     - forward_1500.rst
+   * - tree-17
+     - 72f5944
+     - derivative, ``make gds THREADS=8``: the forwarded clocks on the hclk root net (ECO stage's reading)
+     - -1.0 (ECO stage)
+     - 
+     - +7.6 (FF)
+     - 0
+     - 0 router; 4 gate clock pins at 84.0 ps (80)
+     - 
+     - forward_1500.rst
+   * - tree-18
+     - bcb5e3c's tree stage, store gates one net up
+     - derivative, ``make gds THREADS=8``: forwarded clocks at lower taps, stretch +4.1/+4.2 ps
+     - +13.6 (ECO stage)
+     - 
+     - +9.4 (FF)
+     - 0
+     - 0 router; 4 gate clock pins at 102.2 ps (80)
+     - 
+     - forward_1500.rst
+   * - tree-19
+     - bcb5e3c
+     - derivative, ``make gds THREADS=8``: stretch +4.1/+4.2 ps at the ECO stage
+     - +15.8 (ECO stage)
+     - 
+     - +9.7 (FF)
+     - 0
+     - 0 router
+     - 
+     - forward_1500.rst
+   * - signoff-14
+     - bcb5e3c
+     - compact outline, ``make -j 6 signoff SIGNOFF_ARGS=--record THREADS=8`` beside signoff-15: SIGNOFF PASS (30 checks), all eleven parts passing, 119 min
+     - +32.0
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,002.1
+     - release.rst
+   * - signoff-15
+     - bcb5e3c
+     - derivative at 1.5 GHz, the same make line with ``LEVEL=longridge_dptx_uhd_1500``: SIGNOFF PASS (30 checks), eleven of twelve parts passing (gls: ``reset_lrst`` at SS, 14 violations past the reset bound), 144 min
+     - +16.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,155.6
+     - gls_uhd.rst
+   * - lock-15
+     - 450fb9b
+     - the sign-off command's lock check alone in a worktree of release 1.4's commit as it stands: passed, no copy needed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst
+   * - release 1.5 (release-1.5)
+     - da83e8a
+     - clean clone, ``make -j 8 signoff SIGNOFF_ARGS=--release THREADS=8``: signoff-14's DEF rebuilt, SIGNOFF PASS with the release bars (31 checks), all eleven parts passing, 111 min beside ci-32
+     - +32.0
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,002.1
+     - release.rst
+   * - ci-32
+     - 586e082
+     - ``make ci`` (``.ci/run``) on a clean clone with an empty HOME, beside release-1.5: 8 of 8 steps pass in two lanes, 26 min 44 s (level's bench 1,410 s; synthesis, placement, equivalence, early and floorplan checks 253 s, then the derivative's bench 1,351 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst

@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the base part in the compact outline, laid out again for
+the tracker and register mends (commit 32b540e), the SRAM views' derate
+from the kit's corner spread, the narrowed waivers of the timed simulation
+and the tree stage's reading of the forwarded clocks in ``func`` (commit
+bcb5e3c). Its figures were recorded by run signoff-14: ``make -j 6 signoff
+SIGNOFF_ARGS=--record THREADS=8`` in the development build on the layout of
+commit bcb5e3c (DEF sha256 7c72146e...), in 119 minutes beside run
+signoff-15. The sign-off command gave::
+
+   PASS  frozen       2 of 2 items passed, 112 s
+   PASS  slack        48 of 48 items passed, 154 s
+   PASS  clocks       16 of 16 items passed, 2895 s
+   PASS  bench        18 of 18 items passed, 3746 s
+   PASS  power        5 of 5 items passed, 3846 s
+   PASS  ir           2 of 2 items passed, 4041 s
+   PASS  drc          3 of 3 items passed, 4104 s
+   PASS  gatesim      24 of 24 items passed, 4247 s
+   PASS  mutants      2 of 2 items passed, 4276 s
+   PASS  faults       10 of 10 items passed, 2527 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +32.0 ps at SS, hold +9.7 ps at FF, power 57.92 mW and IR drop
+2.16%, and all eleven own-check parts passed in the same make run. The
+timed simulation passed its twelve runs, with none of the reset
+synchronizers' waiver rows matching a violation.
+
+The release run, release-1.5, is ``make -j 8 signoff SIGNOFF_ARGS=--release
+THREADS=8`` in a clean clone of commit da83e8a with an empty build folder
+and an empty HOME. It synthesized the RTL, laid it out to the same DEF as
+run signoff-14 (sha256 7c72146e...), rebuilt release 1.1's floorplan from
+cdb939b for the frozen check, wrote the GDS and views, and ran the sign-off
+command beside the eleven own-check parts. It ended in 111 minutes (6,643
+s), with ``make ci`` running beside it for 27 of them (run ci-32)::
+
+   PASS  frozen       2 of 2 items passed, 130 s
+   PASS  slack        48 of 48 items passed, 207 s
+   PASS  clocks       16 of 16 items passed, 1710 s
+   PASS  bench        18 of 18 items passed, 2377 s
+   PASS  drc          3 of 3 items passed, 3574 s
+   PASS  power        5 of 5 items passed, 3599 s
+   PASS  ir           2 of 2 items passed, 3779 s
+   PASS  gatesim      24 of 24 items passed, 3935 s
+   PASS  mutants      2 of 2 items passed, 3938 s
+   PASS  faults       10 of 10 items passed, 2362 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS longridge_dptx_compact: 31 passed; not applicable: antenna, rebuilt, levels
+   command: 0
+   own-checks: 0
+   check-lef: 0
+   views-timing: 0
+   eqcheck-synth: 0
+   eqcheck-routed: 0
+   gls: 0
+   check-spares: 0
+   check-floorplan: 0
+   test-ring-ready: 0
+   test-full-update-rise: 0
+   test-frozen-start: 0
+   every part passed
+
+``report.json`` of the run holds ``"release": true``. ``make ci`` (through
+``.ci/run``) passed all eight steps on a clean clone of commit 586e082, which
+adds records, the derivative's figures and pictures to da83e8a, with an
+empty HOME, in 26 minutes 44 seconds beside the release run (run ci-32).
+
+Release 1.5 is therefore signed off: SIGNOFF PASS with the release bars and
+every own check passing in the same make run. Commit da83e8a is the release
+commit; later commits change records, documents, pictures and the
+derivative's rows of ``runs/signoff.csv`` only.
+
+The derivative at 1.5 GHz, run signoff-15
+-----------------------------------------
+
+The derivative's layout of the same commit bcb5e3c (DEF sha256
+0857cdd5...) was recorded by run signoff-15: ``make -j 6 signoff
+SIGNOFF_ARGS=--record THREADS=8 LEVEL=longridge_dptx_uhd_1500`` in the
+development build, in 144 minutes beside run signoff-14::
+
+   PASS  frozen       4 of 4 items passed, 206 s
+   PASS  slack        48 of 48 items passed, 226 s
+   PASS  clocks       16 of 16 items passed, 778 s
+   PASS  bench        18 of 18 items passed, 3508 s
+   PASS  power        5 of 5 items passed, 5014 s
+   PASS  drc          3 of 3 items passed, 5052 s
+   PASS  ir           2 of 2 items passed, 5076 s
+   PASS  mutants      2 of 2 items passed, 5356 s
+   PASS  gatesim      24 of 24 items passed, 5365 s
+   PASS  faults       8 of 8 items passed, 2655 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_uhd_1500: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +16.9 ps at SS (a store read, an estimate), hold +9.0 ps at FF,
+power 63.51 mW and IR drop 1.92%. The forwarded clocks met their stretch
+(``s_axi_hclk`` +3.6 ps at SS and +4.3 ps at FF, ``phy_hclk`` +3.1 and
++3.4 ps), which closes release 2.1's miss. Eleven of the twelve own-check
+parts passed; the timed simulation failed on ``reset_lrst`` at SS, with 14
+timing-check violations past the verdict's one-period bound after an
+``lrst_n`` assertion (``runs/gls_uhd.rst``). The derivative is therefore
+not signed off, and no ``--release`` run was made of it.
+
 Release 1.4
 -----------
 

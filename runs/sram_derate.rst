@@ -58,9 +58,9 @@ had over 200 ps in hand in the base part and 63 ps in the derivative.
 New layouts
 -----------
 
-Both levels were laid out again from the mended RTL with the new constraints,
-at eight threads. The flow's own repair sees the new derate, and its
-estimates after routing were:
+Both levels were laid out again from the mended RTL with the new
+constraints, at eight threads. The flow's estimates after routing (ECO
+stage, commit 72f5944 for the first three rows):
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +82,32 @@ estimates after routing were:
      - +6.7 ps
      - +7.6 ps
 
-The worst paths are still the store reads into ``s4_fwd_sig``, now through
-lane-select cells in LVT and SLVT (the flow's setup reports). For the derivative the tree stage also hangs each store
-gate one net above its leaf (``store_clock_lift`` in the level's settings),
-which brought the SRAM's clock 9 ps forward. The gate then sees a longer
-net, so most of a buffer's delay came back in the gate.
+The worst paths were the store reads into ``s4_fwd_sig``. With the
+forwarded clocks chosen by their rise in ``func`` (commit bcb5e3c,
+``runs/forward_1500.rst``) the derivative gave +15.8 ps with its store
+gates on their leaf nets and +13.6 ps with them one net up, whose gate
+clock pins then saw 102 ps of slew, so no level lifts them.
 
-Sign-off's figures of both layouts are in the release record and the run
-table.
+Sign-off's figures of the layouts of commit bcb5e3c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Setup, SS
+     - Worst SRAM-launched path
+     - Hold, FF
+   * - Base part, compact, signoff-14
+     - +32.0 ps (the link reset synchronizer into the hclk divider)
+     - +35.6 ps, store SRAM 0 into ``s4_fwd_sig[13]``
+     - +9.7 ps
+   * - Derivative, 1.5 GHz, signoff-15
+     - +16.9 ps
+     - +16.9 ps, store SRAM 0 into ``s3_lane_crc[1]``
+     - +9.0 ps
+
+Both meet setup with the new derate, so ``signoff/pending`` lists neither
+level for it.
 
 What the figures rest on
 ------------------------
