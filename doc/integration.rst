@@ -785,7 +785,7 @@ pitches with M9 straps alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - Item
      - Releases 1.2 and 1.3

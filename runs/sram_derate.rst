@@ -1,5 +1,5 @@
 SRAM derate from the kit's corner spread
-=======================================
+========================================
 
 The SRAM and register-file views of the kit exist at TT (0.7 V, 25 C) only,
 and both modes timed them at SS with a late derate of 1.10 and an early one
