@@ -285,7 +285,7 @@ are not the tail of earlier ones. All these flops take a synchronous reset
 from the link reset synchronizer. A probe on the same layout and extraction
 at SS (``report_checks`` in the timer) read 349.0 ps from ``lrst_n`` to the
 synchronizer's reset pin, through the port buffer and six repair buffers,
-three of them hold cells, and found no timed path from ``lrst_n`` through
+three of these seven being hold cells, and found no timed path from ``lrst_n`` through
 the synchronizer's asynchronous clear to these flops: the constraints bound
 the assertion to the synchronizers' reset pins alone, so the rest of its
 way is not timed, although the constraints' comment on the resets says
