@@ -130,11 +130,26 @@ set_output_delay {*}$fabric -min 0 [get_ports {fab_out_valid fab_out_data[*]}]
 # resets
 # The resets assert asynchronously and are released through a synchronizer in
 # every domain they reach, so they need no hold check. Each is bounded to the
-# shortest period among those domains, so that an assertion reaches all of them
-# within one cycle: lclk's period for the link and pixel resets, and fclk's
-# for the fabric reset.
-set_max_delay $lclk_period -ignore_clock_latency -from [get_ports {lrst_n pxrst_n}]
-set_max_delay $fclk_period -ignore_clock_latency -from [get_ports frst_n]
+# shortest period among those domains: lclk's period for the link and pixel
+# resets, and fclk's for the fabric reset. An assertion must also reach every
+# flop that a port's synchronizer resets within that period. The timer does
+# not follow a synchronizer's asynchronous clear on to its output, so that way
+# is bounded in two parts whose sum leaves a tenth of the period for the
+# clear-to-output arc: a quarter of the period from the port to the
+# synchronizer's flops, and 0.65 of it from its output flop, as that flop's
+# clock-to-output arc and the synchronous resets behind it, to every flop.
+# Neither part counts clock latency, since an assertion starts at no clock
+# edge. Outputs that a reset forces inactive keep their port budgets.
+set reset_bounds [list lrst_n $lclk_period u_clkrst/u_l_rst \
+                       pxrst_n $lclk_period u_clkrst/u_px_rst \
+                       frst_n $fclk_period u_clkrst/u_f_rst]
+foreach {port bound sync} $reset_bounds {
+    set_max_delay $bound -ignore_clock_latency -from [get_ports $port]
+    set_max_delay [expr {0.25 * $bound}] -ignore_clock_latency -from [get_ports $port] \
+        -to [get_cells $sync/*_q*]
+    set_max_delay [expr {0.65 * $bound}] -ignore_clock_latency -from [get_cells $sync/sync_q*] \
+        -to [all_registers -data_pins]
+}
 set_false_path -hold -from [get_ports {lrst_n pxrst_n frst_n}]
 
 # pixel and link crossings
