@@ -470,9 +470,13 @@ The block launches the AXI and PHY data from the same clock tree as the
 forwarded clock, so these budgets cover the SoC's wires only if each forwarded
 clock and its data are routed together to their receiver. Any skew that the
 SoC adds between them comes out of its share. The PHY status inputs are
-synchronized inside and bounded to one hclk period. The resets are bounded to
-0.8 ns (``lrst_n``, ``pxrst_n``) and 1.0 ns (``frst_n``) from the pin to their
-synchronizers.
+synchronized inside and bounded to one hclk period. An assertion of
+``lrst_n`` reaches the lclk logic, and one of ``pxrst_n`` the pxclk logic,
+within one lclk period of the pin (0.8 ns at 1.25 GHz, 0.667 ns at 1.5 GHz),
+and one of ``frst_n`` reaches the fclk logic within 1.0 ns, a quarter of each
+bound from the pin to the reset's synchronizer. The hclk logic takes
+``lrst_n`` through a two-flop synchronizer first. The bounds count from the
+pin, so the SoC's reset wire is outside them.
 
 Timing with the models
 ----------------------
