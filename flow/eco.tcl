@@ -231,6 +231,44 @@ if {$hold_repaired < 0} {
   repair_design
 }
 
+# Removal at asynchronous pins. The hold repair above mends hold checks alone,
+# so an asynchronous pin that keeps less than the hold margin of removal slack
+# in a scene of this stage gets a buffer of its own in front of it, set at its
+# cell; the legalizer and the router below take it as a new cell, and the
+# stage's timing reports show the result.
+set removal_cell BUFx2_ASAP7_75t_R
+set removal_pins {}
+foreach scene [list func_$corner func_FF shift_$corner shift_FF] {
+  with_output_to_variable text {
+    report_checks -scenes $scene -path_delay min -path_group asynchronous \
+      -slack_max [expr {$hold_margin - 0.01}] -group_path_count 100 -format end -digits 1
+  }
+  foreach {- pin slack} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text] {
+    dict set removal_pins $pin $slack
+    puts "eco: removal at $pin in $scene, slack $slack ps"
+  }
+}
+set removal_count 0
+dict for {pin slack} $removal_pins {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell for the removal pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $removal_cell] removal_buf_$removal_count]
+  set driven [odb::dbNet_create $block removal_net_$removal_count]
+  $iterm disconnect
+  $iterm connect $driven
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr removal_count
+}
+puts "eco: $removal_count removal buffers"
+
 # Only new and changed cells may move: every other placed cell is locked
 # while the legalizer runs, and free again after it.
 set changed {}
