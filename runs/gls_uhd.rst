@@ -295,10 +295,101 @@ way took over 300 ps here, and the assertion met the flops' clock edge.
 Whether a flop takes its reset a cycle later makes no difference while
 ``lrst_n`` is held for its minimum length, but the timed run's verdict
 holds the project to its one-period bound, and this layout misses it. The
-fix that this record leaves open is to time the assertion to every flop
-that it resets and to give its path strong buffers, then lay out again;
-the bound of the verdict was not widened. The base part's runs at 800 ps
+fix that this record left open, to time the assertion to every flop that
+it resets and lay out again, is the next section; the bound of the verdict
+was not widened. The base part's runs at 800 ps
 passed (run signoff-14).
+
+Reset assertion bounded, runs probe-37, gls-37 and signoff-17
+-------------------------------------------------------------
+
+The constraints now bound each reset's assertion in two parts, since the
+timer does not follow a synchronizer's asynchronous clear on to its output:
+a quarter of the period from the port to its synchronizer's flops, and 0.65
+of it from the synchronizer's output flop to every register's data pin,
+both without clock latency (commit 2ee9bf5). Run probe-37 read these bounds
+on signoff-15's layout and extraction at SS (``report_checks`` in the timer),
+which fails them, as the layout that missed the verdict should:
+
+.. code-block:: text
+
+   bound                                         required  actual   slack
+   lrst_n to u_l_rst's flops (166.7 ps)          185.0     349.0   -164.0
+   pxrst_n to u_px_rst's flops (166.7 ps)        202.0     248.2    -46.2
+   u_l_rst's output flop to u_rsenc3/a1[3]       397.2     492.0    -94.8
+     (433.4 ps)
+   u_px_rst's output flop to u_ingest/crc[15]    411.0     454.1    -43.1
+   frst_n's two parts                            met, +85.2 and +360.4
+
+The same probe with the timer's preset and clear arcs switched on read
+840.4 ps from ``lrst_n`` to ``u_rsenc3/a3[7]``, against 647.2 ps
+required (one period less the flop's setup).
+
+The derivative laid out anew on that commit (run reset-1, ``make gds
+THREADS=8``, DEF sha256 dda4d534...) meets both parts at the ECO stage's
+reading: the worst setup path of the layout is the new port bound of
+``pxrst_n`` (+6.9 ps at SS), and in sign-off's reading ``lrst_n`` reaches
+its synchronizer in 142.2 ps at SS, where it took 349.0. Run gls-37, ``reset_lrst`` alone at SS on this
+layout (``make gls GLS_RUNS=reset_lrst:2 GLS_CORNERS=SS GLS_SCAN_RUNS=``),
+shows no violation on the flops of the link logic after any of the four
+``lrst_n`` assertions, but two that the verdict does not explain, hold on
+the hclk divider's flop:
+
+.. code-block:: text
+
+   lrst_n fell at 4029.186 ns and 6694.252 ns
+   data event   check   instance                   clock edge   short by
+   4031.095     hold    u_clkrst/u_div/div_q       4031.087     6 ps
+   6695.761     hold    u_clkrst/u_div/div_q       6695.753     6 ps
+
+These lie 1.9 ns and 1.5 ns after the fall. The divider stops when its
+``run`` input, ``lrst_sync_n | h_rst_n``, falls: ``lrst_sync_n`` leaves
+``u_lrst_sync`` at an lclk edge, clears the hclk reset synchronizer
+``u_h_rst`` through its asynchronous clear, and ``h_rst_n`` then reaches the
+divider's flop. The timer does not follow that clear either, so this path
+is timed by no constraint. With the preset and clear arcs switched on, the
+timer reads it at SS as a path of one lclk period that misses by 140.7 ps
+on this layout and by 72.4 ps on the base part's new layout at 800 ps: the
+divider's flop takes lclk at the root (19.8 ps of insertion on the
+derivative), ``u_lrst_sync`` at a leaf (304.1 ps, late), and the way from
+``u_lrst_sync``'s clock pin through ``u_h_rst`` to the divider's D pin
+takes 500.1 ps. A bound in the constraints
+cannot close it while the two flops are that far apart in the tree; the
+fix that this record leaves open is in the RTL, to take ``h_rst_n`` into
+the divider's ``run`` through a two-flop synchronizer on lclk, so that the
+flop that stops hclk sees only lclk-timed data.
+
+The first sign-off run on this layout (signoff-17-a) found removal in
+``shift`` short at the link reset synchronizer's first flop (-2.5 ps at TT,
+-3.9 ps at FF): the port's path to it is now short, and the ECO stage's
+hold repair neither saw nor mends removal. A first change that let the
+stage's hold figure include removal (run eco-removal-a) set off the hold
+repair on every end under its margin, 2,186 hold buffers, left the removal
+at -2.7 ps and the route with two spacing violations, and was taken back.
+The ECO stage of commit 75e32d6 puts a BUFx2 of its own in front of each
+asynchronous pin under the hold margin of removal slack instead: on this
+layout the two reset pins of ``u_l_rst`` (run reset-3, DEF sha256
+0d5a1f11...). Run signoff-17 (``make -j 6 signoff SIGNOFF_ARGS=--record
+LEVEL=longridge_dptx_uhd_1500 THREADS=8``) then passed the slack check, and
+its timed simulation gave:
+
+.. code-block:: text
+
+   run          SS                              FF
+   regs         FAIL, 1 unexplained (div_q)     PASS
+   reset_lrst   FAIL, 2 unexplained (div_q)     PASS
+   workload     PASS                            PASS
+   linkloss     PASS                            PASS
+   sendall      FAIL, 1 unexplained (div_q)     PASS
+   scan_shift   PASS                            PASS
+
+Every unexplained violation is hold at ``u_clkrst/u_div/div_q``, 1.5 to
+1.9 ns after an ``lrst_n`` fall (``regs`` 60489.913 ns, 1.59 ns after the
+fall at 60488.323; ``sendall`` 9811.309 ns, 1.72 ns after 9809.585), and
+none lies on the link logic's flops. ``test-full-update-rise`` fails with
+them, since its routed runs at SS fail the same way before the mutant is
+judged. The base part's twelve runs at 800 ps passed on its new layout
+(run signoff-16).
 
 Open
 ----

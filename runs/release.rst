@@ -1,6 +1,66 @@
 Releases
 ========
 
+The main line after release 1.5
+-------------------------------
+
+Commit 2ee9bf5 bounds each reset's assertion from the pin to every flop
+behind its own synchronizer (``runs/gls_uhd.rst``), which changes synthesis
+and every layout stage of both levels, and commit 75e32d6 gives the ECO
+stage a buffer for an asynchronous pin short of removal slack. The base
+part in its compact outline was laid out anew on 2ee9bf5 (DEF sha256
+49dd8d57...) and recorded by run signoff-16: ``make -j 6 signoff
+SIGNOFF_ARGS=--record THREADS=8`` in the development build, in 103 minutes,
+beside the first sign-off run of the derivative on the same commit for most
+of them. The ECO stage of 75e32d6 found no such pin on this layout and
+wrote the same DEF byte for byte. The sign-off command gave::
+
+   PASS  frozen       2 of 2 items passed, 111 s
+   PASS  slack        48 of 48 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 1646 s
+   PASS  power        5 of 5 items passed, 2398 s
+   PASS  ir           2 of 2 items passed, 3445 s
+   PASS  bench        18 of 18 items passed, 3474 s
+   PASS  drc          3 of 3 items passed, 3626 s
+   PASS  mutants      2 of 2 items passed, 3775 s
+   PASS  gatesim      24 of 24 items passed, 3793 s
+   PASS  faults       10 of 10 items passed, 2361 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +26.2 ps at SS (a store read, an estimate), hold +4.6 ps at FF
+in ``shift``, power 57.93 mW and IR drop 1.61%, and all eleven own-check
+parts passed in the same make run, the timed simulation's twelve runs
+among them. No ``--release`` run was made of this layout; release 1.5
+(commit da83e8a) stays the released base part.
+
+The derivative at 1.5 GHz was laid out anew on 2ee9bf5 and given the ECO
+stage of 75e32d6 (DEF sha256 0d5a1f11...); run signoff-17, ``make -j 6
+signoff SIGNOFF_ARGS=--record THREADS=8 LEVEL=longridge_dptx_uhd_1500`` in
+the development build, took about 130 minutes::
+
+   PASS  slack        48 of 48 items passed, 205 s
+   PASS  frozen       4 of 4 items passed, 216 s
+   PASS  clocks       16 of 16 items passed, 756 s
+   PASS  power        5 of 5 items passed, 3895 s
+   PASS  bench        18 of 18 items passed, 3948 s
+   PASS  ir           2 of 2 items passed, 4197 s
+   PASS  drc          3 of 3 items passed, 4226 s
+   PASS  mutants      2 of 2 items passed, 4545 s
+   PASS  gatesim      24 of 24 items passed, 4852 s
+   PASS  faults       8 of 8 items passed, 2708 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_uhd_1500: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +14.0 ps at SS (a store read, an estimate), hold +7.7 ps at FF
+(removal in ``shift`` behind the ECO stage's new buffer), power 63.57 mW and
+IR drop 2.39%. Ten of its twelve own-check parts passed; ``gls`` and
+``test-full-update-rise`` failed, both on hold violations at the hclk
+divider's flop at SS after an ``lrst_n`` assertion (``runs/gls_uhd.rst``).
+An earlier run on the layout before the ECO stage's buffers (signoff-17-a)
+failed the slack check on that removal and was then killed for memory
+beside signoff-16. The derivative is therefore not signed off.
+
 Release 1.5
 -----------
 
