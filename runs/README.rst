@@ -819,3 +819,103 @@ area without the SRAMs.
      - 
      - 
      - release.rst
+   * - probe-37
+     - 2ee9bf5's constraints on bcb5e3c's derivative layout
+     - ``report_checks`` at SS on signoff-15's DEF and extraction with the split reset bounds: they fail, as that layout should
+     - -164.0 (``lrst_n`` to ``u_l_rst``), -94.8 (``u_l_rst`` to ``u_rsenc3``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - reset-1
+     - 2ee9bf5
+     - derivative, ``make gds THREADS=8``: new synthesis and layout under the reset bounds
+     - +6.9 (ECO stage, ``pxrst_n`` to its synchronizer)
+     - 
+     - +9.8 (FF)
+     - 0
+     - 0 router
+     - 
+     - gls_uhd.rst
+   * - gls-37
+     - 2ee9bf5
+     - reset-1's layout, ``make gls GLS_RUNS=reset_lrst:2 GLS_CORNERS=SS GLS_SCAN_RUNS=``: no violation on the link logic after the four assertions; 2 unexplained hold violations at ``u_clkrst/u_div/div_q``, 1.9 and 1.5 ns after ``lrst_n`` fell
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - reset-2
+     - 2ee9bf5
+     - compact outline, ``make gds THREADS=8``: new synthesis and layout under the reset bounds
+     - +14.2 (ECO stage, ``pxrst_n`` to its synchronizer)
+     - 
+     - +8.9 (FF)
+     - 0
+     - 0 router
+     - 
+     - release.rst
+   * - signoff-17-a
+     - 9bd498d
+     - derivative, ``make -j 6 signoff SIGNOFF_ARGS=--record LEVEL=longridge_dptx_uhd_1500 THREADS=8`` beside signoff-16 on reset-1's layout: slack failed (removal in ``shift`` at ``u_l_rst``'s first flop, -2.5 ps at TT, -3.9 ps at FF); the sign-off command was killed for memory about 65 min in, after the bench and coverage had passed; timed simulation 9 of 12 (``regs``, ``reset_lrst``, ``sendall`` at SS, each on ``u_div/div_q``)
+     - 
+     - 
+     - -3.9 (removal, ``shift``, FF)
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - signoff-16
+     - 2ee9bf5
+     - compact outline, ``make -j 6 signoff SIGNOFF_ARGS=--record THREADS=8`` on reset-2's layout (DEF sha256 49dd8d57...): SIGNOFF PASS (30 checks), all eleven parts passing, 103 min
+     - +26.2
+     - 0
+     - +4.6 (FF, ``shift``)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,962.7
+     - release.rst
+   * - probe-div
+     - 2ee9bf5
+     - ``report_checks`` at SS with the timer's preset and clear arcs switched on, from ``u_lrst_sync`` through ``u_h_rst``'s clear to ``u_div/div_q``: derivative (reset-1) and compact (signoff-16)
+     - -140.7 (derivative), -72.4 (compact)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - eco-removal-a
+     - 75e32d6's parent with the ECO stage's hold figure taking removal
+     - derivative ECO stage on reset-1's routed layout: the hold repair ran, added 2,186 hold buffers and left the removal at -2.7 ps; the route left 2 spacing violations; the change was taken back
+     - 
+     - 
+     - -2.7 (removal, ``shift_FF``)
+     - 
+     - 2 router
+     - 
+     - gls_uhd.rst
+   * - reset-3
+     - 75e32d6
+     - derivative ECO stage on reset-1's routed layout: a BUFx2 before each of ``u_l_rst``'s two reset pins; removal at ``shift_FF`` +9.2 ps; the stage reads the ``lrst_n`` bound at -7.6 ps, sign-off meets it
+     - -7.6 (ECO stage, ``lrst_n`` to ``u_l_rst``)
+     - 
+     - +9.8 (FF)
+     - 0
+     - 0 router
+     - 
+     - gls_uhd.rst
+   * - signoff-17
+     - 75e32d6
+     - derivative at 1.5 GHz, ``make -j 6 signoff SIGNOFF_ARGS=--record LEVEL=longridge_dptx_uhd_1500 THREADS=8`` on reset-3's layout (DEF sha256 0d5a1f11...): SIGNOFF PASS (30 checks), ten of twelve parts passing (gls: ``regs``, ``reset_lrst``, ``sendall`` at SS on ``u_div/div_q``; test-full-update-rise with them), about 130 min
+     - +14.0
+     - 0
+     - +7.7 (FF, ``shift``, removal)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,298.4
+     - gls_uhd.rst
