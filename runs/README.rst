@@ -919,3 +919,13 @@ area without the SRAMs.
      - 0 router, deck and LVS clean
      - 8,298.4
      - gls_uhd.rst
+   * - ci-37
+     - 75e32d6
+     - ``make ci`` (``.ci/run``) on a clean clone with an empty HOME, alone: 8 of 8 steps pass in two lanes, 22 min 2 s (level's bench 1,098 s; synthesis, placement, equivalence, early and floorplan checks 232 s, then the derivative's bench 1,091 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst
