@@ -64,13 +64,32 @@ module dptx_clkrst (
     .q   (lrst_sync_n)
   );
 
-  // The divider stops only once h_rst_n is low too. In silicon both fall
-  // together, but a simulation that starts with lrst_sync_n already low never
-  // sees the falling edge that clears the hclk synchronizer, and with hclk
-  // stopped the hclk logic would never be reset.
+  // The divider runs while lrst_sync_n is high, so it stops at the lclk edge
+  // after lrst_sync_n falls. A simulation that starts with lrst_sync_n already
+  // low never sees the falling edge that clears the hclk synchronizer, and with
+  // hclk stopped the hclk logic would never be reset. The divider therefore
+  // also runs while an lclk copy of h_rst_n is high, once lrst_sync_n has been
+  // low for three lclk edges. h_rst_n falls through u_h_rst's asynchronous
+  // clear, which no constraint times, so the copy passes a two-flop
+  // synchronizer, and every input of the divider is launched by an lclk flop.
+  // The three edges give h_rst_n two lclk periods to reach the copy, so in
+  // silicon the copy is low before that term can act.
+  wire h_rst_l_n;
+  reg  [2:0] lrst_hist_q;
+
+  dptx_sync2 u_h_rst_lsync (
+    .clk (lclk_g),
+    .d   (h_rst_n),
+    .q   (h_rst_l_n)
+  );
+
+  // lrst_sync_n at the last three lclk edges
+  always @(posedge lclk_g)
+    lrst_hist_q <= {lrst_hist_q[1:0], lrst_sync_n};
+
   dptx_clkdiv2 u_div (
     .clk     (lclk_g),
-    .run     (lrst_sync_n | h_rst_n),
+    .run     (lrst_sync_n | (h_rst_l_n & ~|lrst_hist_q)),
     .clk_div (hclk),
     .phase   (hclk_phase)
   );
