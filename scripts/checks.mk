@@ -4,7 +4,8 @@
 CHECK_DIR     = $(BUILD)/checks
 CHECK_CORNERS = SS TT FF
 CHECK_MODES   = func shift
-OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew gate-enables scan-shift xprop v1-corners sram-derate
+OWN_CHECKS    = clock-tree slvt hold-buffers utilization clock-slew gate-enables divider-run divider-stop scan-shift xprop v1-corners \
+                sram-derate
 
 # Clock figures need a clock tree, so they come from the routed layout with
 # extracted parasitics, or until it exists from the clock tree's layout with
@@ -80,6 +81,16 @@ check-gate-enables:
 	    CORNER=SS SDC=constraints/$$mode.sdc DEF=$(CLOCK_LAYOUT) SPEF=$(CHECK_SPEF)) \
 	  || failed=1; done; exit $$failed
 
+# the hclk divider's run input with the timer's preset and clear arcs,
+# functional mode at every corner
+check-divider-run:
+	@if [ -z "$(CLOCK_LAYOUT)" ]; then echo "divider run: no $(FINAL_DEF) or $(PNR_DIR)/cts.def"; exit 1; fi
+	@mkdir -p $(CHECK_DIR)/divider
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	  $(call openroad_check,divider_run.tcl,$(CHECK_DIR)/divider/func_$$corner.log,$(CHECK_DIR)/divider/func_$$corner.rpt,\
+	    CORNER=$$corner SDC=constraints/func.sdc DEF=$(CLOCK_LAYOUT) SPEF=$(CHECK_SPEF)) \
+	  || failed=1; done; exit $$failed
+
 # The checks' testbenches hold the base part as dut, so each part runs a
 # copy with its own top in that place. The RTL is read with the part's
 # defines.
@@ -135,6 +146,19 @@ check-xprop: $(CELL_MODELS) $(PART_TEST_DIR)/xprop_tb.sv
 	  grep -q '^xprop: PASS' $(CHECK_DIR)/xprop/hold_$$hold.log || failed=1; \
 	  grep -E '^xprop|ERROR|FATAL' $(CHECK_DIR)/xprop/hold_$$hold.log | tail -n 20; done; exit $$failed
 
+# the hclk divider's stop and start in the RTL's clock and reset unit, in four
+# states with zero delays
+DIVIDER_RTL = $(addprefix rtl/,dptx_clkrst.v dptx_clkmux.v dptx_clkdiv2.v dptx_clkbuf.v dptx_rstsync.v dptx_sync2.v)
+DIVIDER_SIM = $(filter-out %/cells_L.v %/cells_SL.v,$(CELL_MODELS))
+
+check-divider-stop: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/divider
+	@printf '%s\n' $(DIVIDER_SIM) $(DIVIDER_RTL) tests/divider_tb.sv > $(CHECK_DIR)/divider/files.f
+	@$(call SIM_CHECK,divider_tb,$(CHECK_DIR)/divider/files.f) +period_ns=$(LCLK_PERIOD_NS) \
+	  > $(CHECK_DIR)/divider/stop.log 2>&1; status=$$?; \
+	 grep -E '^divider|ERROR|FATAL' $(CHECK_DIR)/divider/stop.log | tail -n 20; \
+	 [ $$status -eq 0 ] && grep -q '^divider: PASS' $(CHECK_DIR)/divider/stop.log
+
 # V1 cuts corner to corner, over the whole final layout
 V1_CHECK = $(PYTHON) scripts/v1_corners.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -179,6 +203,10 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/gates.rpt \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/gate_enables.tcl > $(CASE_DIR)/gates.log 2>&1; \
 	 $(call expect_failure,gate enables,$(CASE_DIR)/gates.rpt,^fail worst enable slack)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=FF SDC=constraints/func.sdc DEF=$(CLOCK_LAYOUT) \
+	  SPEF=$(CHECK_SPEF) REPORT=$(CASE_DIR)/divider.rpt CASE=tests/cases/divider_clear_path.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/divider_run.tcl > $(CASE_DIR)/divider.log 2>&1; \
+	 $(call expect_failure,divider run,$(CASE_DIR)/divider.rpt,^MISS launch: u_clkrst/u_h_rst/sync_q)
 	@sed -f tests/cases/sram_derate_typical.sed constraints/func.sdc > $(CASE_DIR)/sram_derate.sdc
 	@$(SRAM_DERATE_CHECK) $(CASE_DIR)/sram_derate.sdc > $(CASE_DIR)/sram_derate.log 2>&1; \
 	 $(call expect_failure,sram derate,$(CASE_DIR)/sram_derate.log,^MISS .* macro late derate 1.100)
@@ -214,5 +242,15 @@ test-own-checks: $(CELL_MODELS) $(PART_TESTS)
 	  > $(CASE_DIR)/xprop.f
 	@$(call SIM_CHECK,xprop_tb,$(CASE_DIR)/xprop.f) +hold=1 +period_ns=$(LCLK_PERIOD_NS) > $(CASE_DIR)/xprop.log 2>&1; \
 	 $(call expect_failure,xprop,$(CASE_DIR)/xprop.log,unknown samples of the control outputs)
+	@for case in late:'lrst_sync_n | h_rst_l_n' bare:'lrst_sync_n'; do \
+	  name=$${case%%:*}; sed "s/\.run *(lrst_sync_n | (h_rst_l_n \& ~|lrst_hist_q))/.run     ($${case#*:})/" \
+	    rtl/dptx_clkrst.v > $(CASE_DIR)/clkrst_$$name.v; \
+	  if cmp -s rtl/dptx_clkrst.v $(CASE_DIR)/clkrst_$$name.v; then echo "divider stop: case $$name changed nothing"; exit 1; fi; \
+	  printf '%s\n' $(DIVIDER_SIM) $(CASE_DIR)/clkrst_$$name.v $(filter-out rtl/dptx_clkrst.v,$(DIVIDER_RTL)) \
+	    tests/divider_tb.sv > $(CASE_DIR)/divider_$$name.f; done
+	@$(call SIM_CHECK,divider_tb,$(CASE_DIR)/divider_late.f) +period_ns=$(LCLK_PERIOD_NS) > $(CASE_DIR)/divider_late.log 2>&1; \
+	 $(call expect_failure,divider stop (late),$(CASE_DIR)/divider_late.log,hclk ran at)
+	@$(call SIM_CHECK,divider_tb,$(CASE_DIR)/divider_bare.f) +period_ns=$(LCLK_PERIOD_NS) > $(CASE_DIR)/divider_bare.log 2>&1; \
+	 $(call expect_failure,divider stop (bare),$(CASE_DIR)/divider_bare.log,start: h_rst_n is still high)
 	@$(V1_CHECK) --def tests/cases/v1_corner_pair.def > $(CASE_DIR)/v1.log 2>&1; \
 	 $(call expect_failure,V1 corners,$(CASE_DIR)/v1.log,^MISS V1 corners)
