@@ -157,9 +157,18 @@ at 1.25 GHz. The bench runs are named as in the testbench.
        the hclk reset needs.
      - serious
      - The divider is held through a ``dptx_sync2``, so it stops only at an
-       lclk edge and pulses keep their width. The hclk logic is reset after
-       the divider restarts and before the lclk logic is released.
-     - Bench run ``reset_lrst``.
+       lclk edge and pulses keep their width. Its run input comes from lclk
+       flops alone: ``h_rst_n``, which falls through an asynchronous clear,
+       reaches it through a second ``dptx_sync2`` that acts only once
+       ``lrst_sync_n`` has been low at three lclk edges. The hclk logic is
+       reset after the divider restarts and before the lclk logic is
+       released.
+     - Bench run ``reset_lrst``; own checks ``divider-run`` (the run input
+       timed with the timer's preset and clear arcs, ``func`` at SS, TT and
+       FF) and ``divider-stop`` (the stop at the lclk edge after
+       ``lrst_sync_n`` falls, and the start of a simulation that begins in
+       reset), each failing on its bad cases in ``make test-own-checks``;
+       the timed runs of the routed netlist.
    * - 14
      - A frame start that lands in the middle of a slot never realigns, and a
        frame that isn't a multiple of 128 beats shifts every later frame.
