@@ -105,11 +105,30 @@ foreach size {1 2 3 4 6 8} {
   foreach vt {L SL} { lappend forward_inverters INVx${size}_ASAP7_75t_$vt }
 }
 lappend forward_kinds $forward_inverters $forward_inverters
+# The divider's output inverter, which both forwarded clocks and the hclk
+# tree share, is timed with each of the level's forward_source_cells too,
+# and one choice of it serves both clocks. With no such cells it stays as
+# the tree stage left it ('-').
+set forward_source [$block findInst $forward_source_name]
+if {[llength $forward_source_cells] == 0} {
+  set forward_sources -
+  set source_now -
+} elseif {$forward_source eq "NULL"} {
+  error "eco: forward_source_cells given, but the layout has no $forward_source_name"
+} else {
+  set source_now [[$forward_source getMaster] getName]
+  set forward_sources [list $source_now]
+  foreach cell $forward_source_cells {
+    if {$cell ni $forward_sources} { lappend forward_sources $cell }
+  }
+}
 set pairs [open $reports/forward_pairs.txt w]
-foreach {port name} $forward_names {
-  foreach {cells port_cells} $forward_kinds {
-    foreach cell $cells {
-      foreach port_cell $port_cells { puts $pairs [list $port $name $cell $port_cell] }
+foreach source $forward_sources {
+  foreach {port name} $forward_names {
+    foreach {cells port_cells} $forward_kinds {
+      foreach cell $cells {
+        foreach port_cell $port_cells { puts $pairs [list $port $name $cell $port_cell $source] }
+      }
     }
   }
 }
@@ -119,6 +138,7 @@ write_spef $reports/forward.spef
 set forward_jobs {}
 foreach forward_corner [list $corner FF] {
   lappend forward_jobs [open "|[list env DB=$reports/forward.odb CORNER=$forward_corner SPEF=$reports/forward.spef \
+    FORWARD_SOURCE=$forward_source_name \
     PAIRS=$reports/forward_pairs.txt OUT=$reports/forward_$forward_corner.txt [info nameofexecutable] -no_init -no_splash \
     -threads 2 -exit $flow_dir/forward_eval.tcl] >& $reports/forward_$forward_corner.log" w]
 }
@@ -129,8 +149,8 @@ proc forward_table {file} {
   set table {}
   set handle [open $file]
   while {[gets $handle line] >= 0} {
-    lassign $line port cell port_cell rise stretch slew
-    dict set table "$port $cell $port_cell" [list $rise $stretch $slew]
+    lassign $line source port cell port_cell rise stretch slew
+    dict set table "$source $port $cell $port_cell" [list $rise $stretch $slew]
   }
   close $handle
   return $table
@@ -146,38 +166,71 @@ proc score_below {score other} {
   return 0
 }
 set forward_report [open $reports/forward.rpt w]
-set forward_swaps {}
+# For each choice of the inverter, each clock's best pair by its score;
+# then the inverter whose pairs miss the bounds by the least in sum, then
+# keep the least stretch of the two clocks, then change the fewest cells.
+set forward_now {}
 foreach {port name} $forward_names {
   set inst [$block findInst $name]
   set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-  set now "$port [[$inst getMaster] getName] [[$port_buffer getMaster] getName]"
-  set best ""
-  dict for {key slow} $slow_table {
-    if {[lindex $key 0] ne $port || ![dict exists $fast_table $key]} { continue }
-    lassign $slow rise stretch slew
-    lassign [dict get $fast_table $key] fast_rise fast_stretch fast_slew
-    set score [list [expr {max(0.0, $rise - $forward_bound) + max(0.0, max($slew, $fast_slew) - $forward_slew_aim)}] \
-      [expr {max(abs($stretch), abs($fast_stretch))}] [expr {$key ne $now}]]
-    if {$best eq "" || [score_below $score $best_score]} {
-      set best $key
-      set best_score $score
+  dict set forward_now $port [list $source_now $port [[$inst getMaster] getName] [[$port_buffer getMaster] getName]]
+}
+set best_source ""
+foreach source $forward_sources {
+  set choice {}
+  set total [list 0.0 0.0 [expr {$source ne $source_now}]]
+  foreach {port name} $forward_names {
+    set now [lreplace [dict get $forward_now $port] 0 0 $source]
+    set best ""
+    dict for {key slow} $slow_table {
+      if {[lindex $key 0] ne $source || [lindex $key 1] ne $port || ![dict exists $fast_table $key]} { continue }
+      lassign $slow rise stretch slew
+      lassign [dict get $fast_table $key] fast_rise fast_stretch fast_slew
+      set score [list [expr {max(0.0, $rise - $forward_bound) + max(0.0, max($slew, $fast_slew) - $forward_slew_aim)}] \
+        [expr {max(abs($stretch), abs($fast_stretch))}] [expr {$key ne $now}]]
+      if {$best eq "" || [score_below $score $best_score]} {
+        set best $key
+        set best_score $score
+      }
     }
+    if {$best eq ""} {
+      error "eco: no timing of the forwarded clock $port with $source at both corners ($reports/forward_*.log)"
+    }
+    dict set choice $port $best
+    lassign $total penalty worst changes
+    set total [list [expr {$penalty + [lindex $best_score 0]}] [expr {max($worst, [lindex $best_score 1])}] \
+      [expr {$changes + [lindex $best_score 2]}]]
   }
-  if {$best eq ""} {
-    error "eco: no timing of the forwarded clock $port at both corners ($reports/forward_*.log)"
+  if {$best_source eq "" || [score_below $total $best_total]} {
+    set best_source $source
+    set best_total $total
+    set best_choice $choice
   }
-  lassign $best port cell port_cell
+}
+set forward_swaps {}
+if {$best_source ne "-"} {
+  set line [format "divider output inverter %s: %s, of %s; the tree stage's %s" \
+    $forward_source_name $best_source [join $forward_sources {, }] $source_now]
+  puts $line
+  puts $forward_report $line
+}
+foreach {port name} $forward_names {
+  set inst [$block findInst $name]
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set now [dict get $forward_now $port]
+  set best [dict get $best_choice $port]
+  lassign $best source port cell port_cell
   lappend forward_swaps $inst $cell $port_buffer $port_cell
   lassign [dict get $slow_table $best] rise stretch slew
   lassign [dict get $fast_table $best] fast_rise fast_stretch fast_slew
   if {![dict exists $slow_table $now] || ![dict exists $fast_table $now]} {
-    error "eco: the tree stage's pair of $port, [lrange $now 1 end], is not among those timed"
+    error "eco: the tree stage's pair of $port, [lrange $now 2 end], is not among those timed"
   }
   lassign [dict get $slow_table $now] now_rise now_stretch
   lassign [dict get $fast_table $now] now_fast_rise now_fast_stretch
   set line [format "forwarded clock %s: %s and %s, rise %.1f ps at %s (bound less reserve %.1f), high phase %+.1f ps off at %s and %+.1f at FF; the tree stage's %s and %s gave %.1f ps, %+.1f and %+.1f" \
     $port $cell $port_cell $rise $corner $forward_bound $stretch $corner $fast_stretch \
-    [lindex $now 1] [lindex $now 2] $now_rise $now_stretch $now_fast_stretch]
+    [lindex $now 2] [lindex $now 3] $now_rise $now_stretch $now_fast_stretch]
   puts $line
   puts $forward_report $line
 }
@@ -213,6 +266,9 @@ foreach net [$block getNets] {
 foreach {inst cell port_buffer port_cell} $forward_swaps {
   $inst swapMaster [[ord::get_db] findMaster $cell]
   $port_buffer swapMaster [[ord::get_db] findMaster $port_cell]
+}
+if {$best_source ne "-" && $best_source ne $source_now} {
+  $forward_source swapMaster [[ord::get_db] findMaster $best_source]
 }
 
 # repair
@@ -270,13 +326,21 @@ dict for {pin slack} $removal_pins {
 puts "eco: $removal_count removal buffers"
 
 # Only new and changed cells may move: every other placed cell is locked
-# while the legalizer runs, and free again after it.
+# while the legalizer runs, and free again after it. A changed cell that the
+# tree stage fixed in place (FIRM, such as the divider's output inverter)
+# moves too, or a larger one would overlap its neighbour, and is fixed again
+# after.
 set changed {}
 set locked {}
+set refirm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend refirm $inst
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -286,6 +350,9 @@ join_region_groups
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $refirm {
+  $inst setPlacementStatus FIRM
 }
 
 # wires of the changed nets

@@ -1,6 +1,8 @@
 # Forwarded clocks of the routed layout at one corner, for each pair of
-# cells in PAIRS: the rise at the pin, the stretch of the high phase and the
-# worst slew, written to OUT. Environment of flow.mk with CORNER, DB, SPEF.
+# cells in PAIRS with the divider output inverter's cell ('-' to keep it):
+# the rise at the pin, the stretch of the high phase and the worst slew,
+# written to OUT. Environment of flow.mk with CORNER, DB, SPEF and
+# FORWARD_SOURCE, the inverter's name.
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set block [ord::get_db_block]
@@ -10,7 +12,10 @@ read_spef $::env(SPEF)
 set in [open $::env(PAIRS)]
 set out [open $::env(OUT) w]
 while {[gets $in line] >= 0} {
-  lassign $line port name cell port_cell
+  lassign $line port name cell port_cell source
+  if {$source ne "-"} {
+    [$block findInst $::env(FORWARD_SOURCE)] swapMaster [[ord::get_db] findMaster $source]
+  }
   set inst [$block findInst $name]
   set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
   $inst swapMaster [[ord::get_db] findMaster $cell]
@@ -27,7 +32,7 @@ while {[gets $in line] >= 0} {
       }
     }
   }
-  puts $out [format "%s %s %s %.2f %.2f %.2f" $port $cell $port_cell [expr {$rise - $rise_edge}] $stretch $slew]
+  puts $out [format "%s %s %s %s %.2f %.2f %.2f" $source $port $cell $port_cell [expr {$rise - $rise_edge}] $stretch $slew]
 }
 close $in
 close $out

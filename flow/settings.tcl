@@ -88,6 +88,11 @@ set forward_route_reserve 5
 set forward_stretch_aim   3
 # The ECO stage's choice on the extracted layout keeps forward_eco_reserve.
 set forward_eco_reserve   3
+# The ECO stage may also give the divider's output inverter, which both
+# forwarded clocks and the hclk tree share, one of these cells; with none
+# it keeps the tree stage's.
+set forward_source_name  u_clkrst/u_div/clock_inv
+set forward_source_cells {}
 set forward_slew_aim      70
 
 # clock slew

@@ -27,6 +27,13 @@ set place_density  0.70
 # An LVT divider flop takes 4 to 5 ps off the forwarded clocks' stretch at
 # SS for about 25 ps more rise, which the rise bound at 1.25 GHz leaves.
 set divider_master DFFHQNx3_ASAP7_75t_L
+# s_axi_hclk's pin lies on the north edge, far from the hclk tree's root, and
+# the wire to it widens the stretch's spread between SS and FF. On the routed
+# layout of commit a4f91e2 no pair of cells kept it within 5 ps at both (at
+# best -3.6 ps at SS and +5.4 at FF). A larger divider output inverter
+# sharpens the edge into the divider's buffer and takes 1 to 1.5 ps off both
+# forwarded clocks' stretch at FF, for 10 to 20 ps more rise.
+set forward_source_cells {INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
 
 # pins
 # The order along each edge is release 1.1's. The PHY group moves east of
