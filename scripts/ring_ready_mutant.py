@@ -8,7 +8,8 @@ by an inverter whose output is ring_ready. The hold path may reach D through
 hold buffers, which are passed. The edit moves both readers from the
 inverter's output to QN and changes nothing else, so every cell keeps its
 place and its SDF entry. The scan input that reads QN is not a reader in the
-RTL and stays where it is.
+RTL and stays where it is, and so does a buffer or inverter that the timing
+repair put between ring_ready and a scan input alone.
 """
 
 import argparse
@@ -102,6 +103,23 @@ class Netlist:
         return pins
 
 
+def scan_only(netlist, entry):
+    """A scan input on the net, or a buffer or inverter whose loads are all
+    scan inputs, through further buffers and inverters. The timing repair may
+    drive a chain's next scan input through such a cell, and it reads no
+    data in the RTL."""
+    instance, cell, pin = entry[0], entry[1], entry[2]
+    if pin == "SI":
+        return True
+    if not cell.startswith(("BUF", "INV", "HB")) or pin != "A":
+        return False
+    output = netlist.instance(instance)[1].get("Y")
+    if output is None:
+        return False
+    loads = [load for load in netlist.connections(output[0]) if load[0] != instance]
+    return bool(loads) and all(scan_only(netlist, load) for load in loads)
+
+
 def plant(args):
     netlist = Netlist(Path(args.netlist).read_text())
     flop = args.flop
@@ -136,7 +154,8 @@ def plant(args):
         load = drivers[0][0]
         net = netlist.instance(load)[1]["A"][0]
     hold_cell = drivers[0][0]
-    readers = [entry for entry in netlist.connections(true_net) if entry[0] != inverter]
+    readers = [entry for entry in netlist.connections(true_net)
+               if entry[0] != inverter and not scan_only(netlist, entry)]
     names = sorted(f"{instance}/{pin}" for instance, _, pin, _, _ in readers)
     inside = [entry for entry in readers if entry[0] == hold_cell]
     outside = [entry for entry in readers if entry[0].startswith(args.reader_scope + "/")]
@@ -159,9 +178,10 @@ def plant(args):
     moved = {(instance, pin) for instance, _, pin, _, _ in edited.connections(complement)}
     if not all((instance, pin) in moved for instance, _, pin, _, _ in readers):
         raise Mismatch("a reader is not on QN after the edit")
-    left = [entry for entry in edited.connections(true_net) if entry[0] != inverter]
+    left = [entry for entry in edited.connections(true_net)
+            if entry[0] != inverter and not scan_only(edited, entry)]
     if left:
-        raise Mismatch(f"{true_net} still has loads after the edit: {left}")
+        raise Mismatch(f"{true_net} still has data loads after the edit: {left}")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
     print(f"mutant netlist: {args.out}")
