@@ -56,15 +56,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $async_flops] == 0} {
   error "divider run: no flop with an asynchronous clear or preset in $::env(DEF)"
 }
-set enables {}
-foreach cell [get_cells -hierarchical *] {
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend enables [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
-  }
-}
-if {[llength $enables] == 0} {
-  error "divider run: no clock gate in $::env(DEF)"
-}
+set enables [clock_gate_enables "divider run"]
 
 # launch
 set reached {}

@@ -10,15 +10,7 @@ set parasitics [load_parasitics $::env(SPEF)]
 set_propagated_clock [all_clocks]
 
 # enables of every clock gate
-set enables {}
-foreach cell [get_cells -hierarchical *] {
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend enables [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
-  }
-}
-if {[llength $enables] == 0} {
-  error "gate enables: no clock gate in $::env(DEF)"
-}
+set enables [clock_gate_enables "gate enables"]
 
 # A gate whose test enable the mode holds high passes its clock whatever
 # the enable does, so the timer has no enable check there, and the report

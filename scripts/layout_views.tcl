@@ -122,3 +122,17 @@ proc cell_area {inst} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# enable pins of every clock gate; a layout without one stops the check
+proc clock_gate_enables {check} {
+  set enables {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend enables [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+    }
+  }
+  if {[llength $enables] == 0} {
+    error "$check: no clock gate in $::def"
+  }
+  return $enables
+}
