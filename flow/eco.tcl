@@ -325,6 +325,26 @@ dict for {pin slack} $removal_pins {
 }
 puts "eco: $removal_count removal buffers"
 
+# Keep-outs: a level may name areas (um, x0 y0 x1 y1) that its cells must
+# leave here, each read off a sign-off report of an earlier run. A placed
+# cell that overlaps one moves like a changed cell, and a placement blockage
+# holds the area while the legalizer runs and is taken away after it.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keepout_blockages {}
+set keepout_cells {}
+foreach area $eco_keepouts {
+  lassign [lmap value $area {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  lappend keepout_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} { continue }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend keepout_cells [$inst getName]
+    }
+  }
+}
+puts "eco: [llength $keepout_cells] cells leave [llength $eco_keepouts] keep-outs"
+
 # Only new and changed cells may move: every other placed cell is locked
 # while the legalizer runs, and free again after it. A changed cell that the
 # tree stage fixed in place (FIRM, such as the divider's output inverter)
@@ -335,7 +355,8 @@ set locked {}
 set refirm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]
+      || $name in $keepout_cells} {
     lappend changed $inst
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
@@ -353,6 +374,18 @@ foreach inst $locked {
 }
 foreach inst $refirm {
   $inst setPlacementStatus FIRM
+}
+foreach blockage $keepout_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach name $keepout_cells {
+  set box [[$block findInst $name] getBBox]
+  foreach area $eco_keepouts {
+    lassign [lmap value $area {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      error "eco: $name is still in the keep-out $area"
+    }
+  }
 }
 
 # wires of the changed nets

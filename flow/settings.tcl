@@ -93,6 +93,11 @@ set forward_eco_reserve   3
 # it keeps the tree stage's.
 set forward_source_name  u_clkrst/u_div/clock_inv
 set forward_source_cells {}
+
+# ECO keep-outs
+# Areas (um, x0 y0 x1 y1) that the ECO stage clears of cells; a level names
+# them from a sign-off report of its own.
+set eco_keepouts {}
 set forward_slew_aim      70
 
 # clock slew
