@@ -972,8 +972,9 @@ The block's share of the IR drop budget is the base part's 3% on each rail.
 Power at TT on the bench's workload is 58.46 mW at 1.25 GHz (release 2.0,
 run signoff-10) and 63.39 mW at 1.5 GHz (release 2.1, run signoff-11), with
 a static IR drop of 1.72% at worst in release 2.1; the main line's layout at
-1.5 GHz draws 63.57 mW with 2.39% (run signoff-17), both estimates, since
-the SRAM views are typical only.
+1.5 GHz draws 63.61 mW with 3.37% on VSS (run signoff-18, over the 3%
+budget at one rail end; README, What is open), both estimates, since the
+SRAM views are typical only.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1166,7 +1167,8 @@ SoC's floorplan can therefore take either GDS in the same place.
        flow at 800 ps, which is not release 2.0's layout; release 2.0 builds
        from its commit (README, Earlier releases)
      - ``make LEVEL=longridge_dptx_uhd_1500``, which lays out the main
-       line's RTL with the tracker and register mends (run signoff-17);
+       line's RTL with the tracker and register mends and the divider's
+       run input from lclk flops (run signoff-18);
        release 2.1 builds from its commit
 
 Release 2.1 has SIGNOFF PASS with the release bars, but it is not signed
@@ -1174,13 +1176,13 @@ off. One of the project's own checks fails on it: the high phase of
 ``s_axi_hclk`` is 5.1 ps longer than its low phase at SS and 5.2 ps at FF,
 against the 5 ps that the specification allows (release run release-2.1 on
 commit 48ab889, as in run signoff-11). The main line's layout of commit
-75e32d6 meets the stretch (``s_axi_hclk`` +4.5 ps at SS and +5.0 ps at FF,
-at the limit), and the sign-off command passes on it (run signoff-17), but
-the timed simulation fails three runs at SS on the hclk divider's flop,
-which sees a hold violation 1.5 to 1.9 ns after an ``lrst_n`` assertion:
-the divider stops through the hclk reset synchronizer's asynchronous
-clear, a path that no constraint times. It is not signed off either, and
-no GDS of the 1.5 GHz grade is ready for the SoC.
+a4f91e2 meets the stretch (``s_axi_hclk`` +1.0 ps at SS and +2.7 ps at FF)
+and passes every own check, the timed simulation among them, but
+sign-off's static IR check fails on it: VSS drops 3.37% against 3% at the
+end of a rail between store SRAMs 2 and 3 (run signoff-18). The ECO stage
+of commit 086fb65 moves the cells off that rail end, and no whole sign-off
+run was made of that layout. It is not signed off either, and no GDS of
+the 1.5 GHz grade is ready for the SoC.
 
 Each GDS is meant for its own grade only. Release 2.0's layout fails the
 timed bench at 666.7 ps (``make test-gls-release20``), so it must not be run
@@ -1200,8 +1202,8 @@ the waveform's at SS and FF (specification, Forwarded clocks). Release 2.1
 meets the rise bound on both clocks (``phy_hclk`` 301.2 ps, ``s_axi_hclk``
 287.3 ps) and the stretch bound on ``phy_hclk`` (+3.8 ps at SS, +4.2 ps at
 FF), but ``s_axi_hclk`` is 0.2 ps over it at both corners (run signoff-11).
-The main line's layout meets both (``phy_hclk`` 305.6 ps, +2.4 / +4.1 ps;
-``s_axi_hclk`` 299.1 ps, +4.5 / +5.0 ps; run signoff-17). The timed bench
+The main line's layout meets both (``phy_hclk`` 284.3 ps, +0.0 / +3.7 ps;
+``s_axi_hclk`` 299.1 ps, +1.0 / +2.7 ps; run signoff-18). The timed bench
 allows 1% of lclk's period. The clock tree report of the own checks gives both figures, and a
 top that balances its own PHY or AXI clocking against these pins can take
 them from there.

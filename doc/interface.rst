@@ -574,7 +574,8 @@ In ``func`` mode ``test_mode`` and ``scan_en`` are held low. In ``shift``
 mode both are high, ``sclk`` clocks every scan flop and the 16 chains shift
 from ``scan_in[n]`` to ``scan_out[n]``, one bit per ``sclk`` cycle. The chain
 lengths come from the stitched netlist, and each chain holds the flops of one
-clock domain. The reset synchronizers and the divider are not on the chains.
+clock domain. The flops of the clock and reset unit (the synchronizers, the
+divider and its run logic) are not on the chains.
 
 Ports in reset
 --------------

@@ -391,11 +391,66 @@ them, since its routed runs at SS fail the same way before the mutant is
 judged. The base part's twelve runs at 800 ps passed on its new layout
 (run signoff-16).
 
+Divider run input from lclk flops, runs probe-39, signoff-18 and ring-39
+-------------------------------------------------------------------------
+
+Commit e01c821 gives the divider ``run = lrst_sync_n | (h_rst_l_n &
+~|lrst_hist_q)``: ``h_rst_l_n`` is ``h_rst_n`` through a new two-flop
+synchronizer on lclk (``u_h_rst_lsync``), and ``lrst_hist_q`` holds
+``lrst_sync_n`` at the last three lclk edges, so that the copy acts only
+once ``lrst_sync_n`` has been low at three edges. Every input of the
+divider's flop is now launched by an lclk flop. The own check
+``divider-run`` (commit 5f9319b) times that input with the timer's preset
+and clear arcs switched on. Run probe-39 ran it on the layouts of runs
+signoff-16 and signoff-17, before the mend, where it fails at every corner
+on the launch from ``u_h_rst`` and at SS on setup:
+
+.. code-block:: text
+
+   layout                      corner  launch from u_h_rst  setup at div_q/D
+   signoff-16 (base, 800 ps)   SS      MISS                 -72.8 ps
+                               TT      MISS                 +176.7
+                               FF      MISS                 +319.6
+   signoff-17 (UHD, 666.7 ps)  SS      MISS                 -124.2
+                               TT      MISS                 +99.5
+                               FF      MISS                 +224.9
+
+On the derivative's new layout (commit a4f91e2, DEF sha256 181964f0...,
+run signoff-18) the check passes at every corner: setup at the divider's D
+pin +60.4 ps at SS, hold +233.1 ps at FF, and ``h_rst_n``'s fall through
+``u_h_rst``'s clear reaches the copy's first flop 803.4 ps after the lclk
+edge at SS, against the two periods (1,333.4 ps) that the three-edge wait
+gives it. No asynchronously cleared flop reaches the divider or any of the
+403 clock gates' enables at any corner.
+
+Run signoff-18's timed simulation (``make -j 6 signoff
+SIGNOFF_ARGS=--record LEVEL=longridge_dptx_uhd_1500 THREADS=8``) then gave:
+
+.. code-block:: text
+
+   run          SS      FF
+   regs         PASS    PASS
+   reset_lrst   PASS    PASS
+   workload     PASS    PASS
+   linkloss     PASS    PASS
+   sendall      PASS    PASS
+   scan_shift   PASS    PASS
+
+with no unexplained violation and no pulse under 110 ps on the 419 gated
+clock and SRAM clock pins. The new synchronizer's first flop has its row
+in ``tests/cases/gls_allowed.txt``; it shows no violation in these runs.
+``test-full-update-rise`` passes in the same make run (caught by ``regs``
+at SS and FF; ``sendall`` does not catch it). ``test-ring-ready`` failed
+in that run before any simulation: the timing repair had put an inverter
+between ring_ready and the next scan input (``rebuffer7019``), and the
+mutant script refused the netlist. With the script of commit e9a4a36,
+which leaves a cell that feeds scan inputs alone where it is, run ring-39
+(``make test-ring-ready LEVEL=longridge_dptx_uhd_1500 THREADS=4`` on a
+copy of signoff-18's build folder) caught the mutant at SS and FF.
+
 Open
 ----
 
-* ``test-full-update-rise`` is not among the sign-off parts of ``make
-  signoff``, which list ``gls`` and ``test-ring-ready``.
 * As with ring_ready, no proof by the equivalence checker that the edited
   netlist equals the RTL with the mutant was tried. The argument that it is
   the mutant rests on the routed netlist's proof and the structure that the
