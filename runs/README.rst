@@ -929,3 +929,143 @@ area without the SRAMs.
      - 
      - 
      - README.rst
+   * - probe-39
+     - 5f9319b
+     - own check ``divider-run`` (the divider's run input with the timer's preset and clear arcs, ``func``) on the layouts of signoff-16 and signoff-17, before the mend: fails at SS, TT and FF on the launch from ``u_h_rst``'s output, and at SS on setup at the divider's D pin
+     - -72.8 (base), -124.2 (derivative), at ``u_div/div_q``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - layout-39-a
+     - e01c821
+     - compact outline, ``make gds THREADS=8``: new synthesis and layout with the divider's run input from lclk flops (DEF of a4f91e2 the same); own clock-tree check: ``s_axi_hclk`` high phase +5.3 ps at FF against 5 (the ECO stage's best pair -3.6 at SS, +5.4 at FF)
+     - +31.4 (ECO stage)
+     - 
+     - +15.3 (FF, ``shift``)
+     - 0
+     - 0 router
+     - 
+     - 
+   * - layout-39-b
+     - e01c821
+     - derivative at 1.5 GHz, ``make gds LEVEL=longridge_dptx_uhd_1500 THREADS=8``: new synthesis and layout (DEF sha256 181964f0..., the same at a4f91e2); three removal buffers at ``u_px_rst`` and ``u_l_rst`` (``shift``)
+     - +27.4 (ECO stage, ``lrst_n`` to ``u_l_rst``)
+     - 
+     - +11.3 (FF, ``shift``)
+     - 0
+     - 0 router
+     - 
+     - 
+   * - eco-39-a
+     - 553a574 (before commit)
+     - compact ECO stage with the divider's output inverter in the forwarded clocks' choice (INVx13 chosen): the larger inverter kept its fixed place over the divider's buffer, and the router left two M1 shorts; the stage stopped
+     - 
+     - 
+     - 
+     - 
+     - 2 router (short)
+     - 
+     - 
+   * - layout-39-c
+     - 553a574
+     - compact ECO stage of layout-39-a again, the changed fixed cell legalized: divider output inverter INVx13, ``s_axi_hclk`` -4.0 / +4.1 ps and ``phy_hclk`` +0.4 / +2.2 ps at SS / FF (own clock-tree check -4.0 / +4.0 and -0.2 / +1.9); DEF sha256 c9ae06d4...
+     - +31.4 (ECO stage)
+     - 
+     - +15.3 (FF, ``shift``); ``func`` +24.3 (FF)
+     - 0
+     - 0 router
+     - 
+     - 
+   * - repro-39
+     - 553a574
+     - derivative, ``make eco LEVEL=longridge_dptx_uhd_1500 THREADS=8`` from an empty build folder: the DEF equals layout-39-b's byte for byte (sha256 181964f0...), since the level names no inverter cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-18
+     - a4f91e2
+     - derivative at 1.5 GHz, ``make -j 6 signoff SIGNOFF_ARGS=--record LEVEL=longridge_dptx_uhd_1500 THREADS=8`` on layout-39-b (DEF sha256 181964f0...): SIGNOFF FAIL, 29 checks passed and ``ir`` failed (VSS 3.37% at the end of a rail between store SRAMs 2 and 3); eleven of twelve parts passed, the timed simulation's twelve runs among them; ``test-ring-ready`` failed in its script before any run; 134 min
+     - +7.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 router, deck and LVS clean
+     - 8,190.4
+     - gls_uhd.rst, release.rst
+   * - ring-39
+     - e9a4a36
+     - ``make test-ring-ready LEVEL=longridge_dptx_uhd_1500 THREADS=4`` on a copy of signoff-18's build folder, with the mutant script that leaves a cell feeding scan inputs alone: the mutant caught at SS and FF, 2 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gls_uhd.rst
+   * - repro-39b
+     - 086fb65
+     - compact outline, ``make eco THREADS=8`` on a copy of layout-39-c's build folder, from the floorplan: the same DEF byte for byte (sha256 c9ae06d4...), the level naming no keep-out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - own-cases-39
+     - 086fb65
+     - ``make test-own-checks THREADS=8`` on repro-39b's compact layout: every own check fails on its bad case for its reason, among them ``divider-run`` (an OR gate with ``u_h_rst``'s output put back before the divider, caught at FF by the launch rule alone) and ``divider-stop`` (the run input from the copy alone: hclk runs two edges late; from ``lrst_sync_n`` alone: ``h_rst_n`` never falls in a run that starts in reset)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ir-39
+     - 086fb65
+     - derivative, ``make gds LEVEL=longridge_dptx_uhd_1500 THREADS=8`` with the ECO keep-out (16 cells off the VSS rail's end; DEF sha256 df1d77c9...), then ``signoff run signoff/longridge_dptx_uhd_1500.toml --only slack,electrical,power,ir -j 4``: four checks pass, VSS 2.20% and VDD 1.93%, power 63.61 mW; SIGNOFF PARTIAL, not a whole run
+     - +7.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 router
+     - 
+     - release.rst
+   * - ci-39-flow
+     - e26762c
+     - the flow lane of ``make ci`` on a clean clone, step by step with ``THREADS=4`` (``make ci-synth``, ``ci-place``, ``ci-eqcheck``, ``ci-early``, ``ci-floorplan``), beside the sign-off runs: all five pass (15, 59, 8, 163 and 15 s); the bench lanes were not run apart from sign-off's own bench, coverage and mutants checks in runs signoff-18 and signoff-19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst
+   * - signoff-19
+     - e9a4a36
+     - compact outline on layout-39-c (DEF sha256 c9ae06d4...): the eleven own-check parts by ``make -j 4 signoff-part-...  THREADS=8``, then beside them ``signoff run signoff/longridge_dptx_compact.toml -j 4 --record`` (the make's command at four jobs, for memory beside signoff-18): SIGNOFF PASS (30 checks), every part passing; the command took 176 min beside the derivative's runs
+     - +28.7
+     - 0
+     - +1.6 (FF, into staging SRAM 1)
+     - 0
+     - 0 router, deck and LVS clean
+     - 7,826.3
+     - release.rst
+   * - signoff-20
+     - 086fb65
+     - derivative on ir-39's layout (DEF sha256 df1d77c9...): the twelve own-check parts by ``make -j 3 signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``, all passing (the timed simulation's twelve runs, ``test-ring-ready`` and ``test-full-update-rise`` among them); beside them ``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4 --record``, which had passed 20 checks, none failing, and had not ended when this row was written
+     - +7.4 (ir-39)
+     - 
+     - +8.9 (FF, ir-39)
+     - 
+     - 0 router
+     - 
+     - release.rst

@@ -844,3 +844,94 @@ checks not run. The own checks followed:
    PASS early (156 s)
    PASS floorplan (9 s)
    ci: 7 passed, 0 failed
+
+The divider's run input from lclk flops
+---------------------------------------
+
+Commit e01c821 takes ``h_rst_n`` into the hclk divider's run input through
+a two-flop lclk synchronizer that acts once ``lrst_sync_n`` has been low at
+three lclk edges (``runs/gls_uhd.rst``), which changes synthesis and every
+layout stage of both levels.
+
+The derivative at 1.5 GHz was laid out anew on e01c821 (run layout-39-b,
+DEF sha256 181964f0..., the same at a4f91e2 and, in run repro-39, at
+553a574). Run signoff-18, ``make -j 6 signoff SIGNOFF_ARGS=--record
+THREADS=8 LEVEL=longridge_dptx_uhd_1500`` on a4f91e2 in a build of its own,
+beside the base part's layout runs, took 134 minutes::
+
+   PASS  slack        48 of 48 items passed, 229 s
+   PASS  frozen       4 of 4 items passed, 259 s
+   PASS  crossings    8 of 8 items passed, 1359 s
+   PASS  clocks       16 of 16 items passed, 1972 s
+   PASS  bench        18 of 18 items passed, 3741 s
+   PASS  power        5 of 5 items passed, 3874 s
+   FAIL  ir           1 of 2 items passed, 3957 s
+           fail drop/VSS: 3.3734 % (at most 3), 23.6 mV at u_tracker/u_store/g_sig[3].u_sig/hold13984 (179.631, 1.62)
+   PASS  drc          3 of 3 items passed, 4408 s
+   PASS  gatesim      24 of 24 items passed, 4891 s
+   PASS  mutants      2 of 2 items passed, 4921 s
+   PASS  faults       8 of 8 items passed, 2547 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL longridge_dptx_uhd_1500 (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, levels, record
+
+with setup +7.4 ps at SS (a store read, an estimate), hold +8.9 ps at FF,
+the reset bound from ``lrst_n`` +27.1 ps and power 63.61 mW. Every own-check
+part passed but ``test-ring-ready``, whose script refused the netlist before
+any run; with the script of commit e9a4a36 it caught the mutant at SS and FF
+on a copy of the same build folder (run ring-39). The timed simulation
+passed all twelve runs, and so did the ``FULL_UPDATE`` mutant's test.
+
+The VSS drop lies at the east end of the VSS rail at y = 1.62 um in the
+channel between store SRAMs 2 and 3. Sign-off's voltage table shows the
+rail's last stack, at x = 175.0 um, at 10.3 mV, and the drop rising along
+the 4.9 um of rail beyond it to 23.6 mV under 15 hold and clock cells; the
+rail at y = 2.16 um, with 9 cells on the same stretch, reaches 0.8 mV.
+The ECO stage of commit 086fb65 clears that end of the rail's two rows of
+cells (16 moved, DEF sha256 df1d77c9...). Run ir-39, ``signoff run
+signoff/longridge_dptx_uhd_1500.toml --only slack,electrical,power,ir -j 4``
+on that layout in a build of its own, gave::
+
+   PASS  electrical   13 of 13 items passed, 258 s
+   PASS  slack        48 of 48 items passed, 259 s
+   PASS  power        5 of 5 items passed, 1332 s
+   PASS  ir           2 of 2 items passed, 1427 s
+   SIGNOFF PARTIAL longridge_dptx_uhd_1500 (not signed off): 4 passed; not run: ...
+
+with VSS at 2.20% (15.4 mV at ``clkbuf_leaf_246__0193_``, 177.2 um along
+the same rail), VDD at 1.93%, setup +7.4 ps and hold +8.9 ps as before,
+and 63.61 mW. Run signoff-20 then laid
+every own-check part of ``make signoff`` over that layout (``make -j 3
+signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``), and all twelve
+passed, the timed simulation and both mutant tests among them; the sign-off
+command beside them (``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4
+--record``) had passed 20 checks, none failing, when this record was
+written, and had not ended.
+
+The base part in its compact outline was laid out anew on e01c821 and
+given the ECO stage's choice of the divider's output inverter on 553a574
+(run layout-39-c, DEF sha256 c9ae06d4..., which 086fb65 rebuilds byte for
+byte in run repro-39b). Run signoff-19 on e9a4a36 ran the eleven own-check
+parts by make and the sign-off command on its own at four jobs
+(``signoff run signoff/longridge_dptx_compact.toml -j 4 --record``), beside
+signoff-18 and the derivative's later runs, in 176 minutes::
+
+   PASS  frozen       2 of 2 items passed, 144 s
+   PASS  slack        48 of 48 items passed, 2314 s
+   PASS  power        5 of 5 items passed, 4364 s
+   PASS  crossings    8 of 8 items passed, 4369 s
+   PASS  clocks       16 of 16 items passed, 4722 s
+   PASS  ir           2 of 2 items passed, 6494 s
+   PASS  bench        18 of 18 items passed, 6546 s
+   PASS  drc          3 of 3 items passed, 7168 s
+   PASS  gatesim      24 of 24 items passed, 7231 s
+   PASS  mutants      2 of 2 items passed, 7413 s
+   PASS  faults       10 of 10 items passed, 3118 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS longridge_dptx_compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +28.7 ps at SS (a store read, an estimate), hold +1.6 ps at FF
+(into a staging SRAM's write data), power 57.82 mW and IR drop 1.94%, and
+all eleven own-check parts passed, the timed simulation's twelve runs and
+the new ``divider-run`` and ``divider-stop`` checks among them. No
+``--release`` run was made of this layout; release 1.5 (commit da83e8a)
+stays the released base part.

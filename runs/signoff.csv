@@ -54,19 +54,19 @@ longridge_dptx_compact,bench_lane_bits_per_lclk,16
 longridge_dptx_compact,bench_px_ready_low_cycles,0
 longridge_dptx_compact,bench_workload_from_ns,5299
 longridge_dptx_compact,bench_workload_to_ns,22454.6
-longridge_dptx_compact,cell_area_um2,7962.72
+longridge_dptx_compact,cell_area_um2,7826.28
 longridge_dptx_compact,core_area_um2,21758
 longridge_dptx_compact,die_area_um2,22405.6
 longridge_dptx_compact,excepted_endpoints,1278
 longridge_dptx_compact,exceptions,17
-longridge_dptx_compact,hold_slack_ns,0.004632
+longridge_dptx_compact,hold_slack_ns,0.001631
 longridge_dptx_compact,max_delays_ns,5.02
 longridge_dptx_compact,period_ns,0.8
-longridge_dptx_compact,power_mw,57.925
-longridge_dptx_compact,setup_slack_ns,0.026181
-longridge_dptx_compact,synth_cells,34506
-longridge_dptx_compact,timed_endpoints,57132
-longridge_dptx_compact,wire_length_um,477376
+longridge_dptx_compact,power_mw,57.8195
+longridge_dptx_compact,setup_slack_ns,0.028683
+longridge_dptx_compact,synth_cells,34478
+longridge_dptx_compact,timed_endpoints,57142
+longridge_dptx_compact,wire_length_um,466635
 longridge_dptx_uhd,bench_lane_bits_per_lclk,16
 longridge_dptx_uhd,bench_px_ready_low_cycles,0
 longridge_dptx_uhd,bench_workload_from_ns,5299
@@ -88,16 +88,16 @@ longridge_dptx_uhd_1500,bench_lane_bits_per_lclk,16
 longridge_dptx_uhd_1500,bench_px_ready_low_cycles,0
 longridge_dptx_uhd_1500,bench_workload_from_ns,5292
 longridge_dptx_uhd_1500,bench_workload_to_ns,22447.9
-longridge_dptx_uhd_1500,cell_area_um2,8298.35
+longridge_dptx_uhd_1500,cell_area_um2,8190.43
 longridge_dptx_uhd_1500,core_area_um2,36891.9
 longridge_dptx_uhd_1500,die_area_um2,37731.2
 longridge_dptx_uhd_1500,excepted_endpoints,1279
 longridge_dptx_uhd_1500,exceptions,17
-longridge_dptx_uhd_1500,hold_slack_ns,0.00765
+longridge_dptx_uhd_1500,hold_slack_ns,0.008946
 longridge_dptx_uhd_1500,max_delays_ns,4.50013
 longridge_dptx_uhd_1500,period_ns,0.6667
-longridge_dptx_uhd_1500,power_mw,63.5741
-longridge_dptx_uhd_1500,setup_slack_ns,0.013977
-longridge_dptx_uhd_1500,synth_cells,35761
-longridge_dptx_uhd_1500,timed_endpoints,59248
-longridge_dptx_uhd_1500,wire_length_um,589194
+longridge_dptx_uhd_1500,power_mw,63.6113
+longridge_dptx_uhd_1500,setup_slack_ns,0.007359
+longridge_dptx_uhd_1500,synth_cells,35800
+longridge_dptx_uhd_1500,timed_endpoints,59258
+longridge_dptx_uhd_1500,wire_length_um,604856
