@@ -1152,10 +1152,11 @@ SoC's floorplan can therefore take either GDS in the same place.
      - 1.5 GHz grade
    * - Release and commit
      - 2.0, 1d11b8f
-     - 2.1, 48ab889; the main line's layout of commit 75e32d6 since
+     - 2.1, 48ab889; the main line's layout since
    * - Signed off
      - yes
-     - no, one own check misses on each (below)
+     - no: release 2.1 misses one own check, and the main line's layout
+       has had no whole sign-off run since its IR mend (below)
    * - lclk, hclk (ns)
      - 0.800, 1.600
      - 0.6667, 1.3334
