@@ -1061,7 +1061,7 @@ area without the SRAMs.
      - release.rst
    * - signoff-20
      - 086fb65
-     - derivative on ir-39's layout (DEF sha256 df1d77c9...): the twelve own-check parts by ``make -j 3 signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``, all passing (the timed simulation's twelve runs, ``test-ring-ready`` and ``test-full-update-rise`` among them); beside them ``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4 --record``, which had passed 20 checks, none failing, and had not ended when this row was written
+     - derivative on ir-39's layout (DEF sha256 df1d77c9...): the twelve own-check parts by ``make -j 3 signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``, all passing (the timed simulation's twelve runs, ``test-ring-ready`` and ``test-full-update-rise`` among them); beside them ``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4 --record``, which had passed 25 checks, ``ir`` among them, none failing, and had not ended when this row was written (drc, gatesim, mutants, faults and the record still to come)
      - +7.4 (ir-39)
      - 
      - +8.9 (FF, ir-39)
@@ -1069,3 +1069,13 @@ area without the SRAMs.
      - 0 router
      - 
      - release.rst
+   * - ci-39
+     - 0f18b50
+     - ``make ci`` (``.ci/run``) on a clean clone with an empty HOME, beside signoff-20's sign-off command: 8 of 8 steps pass in 24 min 16 s (level's bench 1,251 s; synthesis, placement, equivalence, early and floorplan checks 240 s, then the derivative's bench 1,216 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst

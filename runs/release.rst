@@ -904,8 +904,9 @@ every own-check part of ``make signoff`` over that layout (``make -j 3
 signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``), and all twelve
 passed, the timed simulation and both mutant tests among them; the sign-off
 command beside them (``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4
---record``) had passed 20 checks, none failing, when this record was
-written, and had not ended.
+--record``) had passed 25 checks, the IR check among them (VSS as in
+ir-39), none failing, when this record was written, and had not ended;
+drc, gatesim, mutants, faults and the record were still to come.
 
 The base part in its compact outline was laid out anew on e01c821 and
 given the ECO stage's choice of the divider's output inverter on 553a574
