@@ -20,6 +20,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # extracted wires
+# Each extraction counts the vias' resistance, as sign-off's does.
+source $flow_dir/cuts.tcl
+use_cut_resistances $platform
 proc extract_wires {} {
   if {[info commands extract_for_timing] ne ""} {
     extract_for_timing
@@ -286,6 +289,75 @@ if {$hold_repaired < 0} {
   set_dont_use $hold_cells
   repair_design
 }
+
+# Clock nets
+# The repairs above leave clock nets as the tree stage built them, and the
+# tree stage aimed at the clock-path limit on estimated wires without the
+# vias. A clock net with a load pin over clock_slew_aim here, on extracted
+# wires at the slow corner with the held ports lifted, gets a stronger
+# driver: the first cell after its own in clock_slew_drivers that brings
+# every load pin of the net within the aim on the present wires, or else
+# the last. A driver that is no cell of that list stays, and is reported.
+proc clock_slew_pins {} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} { continue }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::clock_slew_aim} {
+      dict set over [get_full_name $pin] $slew
+    }
+  }
+  return $over
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+lift_held_ports
+set clock_resized {}
+for {set round 0} {$round < 4} {incr round} {
+  set drivers {}
+  dict for {name slew} [clock_slew_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: clock pin $name [format %.1f $slew] ps, over the aim, has no single driver"
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+  }
+  if {[dict size $drivers] == 0} { break }
+  set progress 0
+  dict for {name net} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set place [lsearch -exact $clock_slew_drivers $master]
+    if {$place < 0} {
+      puts "eco: clock net [get_full_name $net] over the aim, [format %.1f [net_worst_slew $net]] ps; its driver $name ($master) is no cell of clock_slew_drivers"
+      continue
+    }
+    if {$place == [llength $clock_slew_drivers] - 1} {
+      puts "eco: clock net [get_full_name $net] over the aim, [format %.1f [net_worst_slew $net]] ps, with its driver $name at the last cell $master"
+      continue
+    }
+    set before_slew [net_worst_slew $net]
+    foreach cell [lrange $clock_slew_drivers [expr {$place + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      if {[net_worst_slew $net] <= $clock_slew_aim} { break }
+    }
+    puts [format "eco: clock net %s: driver %s %s -> %s, worst load %.1f -> %.1f ps" \
+      [get_full_name $net] $name $master $cell $before_slew [net_worst_slew $net]]
+    dict set clock_resized $name $cell
+    set progress 1
+  }
+  if {!$progress} { break }
+}
+restore_constraints
+puts "eco: [dict size $clock_resized] clock drivers resized"
 
 # Removal at asynchronous pins. The hold repair above mends hold checks alone,
 # so an asynchronous pin that keeps less than the hold margin of removal slack
@@ -554,6 +626,7 @@ foreach scene [list func_$corner func_FF] {
 puts $handle "before the ECO: setup WNS $setup_before ps, hold WNS $hold_before ps"
 puts $handle "after repair, before routing: setup WNS $setup_repaired ps, hold WNS $hold_repaired ps"
 puts $handle [join $timing \n]
+puts $handle "clock drivers resized for slew: [dict size $clock_resized] [dict keys $clock_resized]"
 puts $handle "cells: $cells_added added, [llength $changed] new or resized, [dict size $touched] nets routed again"
 puts $handle "detailed route: $violations violations, $detailed_seconds s; filled layout: $faults violations"
 puts $handle "V1 corners: $v1_nets nets routed again in $v1_rounds rounds"

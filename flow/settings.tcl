@@ -94,6 +94,15 @@ set forward_eco_reserve   3
 set forward_source_name  u_clkrst/u_div/clock_inv
 set forward_source_cells {}
 
+# clock-net slew
+# The constraints hold every clock pin to 80 ps at every corner. The ECO
+# stage aims 3 ps under that on extracted wires, leaving room for the
+# changed nets' new routes, and gives a clock net over the aim a stronger
+# driver from this list, weakest first.
+set clock_slew_aim     77
+set clock_slew_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                        BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
+
 # ECO keep-outs
 # Areas (um, x0 y0 x1 y1) that the ECO stage clears of cells; a level names
 # them from a sign-off report of its own.

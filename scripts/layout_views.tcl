@@ -2,6 +2,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+source $script_dir/../flow/cuts.tcl
 set platform $::env(PLATFORM_DIR)
 
 # LEF, and Liberty where a corner is named
@@ -58,6 +59,7 @@ proc load_parasitics {spef} {
     return "estimated from placement"
   }
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::def]} {
+    use_cut_resistances $::platform
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     file mkdir [file dirname $spef]
