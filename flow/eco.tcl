@@ -292,10 +292,9 @@ if {$hold_repaired < 0} {
 
 # Clock nets
 # The repairs above leave clock nets as the tree stage built them, and the
-# tree stage aimed at the clock-path limit on estimated wires without the
-# vias. A clock net with a load pin over clock_slew_aim here, on extracted
-# wires at the slow corner with the held ports lifted, gets a stronger
-# driver: the first cell after its own in clock_slew_drivers that brings
+# tree stage aimed at the clock-path limit on estimated wires. A clock net
+# with a load pin over clock_slew_aim here, on extracted wires in any scene
+# of the stage with the held ports lifted, gets a stronger driver: the first cell after its own in clock_slew_drivers that brings
 # every load pin of the net within the aim on the present wires, or else
 # the last. A driver that is no cell of that list stays, and is reported.
 proc clock_slew_pins {} {

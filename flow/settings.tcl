@@ -96,10 +96,13 @@ set forward_source_cells {}
 
 # clock-net slew
 # The constraints hold every clock pin to 80 ps at every corner. The ECO
-# stage aims 3 ps under that on extracted wires, leaving room for the
-# changed nets' new routes, and gives a clock net over the aim a stronger
-# driver from this list, weakest first.
-set clock_slew_aim     77
+# stage gives a clock net with a load over clock_slew_aim a stronger driver
+# from this list, weakest first. The router's own extraction reads the far
+# end of a long clock net lower than the open extractor that sign-off and
+# the own checks run (74.0 against 81.3 ps at SS on the compact layout's
+# clknet_2_0__f__0194_, both counting the vias), so the aim stands 10 ps
+# under the limit; the own clock-slew check judges the result.
+set clock_slew_aim     70
 set clock_slew_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                         BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
 
