@@ -28,10 +28,8 @@ write_db $::env(PNR_DIR)/final.odb
 write_def $::env(PNR_DIR)/final.def
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(PNR_DIR)/final.v
 
-# timing on extracted wires, the vias' resistance counted as sign-off counts it
+# timing on extracted wires
 add_built_scenes
-source $flow_dir/cuts.tcl
-use_cut_resistances $platform
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 foreach scene [list func_$corner func_FF] {
   report_tree $scene $reports/tree_$scene.rpt

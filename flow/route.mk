@@ -8,8 +8,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 ROUTE_COMMON  = $(PNR_COMMON) flow/corners.tcl flow/clock_report.tcl $(PNR_SDC) $(PNR_SDC_SHIFT)
 CTS_INPUTS    = $(ROUTE_COMMON) flow/cts.tcl $(PNR_DIR)/place.odb
 ROUTE_INPUTS  = $(ROUTE_COMMON) flow/route.tcl $(PNR_DIR)/cts.odb
-FINAL_INPUTS  = $(ROUTE_COMMON) flow/final.tcl flow/cuts.tcl $(PNR_DIR)/route.odb
-ECO_INPUTS    = $(ROUTE_COMMON) flow/eco.tcl flow/cuts.tcl scripts/v1_corners.py $(PNR_DIR)/final.odb
+FINAL_INPUTS  = $(ROUTE_COMMON) flow/final.tcl $(PNR_DIR)/route.odb
+ECO_INPUTS    = $(ROUTE_COMMON) flow/eco.tcl flow/forward_eval.tcl scripts/layout_views.tcl scripts/cuts.tcl scripts/v1_corners.py $(PNR_DIR)/final.odb
 
 # The ECO's layout is the last one: the GDS, the views and the pictures take it.
 LAYOUT_DEF = $(PNR_DIR)/eco.def

@@ -10,7 +10,7 @@ VIEWS_DIR     ?= $(PNR_DIR)/views
 VIEWS_DEF     ?= $(LAYOUT_DEF)
 VIEWS_GDS     ?= $(PNR_DIR)/final.gds
 
-VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl flow/cuts.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(VIEWS_RUN_DIR)/eco.odb
+VIEWS_INPUTS = $(ROUTE_COMMON) flow/views.tcl tools/view_hooks.tcl scripts/model_ports.sdc $(VIEWS_RUN_DIR)/eco.odb
 VIEW_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 VIEW_SPEFS   = $(VIEW_MODELS:.lib=.spef)
 VIEW_LAYOUT  = $(VIEWS_DIR)/$(BLOCK).lef $(VIEWS_DIR)/$(BLOCK).v \

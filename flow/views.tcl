@@ -16,9 +16,6 @@ file mkdir $views
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC) -mode func
-# Each extraction counts the vias' resistance, as sign-off's does.
-source $flow_dir/cuts.tcl
-use_cut_resistances $platform
 set_propagated_clock [all_clocks]
 
 # Model pin and edge of every clock edge of the block, as {pin timing_type

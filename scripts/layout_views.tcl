@@ -2,7 +2,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
-source $script_dir/../flow/cuts.tcl
+source $script_dir/cuts.tcl
 set platform $::env(PLATFORM_DIR)
 
 # LEF, and Liberty where a corner is named

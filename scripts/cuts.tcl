@@ -1,13 +1,15 @@
 # Resistance of the via cuts in extraction
 #
-# The kit's technology LEF gives its cut layers no resistance, and the
-# extraction rules take a cut's resistance from its layer, so that an
-# extraction of the bare database counts every via at 0 ohm. The platform's
-# wire estimates name a resistance for each cut layer (set_layer_rc -via),
-# which sign-off's extraction counts too. use_cut_resistances gives each cut
-# layer that resistance before an extraction, so that slews and delays on
+# The kit's technology LEF gives its cut layers no resistance, and the open
+# extractor takes a cut's resistance from its layer, so that it counts
+# every via at 0 ohm on the bare database. The platform's wire estimates
+# name a resistance for each cut layer (set_layer_rc -via), and sign-off
+# gives the cut layers those values before it extracts. use_cut_resistances
+# does the same in the open timer's sessions of the own checks and of the
+# ECO stage's forwarded-clock choice, so that their slews and delays on
 # extracted wires include the vias. Liberty must be read first, since the
-# values are in its resistance unit.
+# values are in its resistance unit. The router's own extraction counts the
+# vias without it.
 
 proc cut_resistances {platform} {
   set file $platform/setRC.tcl
