@@ -1079,3 +1079,143 @@ area without the SRAMs.
      - 
      - 
      - README.rst
+   * - probe-42
+     - dcb9dce
+     - the own clock-slew check with the vias counted (``scripts/cuts.tcl``) on signoff-19's compact layout (DEF sha256 c9ae06d4...): fails in ``func`` and ``shift`` at SS, ``clkbuf_3_2__f__0194_/A`` 81.3 ps and ``clkbuf_3_1__f__0194_/A`` 80.8 ps against 80; TT 75.7 ps and FF 74.6 ps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - probe-42-so
+     - 705187d
+     - ``signoff run signoff/longridge_dptx_compact.toml --only electrical -v`` on the same layout: PASS, 13 of 13 items, worst slew 295.7 ps on a data pin against Liberty's 320 ps; no item holds the clock pins to the constraints' 80 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - layout-42-a
+     - dcb9dce
+     - both levels from the floorplan, cut resistances set in the router's sessions too, ECO clock-net aim 77 ps: the router read ``clkbuf_3_2__f__0194_/A`` at 74.0 ps and changed no driver; compact DEF c9ae06d4... and derivative DEF df1d77c9... as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - signoff-21
+     - dcb9dce
+     - derivative on layout-42-a (DEF sha256 df1d77c9..., the layout of ir-39 and signoff-20): the twelve own-check parts by ``make -j 6 signoff-part-... LEVEL=longridge_dptx_uhd_1500 THREADS=8``, all passing, the own checks with the vias counted; beside them ``signoff run signoff/longridge_dptx_uhd_1500.toml -j 4 --record``, which had passed 25 checks, none failing, ``ir`` among them, and had not ended when this row was written (drc, gatesim, mutants, faults and the record still to come)
+     - 
+     - 
+     - 
+     - 
+     - 0 router
+     - 
+     - README.rst
+   * - xv-42
+     - d13d3fd
+     - the router's extraction against the open extractor on signoff-19's compact layout, ``clkbuf_3_2__f__0194_/A`` at SS with the vias: router 74.0 ps (its engines main and f48ff27f; 73.9 with e6c046fa, 164eeb49, 79f63564), open extractor 81.3 ps (72.9 without the vias); the net's capacitance 28.4 fF against 29.9 fF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - layout-42-b
+     - d13d3fd
+     - compact from the floorplan, ECO clock-net aim 70 ps: ``clkbuf_2_0__f__0194_`` ``BUFx16f_ASAP7_75t_L`` to ``BUFx24_ASAP7_75t_SL``, DEF sha256 e3a656f1...; own clock-slew check 71.5 ps at SS (``func`` and ``shift``), 68.3 TT, 68.4 FF; ``--only slack,electrical,clocks`` passes (setup +28.6, hold +1.6 at FF); the own clock-tree check with the vias reads ``s_axi_hclk``'s high phase at -1.7 / +5.1 ps (SS / FF), over its limit; the sign-off run begun on it was stopped
+     - +28.6
+     - 
+     - +1.6 (FF)
+     - 
+     - 0 router
+     - 
+     - clock_slew.rst
+   * - layout-42-c
+     - 9b1df40
+     - ECO stage by hand on layout-42-b's filled layout, the forwarded clocks chosen in the open timer with the vias, aim 75 ps, no cut resistances in the router's sessions: the router read 74.0 ps and changed no driver; ``s_axi_hclk`` chose ``INVx6_ASAP7_75t_SL`` and ``INVx2_ASAP7_75t_L``, -3.8 / +4.9 ps before routing; derivative DEF df1d77c9... unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - fe-42
+     - 9b1df40
+     - the forwarded clocks' method on layout-42-c's ECO start: with the ports' generated clocks taken off, hclk's arrival gives the generated clocks' figures, 202.47 ps and +5.46 ps (``phy_hclk``), 209.80 ps and +6.67 ps (``s_axi_hclk``) at FF; a swap of a cell without throwing the delays away left a generated clock's arrival unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - fe-42-r
+     - 9b1df40
+     - 264 further pairs for ``s_axi_hclk`` with regular-Vt inverters and buffers, on the same start with the divider inverter ``INVx13_ASAP7_75t_SL``: none under +4.9 ps at FF within the rise bound and the 70-ps slew aim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - layout-42-d
+     - 9b1df40
+     - ECO stage by hand, the clock-net step before the forwarded clocks' choice, aim 70 ps: the same driver swap, but the driver moved in legalization and the net came out at 87.3 ps at SS; ``s_axi_hclk`` -2.1 / +5.4 ps in the own clock-tree check; derivative DEF df1d77c9... unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - layout-42-e
+     - 80c9772
+     - ECO stage by hand, the clock-net step after the repairs again, the forwarded clocks chosen in the open timer: DEF sha256 33a018c0...; own clock-slew check 71.5 ps at SS; own clock-tree check ``s_axi_hclk`` -2.4 / +5.0 ps and ``phy_hclk`` +2.7 / +3.4 ps, crossing skew 67.8 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_slew.rst
+   * - signoff-22
+     - 80c9772
+     - compact outline on layout-42-e (DEF sha256 33a018c0...), rebuilt by ``make gds views THREADS=8`` in a worktree of the commit: the eleven own-check parts by ``make -j 4 signoff-part-... THREADS=8``, all passing (the timed simulation's twelve runs, ``test-ring-ready`` and ``test-full-update-rise`` among them), the own checks with the vias counted; beside them ``signoff run signoff/longridge_dptx_compact.toml -j 4 --record``, stopped after 40 minutes with 8 checks passed and none failed, to leave the machine to signoff-21
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst
+   * - repro-42
+     - 80c9772
+     - the derivative's ECO stage by hand on signoff-21's filled layout with the commit's ECO script: DEF sha256 df1d77c9..., the same byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.rst
+   * - so-42-e
+     - 80c9772
+     - ``signoff run signoff/longridge_dptx_compact.toml --only slack,electrical,clocks -v`` on layout-42-e: slack, electrical and clocks pass (SIGNOFF PARTIAL, as with ``--only``); setup +28.6 ps at SS (store SRAM 0's read), hold +1.6 ps at FF (into staging SRAM 1's write data), worst slew 295.7 ps on a data pin
+     - +28.6
+     - 
+     - +1.6 (FF)
+     - 
+     - 
+     - 
+     - README.rst

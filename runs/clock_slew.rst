@@ -92,6 +92,99 @@ where it aimed at 37 ps of its own before. Against the base layout it used
 306 tree buffers instead of 513, and lclk's insertion at SS moved from 278 to
 293 ps (least and most) to 296 to 308 ps, within the 350 ps target.
 
+Vias in the extraction
+----------------------
+
+Sign-off's extraction counts the resistance of every via cut, which the
+kit's technology LEF leaves out: before it extracts, it gives each cut layer
+the resistance that the platform's wire estimates name (``set_layer_rc
+-via``: 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on
+V8). The own checks' loader ran the same open extractor without them, so
+that every via counted 0 ohm, and the compact layout's slowest clock pins
+read 72.9 ps at SS here where sign-off's extraction gives 81.3 ps. Sign-off's
+``electrical`` check holds these pins to Liberty's 320 ps and does not report
+the constraints' clock-path limit: its ``--only electrical`` run on that
+layout (run probe-42-so) passed, worst slew 295.7 ps on a data pin.
+``scripts/cuts.tcl`` now gives the cut layers those resistances before each
+extraction of the own checks.
+
+Run probe-42, ``make check-clock-slew`` with the vias counted, on the
+compact layout of run signoff-19 (DEF sha256 c9ae06d4...):
+
+::
+
+   hclk       worst  81.3 ps at clkbuf_3_2__f__0194_/A, limit 80.0 ps
+   MISS clkbuf_3_2__f__0194_/A 81.3 ps, limit 80.0 ps
+   MISS clkbuf_3_1__f__0194_/A 80.8 ps, limit 80.0 ps
+   MISS func at SS: 2 pins over the limit
+
+and the same two pins in ``shift`` at SS; TT (75.7 ps) and FF (74.6 ps)
+pass. Both pins are loads of ``clknet_2_0__f__0194_``, a trunk net of the
+hclk tree whose ``BUFx16f`` driver at (67.4, 72.6) um feeds two buffers
+126 um away beside two near ones (55.1 and 53.4 ps). On the derivative's
+layout of run ir-39 (DEF sha256 df1d77c9...) no clock pin read over
+70.1 ps in the same way.
+
+The router's own extraction takes the cut resistances from the platform's
+estimates by itself and reads the same pin at 74.0 ps: its network for that
+net has 5% less capacitance than the open extractor's, and none of its older
+engines read more than 74.0. No repair of the ECO stage touches a clock net,
+so the stage now has a step of its own: a clock net with a load over 70 ps
+(``clock_slew_aim``, 10 ps under the limit for that difference) gets the
+first stronger driver of ``clock_slew_drivers`` that brings its loads within
+the aim on the present wires. The first tries are in the run table: with an
+aim of 77 ps nothing changed (run layout-42-a), and with the cut
+resistances set in the router's sessions too its reading stayed 74.0 ps
+(runs layout-42-a and layout-42-c).
+
+The same reading moved the forwarded clocks. On the layout where the step
+had swapped the trunk driver (run layout-42-b), the own clock-tree check
+read ``s_axi_hclk``'s high phase at -1.7 / +5.1 ps (SS / FF), over its 5-ps
+limit, where the router's extraction, which had chosen the pair of cells,
+read -4.0 / +4.1; signoff-19's layout read +5.0 at FF. The ECO stage's
+choice of the forwarded clocks' cells now runs in open-timer sessions on
+the layout's DEF with the open extractor, the vias counted, as the own
+check reads them, and after the clock-net step, whose swaps move the
+forwarded clocks' timing.
+
+The first try of that (run layout-42-d), with the clock-net step before the
+choice so that the choice would see the new driver, came out worse: the
+driver moved in legalization and its net was routed to 87.3 ps, and
+``s_axi_hclk`` read -2.1 / +5.4 ps. With the step after the repairs again
+(commit 80c9772, run layout-42-e, DEF sha256 33a018c0...), the choice gives
+``s_axi_hclk`` ``INVx6_ASAP7_75t_SL`` and ``INVx2_ASAP7_75t_L`` behind the
+divider inverter ``INVx13_ASAP7_75t_SL``, -3.8 / +4.9 ps before routing,
+and the own clock-tree check reads -2.4 / +5.0 ps on the routed layout,
+``phy_hclk`` +2.7 / +3.4 ps. The derivative's forwarded clocks keep their
+cells, and its DEF stays df1d77c9... in every one of these runs.
+
+The ``s_axi_hclk`` branch hangs on a load of the same trunk net: on the
+layout of run layout-42-d its stretch was already +6.2 ps at FF at the
+first cell's input, and the pair of cells takes back what it can. Of 1,840 pairs with the level's five divider inverters,
+and 264 more with regular-Vt cells (run fe-42-r), none read under +4.9 ps
+at FF within the rise bound and the 70-ps slew aim, so the stretch at FF
+keeps no margin.
+
+Worst clock pin of the compact layout of run layout-42-e, with the vias
+counted (``make check-clock-slew``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``func``
+     - 71.5
+     - 68.3
+     - 68.4
+   * - ``shift``
+     - 71.5
+     - 68.3
+     - 68.4
+
+Run signoff-22's own-check part read the same on the same layout.
 What is open
 ------------
 
